@@ -1,0 +1,167 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work began, and a
+second time later. Each row gives the failing case that was shown, its
+severity, the fix that the specification now carries (or the reason for none)
+and the test or run that covers it. Bench runs are named by their plusargs
+(``test=...``, see :doc:`verification`).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 30 28 28
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R1
+     - serious
+     - With block row b in bank b, the back substitution reads every factor
+       element of a row from one bank and every solved weight from the
+       substitution bank, so it runs at one or two multiply-accumulates a
+       cycle whatever the lane count and misses the update bound at 6 and 8
+       lanes.
+     - Skewed map, block (I, J) in bank (I - J) mod 8. Four accumulators a
+       lane, one for each right-hand side, so a factor word serves four
+       cycles while the solved elements are broadcast.
+     - ``python3 model/schedule.py`` (one access per macro per cycle, cycles
+       per phase for LANES 3 to 8, :doc:`schedule`); the assertion in every
+       SRAM wrapper in all bench runs; ``FIGURE update_cycles`` in
+       ``test=workload``.
+   * - R2
+     - serious
+     - With one lane per block row, the factor leaves lanes idle at late
+       block steps and one bank serves about 2,000 accesses. At 8 lanes the
+       update misses 13,500 cycles.
+     - Rows in groups of LANES, the pivot rows' elements broadcast from a
+       pivot column register, which also feeds the pivot rows themselves.
+     - The schedule model's per-bank access counts; ``update_cycles`` at the
+       chosen LANES.
+   * - R3
+     - serious
+     - ``wgt_ready`` held low from beat 5 of update N until update N+1
+       rewrites the weight words gives beats that mix two updates.
+     - The substitution bank's halves alternate between updates, and update
+       N+2's substitution waits for N's last beat.
+     - ``test=backpressure``.
+   * - R4
+     - serious
+     - With both sets busy when a preamble starts and one freed during it,
+       the old rule processed a set of partial and stale samples without a
+       flag.
+     - A set is claimed at the first valid preamble sample or the run is
+       dropped whole. A set is processed only after exactly 256 samples of
+       one run, and short and long runs are flagged.
+     - ``test=preamble``.
+   * - R5
+     - serious
+     - A core reset at the acknowledge edge could leave the host with an
+       acknowledge for a write that the reset erased. A register port reset
+       left the core serving a request that no longer existed.
+     - Both ends see both resets. ``reg_ack`` stays low during a core reset
+       and the access completes after it. The core abandons a request whose
+       level falls.
+     - ``test=reset_core``, ``test=reset_reg``.
+   * - R6
+     - moderate
+     - A 144-bit beat needs four reads of the single-port substitution bank,
+       so the output takes 128 cycles, not 32.
+     - The schedule counts 128 cycles plus latency for the output.
+     - ``test=workload`` (``update_cycles``).
+   * - R7
+     - moderate
+     - Seeds and load read when used let a write during an update change part
+       of it.
+     - Seeds and load are shadowed for each buffer set when its preamble is
+       claimed.
+     - ``test=regwrite``.
+   * - R8
+     - moderate
+     - The macros' pins are on the long edge, and eight pilot buffers in one
+       column need 336 um against a core about 160 um high.
+     - Pilot buffers in a row along the south edge as mirrored pairs with
+       channels north, covariance banks along the north edge with channels
+       south.
+     - The floorplan script and ``scripts/check_floorplan.py`` in CI
+       (orientation, pin sides), with the global-route congestion map.
+   * - R9
+     - moderate
+     - A dependent step of the recursion through a bank costs about 10
+       cycles, so the two solves take about 1,260 cycles of latency.
+     - Lane results and the rsqrt output are forwarded into the central
+       crossbar stage.
+     - The schedule model's substitution cycles and the engine test's cycle
+       count against it.
+   * - R10
+     - moderate
+     - 32 complex 24-bit correlator accumulators cost 6,000 to 8,000 cells
+       and a ripple carry misses 833 ps.
+     - 16 accumulators over eight passes, inside the factor.
+     - Trial synthesis of ``chest_correlator`` alone (``runs/``); the
+       sequencer waits for the correlator before the forward substitution
+       reads the taps.
+   * - R11
+     - moderate
+     - The schedule undercounted the priming reads and the factor and
+       substitution work.
+     - A priming copy of samples 121 to 127 and recounted work.
+     - The schedule model, then ``update_cycles``.
+   * - R12
+     - moderate
+     - The IR-drop limit is shared between levels where drops add, yet the
+       plan gave the block all 3%.
+     - No change. The bumps land on the block's own M9 and no other level's
+       grid lies between, so the whole 3% is the block's. The bump sites are
+       the supply sources.
+     - Sign-off's ir check with the bump sites as sources (not yet run).
+   * - R13
+     - moderate
+     - A flop behind a clock gate that is closed when the synchronous reset
+       arrives never sees the reset.
+     - Every clock gate is forced open while its domain is in reset.
+     - The four-state reset simulation (not yet written).
+   * - R14
+     - serious
+     - Snapshot element d is the sample delayed by d, while tap l is the
+       pilot delayed by l. Used in tap order, the right-hand side is the
+       channel reversed, and no decision delay makes it the MMSE column, so
+       intersymbol interference remains.
+     - The right-hand side element (s, d) is tap (s, 7 - d), for a decision
+       delay of 7.
+     - ``python3 model/test_model.py`` (a two-path channel equalized from its
+       own preamble, all decisions right, and the same test failing without
+       the reversal); bit-exact weights in every bench run.
+   * - R15
+     - serious
+     - The weight output and the next update's substitution both address the
+       single-port substitution bank when ``wgt_ready`` rises during the
+       substitution.
+     - The sequencer has the bank first, and the output reads only in the
+       cycles it leaves free, raising ``wgt_valid`` only with a whole beat.
+     - ``test=backpressure`` (``wgt_ready`` random during the next
+       substitution); the wrapper assertion.
+   * - R16
+     - moderate
+     - A tap read as two 32-bit words can take I and Q from different
+       updates, and a full read of 128 taps can mix two updates unseen.
+     - Reading TAP_I latches the same word's Q, and TAP_SEQ changes before
+       the first and after the last tap write of an update.
+     - ``test=tapread``.
+   * - R17
+     - serious
+     - The acknowledge of an access can reach the register front end before
+       the notice of a core reset, so a read is acknowledged with cleared
+       data.
+     - The front end gets the reset notice directly and blocks ``reg_ack``,
+       and the core's internal reset starts 32 core cycles after its input
+       falls.
+     - ``test=reset_core``.
+   * - R18
+     - moderate
+     - The diagonal load, copied when an update starts, could apply to a
+       preamble captured before the write.
+     - The load is copied into the set's shadow with the seeds, when the
+       preamble is claimed.
+     - ``test=regwrite``.

@@ -1,0 +1,162 @@
+Interface
+=========
+
+``anglesite_chest`` has three functional interfaces and a scan port. Every
+input and output has a register next to its pin.
+
+Ports
+-----
+
+=================== ===== ====== ============ ==============================
+Port                Dir   Width  Clock        Function
+=================== ===== ====== ============ ==============================
+``clk_core``        in    1                   core clock, south-west corner
+``rst_core_n``      in    1      async        core reset, active low
+``smp_valid``       in    1      clk_core     sample qualifier
+``smp_preamble``    in    1      clk_core     preamble marker
+``smp_data``        in    96     clk_core     stream s in bits 24s+23:24s
+``wgt_valid``       out   1      clk_core     weight beat valid
+``wgt_ready``       in    1      clk_core     weight beat accepted
+``wgt_data``        out   144    clk_core     four complex weights
+``wgt_last``        out   1      clk_core     32nd beat of an update
+``clk_reg``         in    1                   register port clock
+``rst_reg_n``       in    1      async        register port reset, active low
+``reg_req``         in    1      clk_reg      access request, held
+``reg_write``       in    1      clk_reg      1 for a write
+``reg_addr``        in    12     clk_reg      register address
+``reg_wdata``       in    32     clk_reg      write data
+``reg_ack``         out   1      clk_reg      one-cycle acknowledge
+``reg_rdata``       out   32     clk_reg      read data, valid with ack
+``scan_en``         in    1                   scan shift enable
+``scan_in``         in    16                  chain inputs
+``scan_out``        out   16                  chain outputs
+=================== ===== ====== ============ ==============================
+
+In ``func`` mode ``scan_en`` is low. ``scan_out`` is driven low in the RTL and
+connected to the chains after placement.
+
+Samples
+-------
+
+A sample is taken in every ``clk_core`` cycle with ``smp_valid`` high. Stream
+s occupies ``smp_data[24s+23:24s]``, with I in the low 12 bits and Q in the
+high 12 bits, both signed. The rules for preamble runs, dropped, short and long
+preambles are in the specification (section Capture). There is no
+back-pressure. While the core is in reset, samples are ignored.
+
+Weights
+-------
+
+A beat is transferred in a cycle with ``wgt_valid`` and ``wgt_ready`` both
+high. ``wgt_data``, ``wgt_last`` and ``wgt_valid`` hold until the beat is
+transferred. An update sends 32 beats:
+
+====== =========== ==========================================
+Beat   Transmitter Elements
+====== =========== ==========================================
+8t+g   t           i = 4g to 4g+3 (stream i div 8, lag i mod 8)
+====== =========== ==========================================
+
+Element 4g+k of the beat is in ``wgt_data[36k+35:36k]``, I in the low 18
+bits and Q in the high 18 bits. ``wgt_last`` is high on beat 31. ``wgt_ready``
+may fall and rise in any cycle. Beats of one update are never interleaved with
+another's, and updates leave in the order of their preambles.
+
+While the core is in reset ``wgt_valid`` is low. A reset of the core drops
+every update that has not sent its last beat.
+
+Register port
+-------------
+
+The port is a four-phase request and acknowledge on ``clk_reg``. The host
+raises ``reg_req`` with ``reg_write``, ``reg_addr`` and ``reg_wdata`` stable,
+and keeps them until ``reg_ack`` is high for one cycle. ``reg_rdata`` is valid
+in that cycle. The host may raise the next request in the cycle after
+``reg_ack``. The request crosses into ``clk_core``, where the register file
+lives, and the acknowledge crosses back. A write takes effect before its
+acknowledge is given.
+
+Reset behaviour:
+
+* While ``rst_reg_n`` is low, and for at least 4 ``clk_reg`` cycles after it
+  rises, ``reg_ack`` is low and requests are ignored. An access caught by this
+  reset is abandoned: if the core had not yet performed it, it never does.
+* From the time ``rst_core_n`` falls until at least 32 ``clk_core`` cycles
+  after it rises, ``reg_ack`` is low and a request waits. An access caught by a
+  core reset is performed after the reset, on the reset register values.
+
+Registers
+---------
+
+Addresses are word addresses. An unmapped address reads 0 and ignores writes,
+and is acknowledged like any other.
+
+======== ============== ===== ==============================================
+Address  Name           Type  Contents
+======== ============== ===== ==============================================
+0x000    ID             RO    31:16 0xC4E5, 15:8 version 1, 3:0 LANES
+0x001    STATUS         RW1C  0 dropped, 1 short, 2 long (sticky);
+                              RO: 8 engine busy, 9 set 0 busy, 10 set 1 busy,
+                              11 weights pending on the port
+0x004+t  SEED t         RW    22:0 pilot seed of transmitter t (t = 0..3)
+0x008    DIAG_LOAD      RW    15:0 diagonal load, 16 fraction bits
+0x010+8p SHADOW_SEED    RO    22:0 seeds copied when set p was claimed
+         (+t)
+0x014+8p SHADOW_LOAD    RO    15:0 load copied when set p was claimed
+0x020    UPDATES        RO    updates whose last beat was accepted
+0x021    SCALE          RO    5:0 e_A, 13:8 e_b of the update on the port
+                              (or the last one sent)
+0x022    TAP_SEQ        RO    incremented before the first and after the
+                              last tap write of every update
+0x023    UPDATE_CYCLES  RO    cycles of the last completed update
+0x100+2x TAP_I          RO    I of tap x = 32t + 8s + l, sign-extended
+0x101+2x TAP_Q          RO    Q of tap x, sign-extended
+======== ============== ===== ==============================================
+
+Reset values: the seeds are 0x000001, 0x000002, 0x000003 and 0x000004, the
+load is 0x0100, and the rest are 0.
+
+Where requests meet
+-------------------
+
+The outcome wherever two requests can meet on one address or resource:
+
+================================= ===========================================
+Meeting                           Outcome
+================================= ===========================================
+Tap read against the correlator   The register read waits for a cycle in
+and the engine on the taps bank   which neither uses the bank. The engine
+                                  reads the bank only while preloading the
+                                  forward substitution, so the wait is short.
+TAP_I then TAP_Q of one tap       Reading TAP_I also latches the same word's
+                                  Q. A TAP_Q read of the same tap that
+                                  follows returns the latched value, so the
+                                  pair always comes from one update.
+                                  Otherwise TAP_Q reads the bank.
+Full tap read against an update   TAP_SEQ is odd while the correlator is
+                                  writing taps. A read set is from one
+                                  update when TAP_SEQ was even and the same
+                                  before and after it.
+SEED or DIAG_LOAD write against   The shadows are copied when a set is
+the shadows                       claimed. A write acknowledged before the
+                                  first sample of a preamble applies to it,
+                                  and a later write to the next one.
+STATUS write against a new flag   A flag set in the same cycle as a write of
+                                  1 to it stays set.
+Weight reads against the next     The sequencer has the substitution bank
+update's substitution             first. The weight output reads only in
+                                  cycles it leaves free and raises
+                                  ``wgt_valid`` only when all four words of
+                                  a beat are in its beat register.
+Next-but-one substitution against The substitution of update N+2 waits until
+weights still on the port         the last beat of update N is accepted.
+================================= ===========================================
+
+Update cycles
+-------------
+
+An update is timed from the cycle after its 256th valid preamble sample to the
+cycle in which its last beat is accepted. With ``wgt_ready`` high and the
+engine free when the preamble ends, it takes at most 3,000 + 84,000 / LANES
+cycles (17,000 at six lanes). The pilot spacing of the frame must be at least
+this long, or preambles wait and are eventually dropped.

@@ -1,0 +1,346 @@
+anglesite_chest specification
+=============================
+
+``anglesite_chest`` is the pilot channel estimator and MMSE weight solver of a
+4x4 line-of-sight MIMO microwave backhaul modem. It captures each 256-symbol
+pilot preamble of the four receive streams, correlates it against the four
+transmitters' QPSK pilots, accumulates a 32x32 space-time covariance, factors
+the scaled and loaded matrix by block Cholesky on 4x4 blocks and solves for the
+four 32-element weight columns of the time-domain equalizer to its east. It is
+one flat level in ASAP7, clocked at 1.2 GHz.
+
+The ports and registers are specified in :doc:`interface`. The floorplan,
+clocking and power grid are in :doc:`floorplan`. The reference model in
+``model/`` defines every bit of every result, and this document gives the rules
+that it implements.
+
+Reference documents
+-------------------
+
+The covariance and solve follow the space-time processing of *FASTAP: A
+Scalable Anti-Jam Architecture for GPS* (sections on the space-time covariance
+and its Cholesky factor and substitution) and *FPGA Implementation of STAP for
+Passive Radar* (sections on the systolic factor and back substitution). Their
+anti-jam and radar specifics are background only.
+
+Parameters
+----------
+
+========== ======= ================================================
+Name       Default Meaning
+========== ======= ================================================
+``LANES``  6       multiply-accumulate lanes, 3 to 8
+========== ======= ================================================
+
+``LANES`` is the only parameter of the top. It was set after the first
+synthesis (see ``runs/``).
+
+Update
+------
+
+An update turns one captured preamble into one set of channel taps and one set
+of weights. It starts in the cycle after the 256th valid sample of a preamble
+and ends when the last weight beat is accepted. It runs these phases on the
+captured buffer set:
+
+============== ============================================================
+Phase          Work
+============== ============================================================
+Covariance     528 lower-triangle elements, ``LANES`` elements a pass of
+               128 snapshots
+Factor         scale, diagonal load, block Cholesky on 4x4 blocks, in place
+Correlation    128 channel taps into the taps bank, while the factor runs
+Substitution   forward and back, four right-hand sides
+Output         32 beats of 144 bits on the weight port
+============== ============================================================
+
+The engine (lanes, crossbar and sequencer) runs one update at a time. An update
+that is captured while the engine is busy waits, and the two buffer sets allow
+one such update to wait. The output of update N runs while update N+1 uses the
+engine. The substitution of update N+2 does not start until the last beat of
+update N has been accepted, because the two updates share one half of the
+substitution bank.
+
+The longest update, measured at the ports, is at most 3,000 + 84,000 /
+``LANES`` core cycles. The schedule model in ``model/schedule.py`` counts the
+cycles of each phase and is documented in :doc:`schedule`.
+
+Capture
+-------
+
+Samples arrive on ``smp_data`` in cycles with ``smp_valid`` high. Cycles with
+``smp_valid`` low are ignored, ``smp_preamble`` included, so a preamble may
+have gaps. A preamble run is a sequence of valid samples with ``smp_preamble``
+high, and it ends at the first valid sample with ``smp_preamble`` low.
+
+* At the first sample of a run, capture claims a free buffer set. If neither
+  set is free, the whole run is dropped and the ``dropped`` flag of STATUS is
+  set. A set that becomes free during a dropped run is not claimed by it.
+* Sample n of the run (n = 0 to 255) is written to word n of the claimed set's
+  four pilot buffers.
+* The 256th sample completes the set and hands it to the engine. Further
+  samples of the same run are ignored and set the ``long`` flag.
+* A run that ends before its 256th sample frees its set and sets the ``short``
+  flag. Nothing is computed from it.
+* When a set is claimed, the four pilot seeds and the diagonal load are copied
+  into that set's shadow registers. A register write therefore applies to the
+  first preamble that starts after its acknowledge, and never to part of an
+  update.
+
+A set stays busy until the correlator has read it for the last time. It is
+then free to be claimed again, while the rest of its update goes on.
+
+Number formats
+--------------
+
+All signed values are two's complement. "Round" means round half up, that is
+``(x + 2^(n-1)) >> n`` with an arithmetic shift. "Saturate" clips to the signed
+range of the stated width.
+
+================== ========= ================================================
+Quantity           Format    Notes
+================== ========= ================================================
+Sample             12-bit    I and Q, integers
+Pilot symbol       +-1 +-1j  QPSK
+Tap                24-bit    I and Q, exact integer sums
+Covariance element 32-bit    I and Q, exact integer sums
+Matrix (scaled)    exact     held in the 48-bit accumulator, 32 fraction bits
+Diagonal load      16-bit    unsigned, 16 fraction bits (0 to 1 - 2^-16)
+Factor element     18-bit    signed, 16 fraction bits (Q2.16)
+Pivot (diagonal)   18-bit    reciprocal square root, 12 fraction bits (Q6.12)
+Right-hand side    exact     held in the 48-bit accumulator, 32 fraction bits
+Weight             18-bit    signed, 16 fraction bits (Q2.16)
+Accumulator        48-bit    I and Q, 32 fraction bits in the solve
+================== ========= ================================================
+
+A complex 18-bit word holds I in bits 17:0 and Q in bits 35:18. A complex
+24-bit or 32-bit word holds I in bits 31:0 and Q in bits 63:32, sign-extended.
+
+Pilots
+------
+
+Each transmitter t has a 23-bit linear feedback shift register with the
+polynomial x^23 + x^18 + 1. Its state s is loaded from the shadowed seed of t at
+the start of every pass of the correlator. One step outputs bit s[22] and shifts
+in s[22] xor s[17] at bit 0. A seed of zero gives all-zero bits, which is
+allowed.
+
+Symbol n (n = 0 to 255) takes two steps. The first bit b0 gives I = 1 - 2 b0 and
+the second bit b1 gives Q = 1 - 2 b1. Symbol 0 uses the first two bits after the
+seed is loaded.
+
+Channel taps
+------------
+
+Tap l (l = 0 to 7) of receive stream s and transmitter t is
+
+    h[t][s][l] = sum over n = l to 255 of r_s(n) * conj(p_t(n - l))
+
+where r_s(n) is sample n of stream s and p_t(n) is the pilot symbol n of
+transmitter t. With p = pI + j pQ, the product is
+(rI pI + rQ pQ) + j (rQ pI - rI pQ), so no multiplier is needed. Each component
+is at most 2^20 in magnitude.
+
+The taps bank holds tap (t, s, l) in word 32 t + 8 s + l. The correlator also
+finds the largest magnitude of any I or Q component of the 128 taps, m_b, and the
+tap exponent e_b, the bit length of m_b (0 when m_b is 0, at most 24).
+
+Snapshots and covariance
+------------------------
+
+Snapshot k (k = 0 to 127) is the 32-element vector
+
+    x_k[8 s + d] = r_s(128 + k - d),   s = 0 to 3, d = 0 to 7
+
+so element d is the sample delayed by d. Samples 121 to 127 enter only as
+delayed elements. The covariance is
+
+    R[i][j] = sum over k of x_k[i] * conj(x_k[j]),   i >= j
+
+for the 528 elements of the lower triangle, diagonal included. Each component is
+an exact 32-bit integer (at most 2^30 in magnitude). The diagonal is real and
+non-negative.
+
+The covariance banks hold block (I, J) = (i div 4, j div 4) of the lower
+triangle in bank (I - J) mod 8, at word 16 J + 4 (i mod 4) + (j mod 4). Bank 0
+holds the eight diagonal blocks, of which only the lower triangle is written,
+and bank d holds 8 - d blocks. The factor overwrites each element in place.
+
+The covariance exponent e_A is the bit length of the largest diagonal element
+(0 when the matrix is zero, at most 31).
+
+Scaling and diagonal load
+-------------------------
+
+The factor works on the matrix
+
+    A = R * 2^(-e_A) + lambda * I
+
+where lambda is the shadowed diagonal load. The largest diagonal element of
+R * 2^(-e_A) lies in [0.5, 1). The scaled elements are never rounded. Each one
+enters an accumulator as R[i][j] << (32 - e_A), plus lambda << 16 on the
+diagonal.
+
+Factor
+------
+
+The factor computes the lower-triangular L with A = L L^H. Each element is one
+accumulation followed by two roundings. For each column j = 0 to 31 and each
+row i >= j:
+
+    acc[i][j] = A[i][j] * 2^32 - sum over k < j of L[i][k] * conj(L[j][k])
+    t[i][j]   = saturate18(round(acc[i][j], 16))
+    r[j]      = rsqrt(Re t[j][j])
+    L[i][j]   = saturate18(round(t[i][j] * r[j], 12))   for i > j
+
+The products are exact, so the order of the accumulation does not change the
+result, and any schedule that keeps each element in one 48-bit accumulator
+matches the model. The accumulator never overflows: its magnitude stays below
+2^42.
+
+The diagonal word of column j holds r[j] (I = r[j], Q = 0), not L[j][j], so the
+substitution needs no divider.
+
+Reciprocal square root
+----------------------
+
+For a pivot d (18 bits, 16 fraction bits), rsqrt(d) is the largest 18-bit value
+r (12 fraction bits, 0 to 2^17 - 1) with r^2 * d <= 1, that is
+r^2 * d_int <= 2^40 in integers. When d <= 0 every r passes, so the result is
+2^17 - 1. Values of d below 2^-10 also give 2^17 - 1, since the true value does
+not fit. The unit computes one bit a cycle from bit 16 down to bit 0, holding
+r^2 d and r d in its registers.
+
+Right-hand sides
+----------------
+
+The MMSE weight of transmitter t for snapshot element i solves A w = b_t, where
+b_t is the scaled channel column at the decision delay D = 7:
+
+    b_t[8 s + d] = h[t][s][7 - d] * 2^(-e_b)
+
+The reversal is needed because snapshot element d is the sample delayed by d,
+while tap l is the pilot delayed by l. E[r_s(n - d) conj(p_t(n - 7))] is
+h[t][s][7 - d]. The column enters an accumulator as h << (32 - e_b).
+
+Substitution
+------------
+
+For each transmitter t, forward substitution gives y from L y = b:
+
+    acc  = b[i] * 2^32 - sum over k < i of L[i][k] * y[k]
+    y[i] = saturate18(round(saturate18(round(acc, 16)) * r[i], 12))
+
+for i = 0 to 31, and back substitution gives w from L^H w = y:
+
+    acc  = y[i] * 2^32 - sum over k > i of conj(L[k][i]) * w[k]
+    w[i] = saturate18(round(saturate18(round(acc, 16)) * r[i], 12))
+
+for i = 31 down to 0. The substitution bank holds y and then w for transmitter
+t, element i, at word 128 h + 32 t + i of half h. The halves alternate between
+updates, starting with half 0 after reset.
+
+Weights and their scale
+-----------------------
+
+The weights leave in Q2.16 and saturate at the ends of that range. They solve
+the scaled system, so the weights of the unscaled system R w = h are
+w * 2^(e_b - e_A) when the load is zero. The SCALE register reports e_A and e_b
+of the update whose weights are on the port. A load that is too small for the
+channel's conditioning saturates weights, and choosing it is the software's
+part.
+
+Lanes
+-----
+
+Each lane has one complex 18x18 multiplier and four complex 48-bit
+accumulators. The crossbar feeds it two complex operands a and b a cycle.
+Each operand may be conjugated, the product may be added or subtracted, and the
+target accumulator may first be loaded with a preload value shifted left by 0
+to 32 bits (plus the diagonal load when the element is on the diagonal). The
+pipeline is:
+
+1. operand registers,
+2. and 3. the four real 18x18 products, in two stages,
+4. the complex sum of the partial products,
+5. the accumulate, the 48-bit adder and the accumulator select only,
+6. round half up and saturate to 18 bits, or pass the exact 32-bit value.
+
+Saturation and rounding stay outside the accumulate loop. A lane can also round
+a bare product (used for t * r).
+
+Engine schedule
+---------------
+
+The sequencer keeps every single-port macro to one access a cycle by the
+construction of its schedule, and each SRAM wrapper asserts it.
+
+* **Covariance.** Pass p gives lane n the element number p * LANES + n of the
+  lower triangle, in column order (column 0 rows 0 to 31, then column 1 rows 1
+  to 31 and so on). A pass reads samples 128 to 255 of the four streams in
+  lockstep into the snapshot register, and each lane multiplies two of its 32
+  elements every cycle. Samples 121 to 127 are read once at the start of the
+  update into a priming copy, which preloads the delay line before each pass.
+  The lanes alternate two accumulators between passes and write each finished
+  element during the next pass, one lane a cycle.
+* **Factor.** Block column J = 0 to 7 is processed in groups of up to LANES
+  consecutive rows, starting at row 4 J. A lane holds the four columns of its
+  row in its four accumulators. It first preloads them, then subtracts the
+  products of earlier block columns K < J in steps of four periods of four
+  cycles: its own element L[i][k] is read once and used four times against the
+  four pivot-row elements L[4J + c][k], which are read one a cycle and
+  broadcast. Lanes in the same block row read at different cycles of each
+  period, and the lanes of the pivot rows take their element from the pivot
+  column register, so no bank is read twice in a cycle. The chain then
+  finishes the columns one at a time: round, wait for r (from the rsqrt unit
+  when the pivot row is in the group, else from bank 0), multiply, round,
+  write, and subtract the product with the pivot rows' new elements from the
+  later columns.
+* **Correlation.** Eight passes, one for each stream and pair of transmitters,
+  each reading that stream's pilot buffer once. It runs during the factor.
+* **Substitution.** Rows are processed in groups of up to LANES. A lane holds
+  the four right-hand sides of its row. The solved elements are broadcast from
+  the substitution bank, and the group then finishes its rows in order, each
+  row's result forwarded to the rest of the group.
+* **Output.** Reads the weights of the finished update in cycles that the
+  sequencer leaves free on the substitution bank, four reads to a beat.
+
+The lanes' rounded results and the rsqrt output are forwarded into the central
+crossbar stage, so a dependent step does not go through a bank.
+
+Clocks, resets and modes
+------------------------
+
+=============== =============== =============== ===================
+Clock           Function mode   Scan shift      Source
+=============== =============== =============== ===================
+``clk_core``    0.833 ns        10 ns           south-west corner
+``clk_reg``     4.0 ns          10 ns           south edge
+=============== =============== =============== ===================
+
+The two clocks are asynchronous. Every flop resets synchronously from its own
+domain's internal reset, because the kit's scan flops have no asynchronous
+reset. Each clock gate is forced open while its domain is in reset, so gated
+flops see the reset, and its test enable is ``scan_en``.
+
+A reset of one domain alone:
+
+* ``rst_reg_n`` resets the register front end. The front end's internal reset
+  lasts at least 4 ``clk_reg`` cycles after the input rises. ``reg_ack`` stays
+  low and requests are ignored meanwhile. The core sees the request level fall
+  and abandons an access that it has not yet performed. The register file,
+  which is in the core domain, keeps its contents.
+* ``rst_core_n`` resets the core, the register file included, and the weight
+  port. The front end learns of it first: the input is synchronized into
+  ``clk_reg`` directly, and the front end then holds ``reg_ack`` low and keeps a
+  pending request. The core's internal reset starts 32 core cycles after the
+  input falls (over six ``clk_reg`` periods, so the front end has blocked
+  before any core flop is cleared) and lasts at least 32 core cycles after the
+  input rises. An access caught by a core reset is performed after it, and its
+  acknowledge carries data read after the reset.
+
+While the core is in reset no sample is captured and ``wgt_valid`` is low.
+
+In ``shift`` mode ``scan_en`` is high and both clocks run at 10 ns. The 16 scan
+chains are stitched after placement. Chains 0 to 14 hold the ``clk_core`` flops
+and chain 15 the ``clk_reg`` flops.
