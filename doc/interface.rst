@@ -100,14 +100,17 @@ Address  Name           Type  Contents
                               11 weights pending on the port
 0x004+t  SEED t         RW    22:0 pilot seed of transmitter t (t = 0..3)
 0x008    DIAG_LOAD      RW    15:0 diagonal load, 16 fraction bits
+0x009    DELAY          RW    2:0 decision delay D
 0x010+8p SHADOW_SEED    RO    22:0 seeds copied when set p was claimed
          (+t)
 0x014+8p SHADOW_LOAD    RO    15:0 load copied when set p was claimed
+0x015+8p SHADOW_DELAY   RO    2:0 delay copied when set p was claimed
 0x020    UPDATES        RO    updates whose last beat was accepted
 0x021    SCALE          RO    5:0 e_A, 13:8 e_b of the update on the port
                               (or the last one sent)
-0x022    TAP_SEQ        RO    incremented before the first and after the
-                              last tap write of every update
+0x022    TAP_SEQ        RO    15:0 incremented before the first and after
+                              the last tap write of every update; 18:16 the
+                              decision delay of the taps in the bank
 0x023    UPDATE_CYCLES  RO    cycles of the last completed update
 0x100+2x TAP_I          RO    I of tap x = 32t + 8s + l, sign-extended
 0x101+2x TAP_Q          RO    Q of tap x, sign-extended
@@ -137,8 +140,8 @@ Full tap read against an update   TAP_SEQ is odd while the correlator is
                                   writing taps. A read set is from one
                                   update when TAP_SEQ was even and the same
                                   before and after it.
-SEED or DIAG_LOAD write against   The shadows are copied when a set is
-the shadows                       claimed. A write acknowledged before the
+SEED, DIAG_LOAD or DELAY write    The shadows are copied when a set is
+against the shadows               claimed. A write acknowledged before the
                                   first sample of a preamble applies to it,
                                   and a later write to the next one.
 STATUS write against a new flag   A flag set in the same cycle as a write of

@@ -82,8 +82,8 @@ high, and it ends at the first valid sample with ``smp_preamble`` low.
   samples of the same run are ignored and set the ``long`` flag.
 * A run that ends before its 256th sample frees its set and sets the ``short``
   flag. Nothing is computed from it.
-* When a set is claimed, the four pilot seeds and the diagonal load are copied
-  into that set's shadow registers. A register write therefore applies to the
+* When a set is claimed, the four pilot seeds, the diagonal load and the
+  decision delay are copied into that set's shadow registers. A register write therefore applies to the
   first preamble that starts after its acknowledge, and never to part of an
   update.
 
@@ -132,18 +132,22 @@ seed is loaded.
 Channel taps
 ------------
 
-Tap l (l = 0 to 7) of receive stream s and transmitter t is
+The taps are the cross-correlations of the snapshots with each transmitter's
+pilot, over the same 128 snapshots as the covariance. With the decision delay
+D (register DELAY, 0 to 7, shadowed with the seeds), tap l (l = 0 to 7) of
+receive stream s and transmitter t is the correlation at lag l + D - 7:
 
-    h[t][s][l] = sum over n = l to 255 of r_s(n) * conj(p_t(n - l))
+    h[t][s][l] = sum over n with 121 <= n - l <= 248 of r_s(n) * conj(p_t(n - l + 7 - D))
 
-where r_s(n) is sample n of stream s and p_t(n) is the pilot symbol n of
-transmitter t. With p = pI + j pQ, the product is
+where r_s(n) is sample n of stream s and p_t(m) is pilot symbol m of
+transmitter t. Every sum has 128 terms. Samples 121 to 255 take part, and
+of the pilot only symbols 128 - D to 255 - D. With p = pI + j pQ, the product is
 (rI pI + rQ pQ) + j (rQ pI - rI pQ), so no multiplier is needed. Each component
-is at most 2^20 in magnitude.
+is at most 2^19 in magnitude.
 
 The taps bank holds tap (t, s, l) in word 32 t + 8 s + l. The correlator also
 finds the largest magnitude of any I or Q component of the 128 taps, m_b, and the
-tap exponent e_b, the bit length of m_b (0 when m_b is 0, at most 24).
+tap exponent e_b, the bit length of m_b (0 when m_b is 0, at most 20).
 
 Snapshots and covariance
 ------------------------
@@ -207,21 +211,29 @@ Reciprocal square root
 For a pivot d (18 bits, 16 fraction bits), rsqrt(d) is the largest 18-bit value
 r (12 fraction bits, 0 to 2^17 - 1) with r^2 * d <= 1, that is
 r^2 * d_int <= 2^40 in integers. When d <= 0 every r passes, so the result is
-2^17 - 1. Values of d below 2^-10 also give 2^17 - 1, since the true value does
-not fit. The unit computes one bit a cycle from bit 16 down to bit 0, holding
+2^17 - 1. Values of d up to and including 2^-10 also give 2^17 - 1, since
+the true value does not fit. The unit computes one bit a cycle from bit 16 down to bit 0, holding
 r^2 d and r d in its registers.
 
 Right-hand sides
 ----------------
 
 The MMSE weight of transmitter t for snapshot element i solves A w = b_t, where
-b_t is the scaled channel column at the decision delay D = 7:
+b_t is the scaled cross-correlation of the snapshot with the pilot symbol D
+samples back, E[x conj(p_t(n - D))]. Element 8 s + d of it is the tap at lag
+D - d, which is tap index 7 - d:
 
-    b_t[8 s + d] = h[t][s][7 - d] * 2^(-e_b)
+    b_t[8 s + d] = h[t][s][7 - d] * 2^(-e_b - 1)
 
 The reversal is needed because snapshot element d is the sample delayed by d,
-while tap l is the pilot delayed by l. E[r_s(n - d) conj(p_t(n - 7))] is
-h[t][s][7 - d]. The column enters an accumulator as h << (32 - e_b).
+while tap l is the pilot delayed by l + D - 7. The largest component of b lies
+in [0.25, 0.5), which leaves one bit of headroom for the weights. The column
+enters an accumulator as h << (31 - e_b).
+
+The decision delay is programmable because the best value follows from the
+channel. A line-of-sight channel, whose strongest path comes first, is
+equalized best with a small delay, and a channel whose energy comes late with
+a large one.
 
 Substitution
 ------------
@@ -245,7 +257,7 @@ Weights and their scale
 
 The weights leave in Q2.16 and saturate at the ends of that range. They solve
 the scaled system, so the weights of the unscaled system R w = h are
-w * 2^(e_b - e_A) when the load is zero. The SCALE register reports e_A and e_b
+w * 2^(e_b + 1 - e_A) when the load is zero. The SCALE register reports e_A and e_b
 of the update whose weights are on the port. A load that is too small for the
 channel's conditioning saturates weights, and choosing it is the software's
 part.
