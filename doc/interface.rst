@@ -48,7 +48,8 @@ Weights
 -------
 
 A beat is transferred in a cycle with ``wgt_valid`` and ``wgt_ready`` both
-high. ``wgt_data``, ``wgt_last`` and ``wgt_valid`` hold until the beat is
+high. ``wgt_ready`` is the load enable of the output registers, so it is the
+one input that reaches logic before a register. ``wgt_data``, ``wgt_last`` and ``wgt_valid`` hold until the beat is
 transferred. An update sends 32 beats:
 
 ====== =========== ==========================================
@@ -78,12 +79,17 @@ acknowledge is given.
 
 Reset behaviour:
 
-* While ``rst_reg_n`` is low, and for at least 4 ``clk_reg`` cycles after it
-  rises, ``reg_ack`` is low and requests are ignored. An access caught by this
-  reset is abandoned: if the core had not yet performed it, it never does.
-* From the time ``rst_core_n`` falls until at least 32 ``clk_core`` cycles
-  after it rises, ``reg_ack`` is low and a request waits. An access caught by a
-  core reset is performed after the reset, on the reset register values.
+* From 4 ``clk_reg`` cycles after ``rst_reg_n`` falls until at least 4
+  ``clk_reg`` cycles after it rises, ``reg_ack`` is low and requests are
+  ignored. An access caught by this reset is abandoned: if the core had not
+  yet performed it, it never does. A request that the host keeps high through
+  the reset is served after it as a new access.
+* From 4 ``clk_reg`` cycles after ``rst_core_n`` falls until at least 32
+  ``clk_core`` cycles after it rises, ``reg_ack`` is low and a request waits.
+  An access acknowledged before that window was performed before the core's
+  internal reset began, so the reset clears what it wrote. An access that is
+  not acknowledged by then is performed after the reset, on the reset
+  register values, and acknowledged then.
 
 Registers
 ---------
@@ -132,10 +138,11 @@ and the engine on the taps bank   which neither uses the bank. The engine
                                   reads the bank only while preloading the
                                   forward substitution, so the wait is short.
 TAP_I then TAP_Q of one tap       Reading TAP_I also latches the same word's
-                                  Q. A TAP_Q read of the same tap that
-                                  follows returns the latched value, so the
-                                  pair always comes from one update.
-                                  Otherwise TAP_Q reads the bank.
+                                  Q. A TAP_Q read of the same tap as the
+                                  access just before it returns the latched
+                                  value, so the pair always comes from one
+                                  update. Any other access clears the latch,
+                                  and TAP_Q then reads the bank.
 Full tap read against an update   TAP_SEQ is odd while the correlator is
                                   writing taps. A read set is from one
                                   update when TAP_SEQ was even and the same
@@ -143,7 +150,10 @@ Full tap read against an update   TAP_SEQ is odd while the correlator is
 SEED, DIAG_LOAD or DELAY write    The shadows are copied when a set is
 against the shadows               claimed. A write acknowledged before the
                                   first sample of a preamble applies to it,
-                                  and a later write to the next one.
+                                  and one requested after that sample to
+                                  the next preamble. A write in flight
+                                  across the first sample applies to one of
+                                  the two.
 STATUS write against a new flag   A flag set in the same cycle as a write of
                                   1 to it stays set.
 Weight reads against the next     The sequencer has the substitution bank

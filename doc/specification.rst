@@ -330,9 +330,11 @@ Clock           Function mode   Scan shift      Source
 ``clk_reg``     4.0 ns          10 ns           south edge
 =============== =============== =============== ===================
 
-The two clocks are asynchronous. Every flop resets synchronously from its own
-domain's internal reset, because the kit's scan flops have no asynchronous
-reset. Each clock gate is forced open while its domain is in reset, so gated
+The two clocks are asynchronous. Every control flop resets synchronously from
+its own domain's internal reset, because the kit's scan flops have no
+asynchronous reset. Datapath registers (operands, products, accumulators, bank
+read registers, beat data) are not reset, since every one of them is written
+before it is used. Each clock gate is forced open while its domain is in reset, so gated
 flops see the reset, and its test enable is ``scan_en``.
 
 A reset of one domain alone:
