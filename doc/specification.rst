@@ -87,6 +87,11 @@ high, and it ends at the first valid sample with ``smp_preamble`` low.
   first preamble that starts after its acknowledge, and never to part of an
   update.
 
+The first valid sample with ``smp_preamble`` high after a core reset starts a
+run, so a preamble already under way when the reset ends is normally flagged
+short. Claims alternate between the sets where both are free, starting with
+set 0 after reset.
+
 A set stays busy until the correlator has read it for the last time. It is
 then free to be claimed again, while the rest of its update goes on.
 
@@ -308,8 +313,10 @@ construction of its schedule, and each SRAM wrapper asserts it.
   when the pivot row is in the group, else from bank 0), multiply, round,
   write, and subtract the product with the pivot rows' new elements from the
   later columns.
-* **Correlation.** Eight passes, one for each stream and pair of transmitters,
-  each reading that stream's pilot buffer once. It runs during the factor.
+* **Correlation.** Eight passes of 158 cycles, one for each stream and pair of
+  transmitters, each reading words 121 to 255 of that stream's pilot buffer
+  after the pilot generators have been rolled forward to symbol 128 - D. It
+  takes 1,277 cycles in all and runs during the factor.
 * **Substitution.** Rows are processed in groups of up to LANES. A lane holds
   the four right-hand sides of its row. The solved elements are broadcast from
   the substitution bank, and the group then finishes its rows in order, each
