@@ -123,7 +123,7 @@ Address  Name           Type  Contents
 ======== ============== ===== ==============================================
 
 Reset values: the seeds are 0x000001, 0x000002, 0x000003 and 0x000004, the
-load is 0x0100, and the rest are 0.
+load is 0x0100, the delay is 2, and the rest are 0.
 
 Where requests meet
 -------------------

@@ -4,6 +4,8 @@ package chest_pkg;
   localparam int SAMPLE_WIDTH = 12;
   localparam int SEED_WIDTH = 23;
   localparam int LOAD_WIDTH = 16;
+  localparam int DELAY_WIDTH = 3;
+  localparam int TAP_SEQ_WIDTH = 16;
   localparam int CPLX_WIDTH = 36;
   localparam int WIDE_WIDTH = 64;
   localparam int EXP_A_WIDTH = 6;
@@ -35,9 +37,11 @@ package chest_pkg;
   localparam logic [11:0] ADDR_STATUS = 12'h001;
   localparam logic [11:0] ADDR_SEED = 12'h004;
   localparam logic [11:0] ADDR_DIAG_LOAD = 12'h008;
+  localparam logic [11:0] ADDR_DELAY = 12'h009;
   localparam logic [11:0] ADDR_SHADOW = 12'h010;
   localparam logic [11:0] ADDR_SHADOW_STRIDE = 12'h008;
   localparam logic [11:0] ADDR_SHADOW_LOAD = 12'h004;
+  localparam logic [11:0] ADDR_SHADOW_DELAY = 12'h005;
   localparam logic [11:0] ADDR_UPDATES = 12'h020;
   localparam logic [11:0] ADDR_SCALE = 12'h021;
   localparam logic [11:0] ADDR_TAP_SEQ = 12'h022;
@@ -56,6 +60,7 @@ package chest_pkg;
   // reset values
   localparam logic [TRANSMITTERS-1:0][SEED_WIDTH-1:0] SEED_RESET = {23'd4, 23'd3, 23'd2, 23'd1};
   localparam logic [LOAD_WIDTH-1:0] LOAD_RESET = 16'h0100;
+  localparam logic [DELAY_WIDTH-1:0] DELAY_RESET = 3'd2;
 
   // internal reset timing, in cycles of the domain's clock
   localparam int CORE_RESET_DELAY = 32;

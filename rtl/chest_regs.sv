@@ -24,13 +24,16 @@ module chest_regs
   input  logic [EXP_B_WIDTH-1:0]                        scale_exp_b,
   input  logic [31:0]                                   update_cycles,
   input  logic                                          tap_seq_inc,
-  // seeds and diagonal load, live and shadowed per buffer set
+  input  logic [DELAY_WIDTH-1:0]                        tap_delay,
+  // seeds, diagonal load and decision delay, live and shadowed per buffer set
   input  logic                                          claim_valid,
   input  logic                                          claim_set,
   output logic [TRANSMITTERS-1:0][SEED_WIDTH-1:0]       seeds,
   output logic [LOAD_WIDTH-1:0]                         diag_load,
+  output logic [DELAY_WIDTH-1:0]                        delay,
   output logic [1:0][TRANSMITTERS-1:0][SEED_WIDTH-1:0]  shadow_seeds,
   output logic [1:0][LOAD_WIDTH-1:0]                    shadow_load,
+  output logic [1:0][DELAY_WIDTH-1:0]                   shadow_delay,
   // taps bank read
   output logic                                          tap_rd_req,
   output logic [TAP_ADDR_WIDTH-1:0]                     tap_rd_addr,
@@ -53,8 +56,10 @@ module chest_regs
     SEL_STATUS,
     SEL_SEED,
     SEL_LOAD,
+    SEL_DELAY,
     SEL_SHADOW_SEED,
     SEL_SHADOW_LOAD,
+    SEL_SHADOW_DELAY,
     SEL_UPDATES,
     SEL_SCALE,
     SEL_TAP_SEQ,
@@ -77,7 +82,8 @@ module chest_regs
   logic write_strobe;
   logic [2:0] flags;
   logic [2:0] flag_clear;
-  logic [31:0] tap_seq;
+  logic [TAP_SEQ_WIDTH-1:0] tap_seq;
+  logic [DELAY_WIDTH-1:0] tap_seq_delay;
   logic [REG_DATA_WIDTH-1:0] status_word;
   logic [REG_DATA_WIDTH-1:0] read_value;
   logic latch_valid;
@@ -115,10 +121,14 @@ module chest_regs
       decoded = SEL_SEED;
     end else if (cmd_addr == ADDR_DIAG_LOAD) begin
       decoded = SEL_LOAD;
+    end else if (cmd_addr == ADDR_DELAY) begin
+      decoded = SEL_DELAY;
     end else if (cmd_addr[11:4] == ADDR_SHADOW[11:4] && cmd_addr[2] == 1'b0) begin
       decoded = SEL_SHADOW_SEED;
     end else if (cmd_addr[11:4] == ADDR_SHADOW[11:4] && cmd_addr[2:0] == ADDR_SHADOW_LOAD[2:0]) begin
       decoded = SEL_SHADOW_LOAD;
+    end else if (cmd_addr[11:4] == ADDR_SHADOW[11:4] && cmd_addr[2:0] == ADDR_SHADOW_DELAY[2:0]) begin
+      decoded = SEL_SHADOW_DELAY;
     end else if (cmd_addr == ADDR_UPDATES) begin
       decoded = SEL_UPDATES;
     end else if (cmd_addr == ADDR_SCALE) begin
@@ -260,15 +270,18 @@ module chest_regs
     status_word[STATUS_PENDING] = wgt_pending;
   end
 
-  // seeds and diagonal load
+  // seeds, diagonal load and decision delay
   always_ff @(posedge clk) begin
     if (rst) begin
       seeds <= SEED_RESET;
       diag_load <= LOAD_RESET;
+      delay <= DELAY_RESET;
     end else if (write_strobe && sel == SEL_SEED) begin
       seeds[sel_seed] <= cmd_wdata[SEED_WIDTH-1:0];
     end else if (write_strobe && sel == SEL_LOAD) begin
       diag_load <= cmd_wdata[LOAD_WIDTH-1:0];
+    end else if (write_strobe && sel == SEL_DELAY) begin
+      delay <= cmd_wdata[DELAY_WIDTH-1:0];
     end
   end
 
@@ -277,9 +290,11 @@ module chest_regs
     if (rst) begin
       shadow_seeds <= '0;
       shadow_load <= '0;
+      shadow_delay <= '0;
     end else if (claim_valid) begin
       shadow_seeds[claim_set] <= seeds;
       shadow_load[claim_set] <= diag_load;
+      shadow_delay[claim_set] <= delay;
     end
   end
 
@@ -292,6 +307,17 @@ module chest_regs
     end
   end
 
+  // delay of the taps in the bank, taken from the correlator's delay input
+  // with the first increment of an update (the one that makes the count odd),
+  // because the set can be claimed again before the last tap write
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      tap_seq_delay <= '0;
+    end else if (tap_seq_inc && !tap_seq[0]) begin
+      tap_seq_delay <= tap_delay;
+    end
+  end
+
   // read multiplexer
   always_comb begin
     case (sel)
@@ -299,11 +325,13 @@ module chest_regs
       SEL_STATUS: read_value = status_word;
       SEL_SEED: read_value = REG_DATA_WIDTH'(seeds[sel_seed]);
       SEL_LOAD: read_value = REG_DATA_WIDTH'(diag_load);
+      SEL_DELAY: read_value = REG_DATA_WIDTH'(delay);
       SEL_SHADOW_SEED: read_value = REG_DATA_WIDTH'(shadow_seeds[sel_set][sel_seed]);
       SEL_SHADOW_LOAD: read_value = REG_DATA_WIDTH'(shadow_load[sel_set]);
+      SEL_SHADOW_DELAY: read_value = REG_DATA_WIDTH'(shadow_delay[sel_set]);
       SEL_UPDATES: read_value = updates;
       SEL_SCALE: read_value = {18'd0, 1'b0, scale_exp_b, 2'd0, scale_exp_a};
-      SEL_TAP_SEQ: read_value = tap_seq;
+      SEL_TAP_SEQ: read_value = REG_DATA_WIDTH'({tap_seq_delay, tap_seq});
       SEL_UPDATE_CYCLES: read_value = update_cycles;
       default: read_value = '0;
     endcase

@@ -88,8 +88,10 @@ module tb_reg_port;
 
   logic [3:0][22:0] seeds;
   logic [15:0] diag_load;
+  logic [2:0] decision_delay;
   logic [1:0][3:0][22:0] shadow_seeds;
   logic [1:0][15:0] shadow_load;
+  logic [1:0][2:0] shadow_delay;
   logic tap_rd_req;
   logic [6:0] tap_rd_addr;
   logic tap_rd_gnt;
@@ -117,12 +119,15 @@ module tb_reg_port;
     .scale_exp_b(5'd0),
     .update_cycles(32'd0),
     .tap_seq_inc(1'b0),
+    .tap_delay(3'd0),
     .claim_valid(1'b0),
     .claim_set(1'b0),
     .seeds(seeds),
     .diag_load(diag_load),
+    .delay(decision_delay),
     .shadow_seeds(shadow_seeds),
     .shadow_load(shadow_load),
+    .shadow_delay(shadow_delay),
     .tap_rd_req(tap_rd_req),
     .tap_rd_addr(tap_rd_addr),
     .tap_rd_gnt(tap_rd_gnt),
@@ -525,6 +530,7 @@ module tb_reg_port;
     // plain accesses
     expect_reg(ADDR_ID, {16'hC4E5, 8'd1, 4'd0, 4'(LANES)}, "ID");
     expect_reg(ADDR_DIAG_LOAD, 32'h0100, "DIAG_LOAD reset");
+    expect_reg(ADDR_DELAY, 32'h0002, "DELAY reset");
     for (int t = 0; t < 4; t++) begin
       expect_reg(ADDR_SEED + 12'(t), 32'(t + 1), "SEED reset");
     end

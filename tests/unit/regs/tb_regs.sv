@@ -41,12 +41,15 @@ module tb_regs;
   logic [4:0] scale_exp_b = '0;
   logic [31:0] update_cycles = '0;
   logic tap_seq_inc = 1'b0;
+  logic [2:0] tap_delay = '0;
   logic claim_valid = 1'b0;
   logic claim_set = 1'b0;
   logic [3:0][22:0] seeds;
   logic [15:0] diag_load;
+  logic [2:0] delay;
   logic [1:0][3:0][22:0] shadow_seeds;
   logic [1:0][15:0] shadow_load;
+  logic [1:0][2:0] shadow_delay;
   logic tap_rd_req;
   logic [6:0] tap_rd_addr;
   logic tap_rd_gnt;
@@ -74,12 +77,15 @@ module tb_regs;
     .scale_exp_b(scale_exp_b),
     .update_cycles(update_cycles),
     .tap_seq_inc(tap_seq_inc),
+    .tap_delay(tap_delay),
     .claim_valid(claim_valid),
     .claim_set(claim_set),
     .seeds(seeds),
     .diag_load(diag_load),
+    .delay(delay),
     .shadow_seeds(shadow_seeds),
     .shadow_load(shadow_load),
+    .shadow_delay(shadow_delay),
     .tap_rd_req(tap_rd_req),
     .tap_rd_addr(tap_rd_addr),
     .tap_rd_gnt(tap_rd_gnt),
@@ -129,6 +135,15 @@ module tb_regs;
   function automatic logic [63:0] tap_word(input logic signed [23:0] i, input logic signed [23:0] q);
     return {32'(q), 32'(i)};
   endfunction
+
+  // one increment of the tap write sequence, with the correlator's delay beside it
+  task automatic tap_seq_pulse(input logic [2:0] value);
+    @(negedge clk);
+    tap_delay = value;
+    tap_seq_inc = 1'b1;
+    @(negedge clk);
+    tap_seq_inc = 1'b0;
+  endtask
 
   // one access through the crossing signals, driven in the core clock
   longint ack_edge;
@@ -209,8 +224,8 @@ module tb_regs;
 
   logic [31:0] value;
   logic [31:0] value_q;
-  logic [11:0] unmapped [13] = '{12'h002, 12'h003, 12'h009, 12'h00F, 12'h015, 12'h017, 12'h01D,
-                                 12'h01F, 12'h024, 12'h0FF, 12'h200, 12'h7FF, 12'hFFF};
+  logic [11:0] unmapped [15] = '{12'h002, 12'h003, 12'h00A, 12'h00B, 12'h00D, 12'h00F, 12'h016,
+                                 12'h017, 12'h01E, 12'h01F, 12'h024, 12'h0FF, 12'h200, 12'h7FF, 12'hFFF};
 
   initial begin
     repeat (5) @(negedge clk);
@@ -224,18 +239,24 @@ module tb_regs;
       expect_reg(ADDR_SEED + 12'(t), 32'(t + 1), "SEED reset");
     end
     expect_reg(ADDR_DIAG_LOAD, 32'h0100, "DIAG_LOAD reset");
+    expect_reg(ADDR_DELAY, 32'd2, "DELAY reset");
     for (int p = 0; p < 2; p++) begin
       for (int t = 0; t < 4; t++) begin
         expect_reg(ADDR_SHADOW + 12'(8 * p + t), 32'd0, "SHADOW_SEED reset");
       end
       expect_reg(ADDR_SHADOW + 12'(8 * p + 4), 32'd0, "SHADOW_LOAD reset");
+      expect_reg(ADDR_SHADOW + 12'(8 * p + 5), 32'd0, "SHADOW_DELAY reset");
     end
     expect_reg(ADDR_UPDATES, 32'd0, "UPDATES reset");
     expect_reg(ADDR_SCALE, 32'd0, "SCALE reset");
     expect_reg(ADDR_TAP_SEQ, 32'd0, "TAP_SEQ reset");
     expect_reg(ADDR_UPDATE_CYCLES, 32'd0, "UPDATE_CYCLES reset");
-    if (seeds !== {23'd4, 23'd3, 23'd2, 23'd1} || diag_load !== 16'h0100) begin
-      $display("ERROR live seed or load outputs after reset");
+    if (seeds !== {23'd4, 23'd3, 23'd2, 23'd1} || diag_load !== 16'h0100 || delay !== 3'd2) begin
+      $display("ERROR live seed, load or delay outputs after reset");
+      errors++;
+    end
+    if (shadow_delay !== '0) begin
+      $display("ERROR shadow delay outputs after reset");
       errors++;
     end
 
@@ -244,6 +265,8 @@ module tb_regs;
       write_reg(unmapped[i], 32'hFFFF_FFFF);
       expect_reg(unmapped[i], 32'd0, "unmapped");
     end
+    expect_reg(ADDR_DIAG_LOAD, 32'h0100, "DIAG_LOAD after unmapped writes");
+    expect_reg(ADDR_DELAY, 32'd2, "DELAY after unmapped writes");
 
     // read-write registers keep their own bits
     for (int t = 0; t < 4; t++) begin
@@ -258,6 +281,15 @@ module tb_regs;
       end
     end
     expect_reg(ADDR_DIAG_LOAD, 32'h8765, "DIAG_LOAD");
+    for (int d = 0; d < 8; d++) begin
+      write_reg(ADDR_DELAY, 32'hFFFF_FFF8 | 32'(d ^ 3));
+      expect_reg(ADDR_DELAY, 32'(d ^ 3), "DELAY");
+      if (delay !== 3'(d ^ 3)) begin
+        $display("ERROR delay output %0d", d ^ 3);
+        errors++;
+      end
+    end
+    write_reg(ADDR_DELAY, 32'h0000_0005);
 
     // read-only registers ignore writes
     write_reg(ADDR_ID, 32'h0);
@@ -267,10 +299,14 @@ module tb_regs;
     write_reg(ADDR_UPDATE_CYCLES, 32'h55);
     write_reg(ADDR_SHADOW, 32'h55);
     write_reg(ADDR_SHADOW + 12'h4, 32'h55);
+    write_reg(ADDR_SHADOW + 12'h5, 32'h55);
+    write_reg(ADDR_SHADOW + 12'hD, 32'h55);
     expect_reg(ADDR_ID, {16'hC4E5, 8'd1, 4'd0, 4'(LANES)}, "ID after write");
     expect_reg(ADDR_UPDATES, 32'd0, "UPDATES after write");
     expect_reg(ADDR_TAP_SEQ, 32'd0, "TAP_SEQ after write");
     expect_reg(ADDR_SHADOW, 32'd0, "SHADOW after write");
+    expect_reg(ADDR_SHADOW + 12'h5, 32'd0, "SHADOW_DELAY set 0 after write");
+    expect_reg(ADDR_SHADOW + 12'hD, 32'd0, "SHADOW_DELAY set 1 after write");
 
     // shadows are copied when a set is claimed
     @(negedge clk);
@@ -282,6 +318,8 @@ module tb_regs;
       write_reg(ADDR_SEED + 12'(t), 32'(100 + t));
     end
     write_reg(ADDR_DIAG_LOAD, 32'h0042);
+    write_reg(ADDR_DELAY, 32'h0000_0006);
+    expect_reg(ADDR_SHADOW + 12'hD, 32'd5, "SHADOW_DELAY set 1 after a DELAY write");
     @(negedge clk);
     claim_valid = 1'b1;
     claim_set = 1'b0;
@@ -301,6 +339,21 @@ module tb_regs;
       $display("ERROR shadow load outputs");
       errors++;
     end
+    expect_reg(ADDR_SHADOW + 12'h5, 32'd6, "SHADOW_DELAY set 0");
+    expect_reg(ADDR_SHADOW + 12'hD, 32'd5, "SHADOW_DELAY set 1");
+    if (shadow_delay[0] !== 3'd6 || shadow_delay[1] !== 3'd5) begin
+      $display("ERROR shadow delay outputs");
+      errors++;
+    end
+    write_reg(ADDR_DELAY, 32'h0000_0001);
+    @(negedge clk);
+    claim_valid = 1'b1;
+    claim_set = 1'b1;
+    @(negedge clk);
+    claim_valid = 1'b0;
+    expect_reg(ADDR_SHADOW + 12'h5, 32'd6, "SHADOW_DELAY set 0 after a claim of set 1");
+    expect_reg(ADDR_SHADOW + 12'hD, 32'd1, "SHADOW_DELAY set 1 claimed again");
+    expect_reg(ADDR_DELAY, 32'd1, "DELAY after the claims");
 
     // read-only sources
     @(negedge clk);
@@ -320,13 +373,29 @@ module tb_regs;
     engine_busy = 1'b0;
     set_busy = 2'b00;
     wgt_pending = 1'b0;
-    repeat (3) begin
-      @(negedge clk);
-      tap_seq_inc = 1'b1;
-      @(negedge clk);
-      tap_seq_inc = 1'b0;
-    end
-    expect_reg(ADDR_TAP_SEQ, 32'd3, "TAP_SEQ");
+
+    // TAP_SEQ takes the delay with the first increment of an update only
+    tap_seq_pulse(3'd6);
+    expect_reg(ADDR_TAP_SEQ, 32'h0006_0001, "TAP_SEQ while the taps are written");
+    tap_seq_pulse(3'd1);
+    expect_reg(ADDR_TAP_SEQ, 32'h0006_0002, "TAP_SEQ after an update");
+    tap_seq_pulse(3'd3);
+    tap_delay = 3'd7;
+    expect_reg(ADDR_TAP_SEQ, 32'h0003_0003, "TAP_SEQ of the next update");
+    tap_seq_pulse(3'd0);
+    expect_reg(ADDR_TAP_SEQ, 32'h0003_0004, "TAP_SEQ after the next update");
+
+    // the count wraps at 16 bits without reaching the delay field
+    @(negedge clk);
+    tap_delay = 3'd6;
+    tap_seq_inc = 1'b1;
+    repeat (65536 - 5) @(negedge clk);
+    tap_seq_inc = 1'b0;
+    expect_reg(ADDR_TAP_SEQ, 32'h0006_FFFF, "TAP_SEQ before the wrap");
+    tap_seq_pulse(3'd2);
+    expect_reg(ADDR_TAP_SEQ, 32'h0006_0000, "TAP_SEQ after the wrap");
+    tap_seq_pulse(3'd4);
+    expect_reg(ADDR_TAP_SEQ, 32'h0004_0001, "TAP_SEQ first increment after the wrap");
 
     // sticky flags and write-one-to-clear
     @(negedge clk);
@@ -433,6 +502,11 @@ module tb_regs;
     if (cross_ack !== 1'b0 || diag_load !== 16'h0042) begin
       $display("ERROR one-cycle request was performed");
       errors++;
+    end
+
+    // unmapped addresses again, now that every register holds a value
+    foreach (unmapped[i]) begin
+      expect_reg(unmapped[i], 32'd0, "unmapped at the end");
     end
 
     if (errors == 0) begin
