@@ -62,6 +62,9 @@ package chest_pkg;
   localparam logic [LOAD_WIDTH-1:0] LOAD_RESET = 16'h0100;
   localparam logic [DELAY_WIDTH-1:0] DELAY_RESET = 3'd2;
 
+  // cycles from a sample at the pins to its buffer write and the completion pulse
+  localparam int CAPTURE_LATENCY = 2;
+
   // internal reset timing, in cycles of the domain's clock
   localparam int CORE_RESET_DELAY = 32;
   localparam int CORE_RESET_STRETCH = 32;

@@ -220,9 +220,11 @@ module chest_wgt_out
     end
   end
 
+  // the start pulse comes CAPTURE_LATENCY cycles after the last sample was at the pins,
+  // and the figure counts from the pins
   always_ff @(posedge clk) begin
     if (upd_start) begin
-      start_time[start_write] <= now;
+      start_time[start_write] <= now - 32'(CAPTURE_LATENCY);
     end
   end
 

@@ -263,9 +263,9 @@ module tb_wgt_out;
         end
       end
       if (current > 0 && cycle - accept_cycle[current - 1] == 3) begin
-        if (updates !== 32'(current) || update_cycles !== 32'(accept_cycle[current - 1] - start_cycle[current - 1])) begin
+        if (updates !== 32'(current) || update_cycles !== 32'(accept_cycle[current - 1] - start_cycle[current - 1] + chest_pkg::CAPTURE_LATENCY)) begin
           $display("ERROR %0d: UPDATES %0d UPDATE_CYCLES %0d, expected %0d and %0d", cycle, updates,
-                   update_cycles, current, accept_cycle[current - 1] - start_cycle[current - 1]);
+                   update_cycles, current, accept_cycle[current - 1] - start_cycle[current - 1] + chest_pkg::CAPTURE_LATENCY);
           errors++;
         end
       end
