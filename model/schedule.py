@@ -357,7 +357,6 @@ def build_factor_update(s, group, u0, r0):
     periods = 4 * J
     for m in range(periods):
         k = m
-        K = k // 4
         for p in range(4):
             access = u0 + 4 * m + p - 4 - READ_LAT
             pivot_row = group.column(p)
@@ -509,7 +508,6 @@ def build_substitution(s, start, forward, half):
     s.mark(s.phase + "_start", start)
     rows = list(range(SIZE)) if forward else list(range(SIZE - 1, -1, -1))
     groups = [rows[a:a + lanes] for a in range(0, SIZE, lanes)]
-    solved_name = "y" if forward else "w"
     solved = []
     last_row = None
     for index, group in enumerate(groups):
@@ -962,7 +960,7 @@ def self_test(samples, seeds, load, delay):
         s.lat_rsqrt += 1
 
     def double_read(s):
-        cycle, index = find(s, "write", lambda item: item[0] == "cov1")
+        cycle, _ = find(s, "write", lambda item: item[0] == "cov1")
         s.read(cycle, "cov1", 0, "A0", ("R", 4, 0))
 
     rejected("a factor product left out", drop_mac)
