@@ -292,14 +292,15 @@ Engine schedule
 The sequencer keeps every single-port macro to one access a cycle by the
 construction of its schedule, and each SRAM wrapper asserts it.
 
-* **Covariance.** Pass p gives lane n the element number p * LANES + n of the
-  lower triangle, in column order (column 0 rows 0 to 31, then column 1 rows 1
-  to 31 and so on). A pass reads samples 128 to 255 of the four streams in
-  lockstep into the snapshot register, and each lane multiplies two of its 32
-  elements every cycle. Samples 121 to 127 are read once at the start of the
-  update into a priming copy, which preloads the delay line before each pass.
-  The lanes alternate two accumulators between passes and write each finished
-  element during the next pass, one lane a cycle.
+* **Covariance.** Each pass gives every lane one element of the lower
+  triangle, taken in the order of :doc:`schedule` (by lag, so the snapshot
+  operands come from two rotators rather than a multiplexer for each lane). A
+  pass reads samples 128 to 255 of the four streams in lockstep into the
+  snapshot register, and each lane multiplies two of its 32 elements every
+  cycle. Samples 121 to 127 are read once at the start of the update into a
+  priming copy, which preloads the delay line before each pass. A pass takes
+  129 cycles, one of which reads out the lane's finished element, and each
+  finished element is written during the next pass.
 * **Factor.** Block column J = 0 to 7 is processed in groups of up to LANES
   consecutive rows, starting at row 4 J. A lane holds the four columns of its
   row in its four accumulators. It first preloads them, then subtracts the
