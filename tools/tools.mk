@@ -1,0 +1,7 @@
+# synthesis: gatesyn, by its own Tcl script
+SYNTHESIS = gatesyn tools/synth.tcl
+
+# layout stages: laypnr runs the flow's OpenROAD Tcl
+LAYOUT = laypnr -threads $(THREADS) -no_splash -exit
+
+TOOL_VERSIONS = gatesyn --version; laypnr -version
