@@ -1,0 +1,164 @@
+source [file join [file dirname [info script]] common.tcl]
+
+read_libraries
+read_verilog $::env(NETLIST)
+link_design $::env(TOP)
+prepare_timing
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+
+# area of the scan netlist: every flop counts at its scan twin's size
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set twin [scan_twin [$master getName]]
+  if {$twin ne ""} {
+    set master [$db findMaster $twin]
+  }
+  set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+
+# outline
+foreach lib [$db getLibs] {
+  set site [$lib findSite $place_site]
+  if {$site ne "NULL"} break
+}
+set row_height [um [$site getHeight]]
+set site_width [um [$site getWidth]]
+
+# the die is outline_aspect times as wide as high, and its core holds cells and macros at core_utilization
+set core_area [expr {($cell_area + $macro_area) / $core_utilization}]
+set skew [expr {2 * $core_margin * ($outline_aspect - 1)}]
+set height [expr {(sqrt($skew * $skew + 4 * $outline_aspect * $core_area) - $skew) / (2 * $outline_aspect)}]
+set rows [expr {int(round($height / $row_height))}]
+set sites [expr {int(round(($outline_aspect * ($rows * $row_height + 2 * $core_margin) - 2 * $core_margin) / $site_width))}]
+set core_width [expr {$sites * $site_width}]
+set core_height [expr {$rows * $row_height}]
+set core_llx $core_margin
+set core_lly $core_margin
+set core_urx [expr {$core_margin + $core_width}]
+set core_ury [expr {$core_margin + $core_height}]
+initialize_floorplan -site $place_site \
+  -die_area [list 0 0 [expr {$core_urx + $core_margin}] [expr {$core_ury + $core_margin}]] \
+  -core_area [list $core_llx $core_lly $core_urx $core_ury]
+source $platform/openRoad/make_tracks.tcl
+set_routing_layers -signal $signal_layers
+
+proc place_fixed {inst x y orientation} {
+  global core_ury
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
+
+  # the snap to the M4 tracks can lift a macro over the north edge: step it back by whole pitches
+  set box [$inst getBBox]
+  set over [expr {[um [$box yMax]] - $core_ury}]
+  if {$over > 1e-6} {
+    set pitch [um [[[ord::get_db_tech] findLayer M4] getPitch]]
+    set y [expr {[um [$box yMin]] - ceil($over / $pitch) * $pitch}]
+    $inst setPlacementStatus PLACED
+    place_macro -macro_name [$inst getName] -location [list [um [$box xMin]] $y] -orientation $orientation -exact
+  }
+  $inst setPlacementStatus FIRM
+}
+
+proc width_of {inst} { um [[$inst getMaster] getWidth] }
+proc height_of {inst} { um [[$inst getMaster] getHeight] }
+
+set pilots [find_macros fakeram7_256x32 *u_pilot*]
+set banks [find_macros fakeram7_128x64 *u_cov*]
+set taps [find_macros fakeram7_128x64 *u_taps*]
+set subs [find_macros fakeram_256x64 *u_sub*]
+foreach {group expected} [list pilots 8 banks 8 taps 1 subs 1] {
+  if {[llength [set $group]] != $expected} {
+    error "floorplan: found [llength [set $group]] $group macros, expected $expected"
+  }
+}
+set taps [lindex $taps 0]
+set subs [lindex $subs 0]
+
+# pilot buffers: four mirrored pairs along the south edge, pins facing into a channel that opens north;
+# the row starts clear of the corner, where the clk_core trunk enters
+set x [expr {$core_llx + $clock_trunk_space}]
+foreach {west east} $pilots {
+  set width [width_of $west]
+  place_fixed $west $x $core_lly MY
+  place_fixed $east [expr {$x + $width + $pilot_channel}] $core_lly R0
+  set x [expr {$x + 2 * $width + $pilot_channel + 2 * $macro_halo}]
+}
+set pilot_end [expr {$x - 2 * $macro_halo}]
+set pilot_top [expr {$core_lly + [height_of [lindex $pilots 0]]}]
+
+# covariance banks: four mirrored pairs along the north edge, channels opening south, centred
+set width [width_of [lindex $banks 0]]
+set bank_height [height_of [lindex $banks 0]]
+set row_width [expr {4 * (2 * $width + $cov_channel) + 6 * $macro_halo}]
+if {$row_width > $core_width} {
+  error "floorplan: the covariance row needs $row_width um, the core is $core_width um wide"
+}
+set x [expr {$core_llx + ($core_width - $row_width) / 2}]
+set y [expr {$core_ury - $bank_height}]
+foreach {west east} $banks {
+  place_fixed $west $x $y R180
+  place_fixed $east [expr {$x + $width + $cov_channel}] $y MX
+  set x [expr {$x + 2 * $width + $cov_channel + 2 * $macro_halo}]
+}
+set bank_bottom $y
+
+# taps and substitution banks stacked on the east edge, pins facing west; the weight pins go
+# between the stack and the covariance row
+set weight_ports [ports_matching wgt_*]
+set weight_span [expr {[llength $weight_ports] * $weight_pin_pitch + 4 * $macro_halo}]
+set stack_height [expr {[height_of $subs] + 2 * $macro_halo + [height_of $taps]}]
+set stack_top [expr {min($core_lly + ($core_height + $stack_height) / 2, $bank_bottom - 2 * $macro_halo - $weight_span)}]
+set stack_bottom [expr {$stack_top - $stack_height}]
+if {$stack_bottom < $pilot_top + 2 * $macro_halo} {
+  error "floorplan: the east stack does not fit between the pilot row and the weight pins"
+}
+place_fixed $subs [expr {$core_urx - [width_of $subs]}] [expr {$stack_top - [height_of $subs]}] R0
+place_fixed $taps [expr {$core_urx - [width_of $taps]}] $stack_bottom R0
+
+if {$pilot_end + 2 * $macro_halo > $core_urx - [width_of $subs]} {
+  error "floorplan: the pilot row runs into the east stack"
+}
+# rows, end caps and taps, with the halo kept free around every macro
+tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
+  -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+# clk_core at the south-west corner, where the modem's clock spine ends, rst_core_n beside it
+place_pin -pin_name clk_core -layer $pin_layer_vertical -location [list [expr {$core_llx + $clock_pin_offset}] 0] \
+  -force_to_die_boundary
+place_pin -pin_name rst_core_n -layer $pin_layer_vertical \
+  -location [list [expr {$core_llx + $core_reset_pin_offset}] 0] -force_to_die_boundary
+
+# samples on the west edge just north of the pilot row
+set low [expr {$pilot_top + $macro_halo}]
+set_io_pin_constraint -pin_names [ports_matching smp_*] -region left:$low-[expr {$low + $sample_pin_span}]
+
+# weights on the east edge above the stack
+set low [expr {$stack_top + $macro_halo}]
+set_io_pin_constraint -pin_names $weight_ports -region right:$low-[expr {$bank_bottom - $macro_halo}]
+
+# register port, its clock and reset, and scan on the east half of the south edge
+set low [expr {max($pilot_end + 2 * $macro_halo, ($core_urx + $core_margin) / 2)}]
+set high [expr {$core_urx - [width_of $subs] / 2}]
+set_io_pin_constraint -pin_names [ports_matching {reg_* clk_reg rst_reg_n scan_*}] -region bottom:$low-$high
+
+place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
+
+file mkdir $out/floorplan
+set report [open $out/floorplan/floorplan.rpt w]
+puts $report [format "cell area (scan netlist)  %.1f um2" $cell_area]
+puts $report [format "macro area                %.1f um2" $macro_area]
+puts $report [format "core                      %.3f x %.3f um (%d rows of %d sites)" $core_width $core_height $rows $sites]
+puts $report [format "utilization               %.2f %%" [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
+puts $report [format "aspect                    %.3f die, %.3f core" \
+  [expr {($core_width + 2 * $core_margin) / ($core_height + 2 * $core_margin)}] [expr {$core_width / $core_height}]]
+close $report
+
+save_checkpoint floorplan

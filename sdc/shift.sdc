@@ -1,0 +1,82 @@
+# times in ps, capacitances in fF, as in the kit's Liberty
+
+# core clock from the tester, 100 MHz
+create_clock -name clk_core -period 10000 [get_ports clk_core]
+set_clock_uncertainty -setup 25 [get_clocks clk_core]
+set_clock_uncertainty -hold 8 [get_clocks clk_core]
+
+# register port clock from the tester, 100 MHz
+create_clock -name clk_reg -period 10000 [get_ports clk_reg]
+set_clock_uncertainty -setup 25 [get_clocks clk_reg]
+set_clock_uncertainty -hold 8 [get_clocks clk_reg]
+
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+
+# scan_en is high in the shift mode: every flop takes its scan input and every clock gate is open
+set_case_analysis 1 [get_ports scan_en]
+
+# drivers and loads
+set_driving_cell -lib_cell BUFx8_ASAP7_75t_L -pin Y [get_ports {clk_core clk_reg}]
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs -no_clocks]
+set_load 4 [all_outputs]
+set_load 10 [get_ports {reg_ack reg_rdata[*] scan_out[*]}]
+
+# on-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# the SRAMs have a typical view only
+set sram_cells [get_lib_cells {*/fakeram7_256x32 */fakeram7_128x64 */fakeram_256x64}]
+set_timing_derate -early 0.90 -cell_delay $sram_cells
+set_timing_derate -late 1.10 -cell_delay $sram_cells
+
+source /opt/signoff/sdc.tcl
+
+# scan chains: 0 to 14 on clk_core, 15 on clk_reg
+set core [at_mean_arrival clk_core]
+set reg [at_mean_arrival clk_reg]
+set core_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]
+                               scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14]}]
+set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]
+                                scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14]}]
+set_input_delay {*}$core -max 3000 $core_scan_in
+set_input_delay {*}$core -min 0 $core_scan_in
+set_output_delay {*}$core -max 3000 $core_scan_out
+set_output_delay {*}$core -min 0 $core_scan_out
+set_input_delay {*}$reg -max 3000 [get_ports {scan_in[15]}]
+set_input_delay {*}$reg -min 0 [get_ports {scan_in[15]}]
+set_output_delay {*}$reg -max 3000 [get_ports {scan_out[15]}]
+set_output_delay {*}$reg -min 0 [get_ports {scan_out[15]}]
+
+# functional ports, which the tester holds still while shifting
+set functional_inputs [get_ports {smp_* wgt_ready reg_req reg_write reg_addr[*] reg_wdata[*]}]
+set functional_outputs [get_ports {wgt_valid wgt_data[*] wgt_last reg_ack reg_rdata[*]}]
+# the functional inputs are held still while shifting, so their paths are only bounded to one core period
+set_max_delay 833 -ignore_clock_latency -from $functional_inputs
+# held functional inputs have no hold requirement while shifting
+set_false_path -hold -from $functional_inputs
+# nothing reads the functional outputs while shifting, so their paths are only bounded to one core period
+set_max_delay 833 -ignore_clock_latency -to $functional_outputs
+# the functional outputs have no reader while shifting, so they have no hold check
+set_false_path -hold -to $functional_outputs
+
+# crossings between the asynchronous clocks
+# no chain crosses between the clocks; the functional crossings still enter synchronizers or are held
+# under a synchronized request, so one core period bounds them in this mode too
+set_max_delay 833 -ignore_clock_latency -from [get_clocks clk_reg] -to [get_clocks clk_core]
+# no hold check from clk_reg into the core: the synchronizers and the held data take any arrival
+set_false_path -hold -from [get_clocks clk_reg] -to [get_clocks clk_core]
+# the acknowledge, read data and core reset into clk_reg, bounded as in the functional mode
+set_max_delay 833 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_reg]
+# no hold check from the core into clk_reg, for the same reason
+set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_reg]
+
+# asynchronous resets
+# rst_core_n and rst_reg_n have no clock and enter two-flop synchronizers, so they are bounded like a crossing
+set_max_delay 833 -ignore_clock_latency -from [get_ports {rst_core_n rst_reg_n}]
+# the reset synchronizers take any arrival, so the resets have no hold check
+set_false_path -hold -from [get_ports {rst_core_n rst_reg_n}]
