@@ -1,0 +1,106 @@
+Floorplan, clocking and power
+=============================
+
+The data flows from west to east. Samples enter on the west edge into the
+pilot buffers along the south edge, the engine in the centre reads the
+covariance banks along the north edge, and the weights leave on the east edge
+beside the taps and substitution banks. The layout scripts in ``flow/`` find
+every macro and port by query (master name and instance path), and their
+settings are in ``flow/settings.tcl``.
+
+Outline
+-------
+
+The core is sized so that the standard cells of the scan netlist (every flop
+counted at its scan flop's size) and the 18 macros fill 56% of it, and the
+die, with a margin of 2.16 um on each side, is 1.3 times as wide as high.
+With the core height h, the margin m and the aspect 1.3, the die condition
+1.3 (h + 2m) = w + 2m gives the core width w, and w h = area / 0.56 gives
+
+    h = (sqrt(s^2 + 4 * 1.3 * A) - s) / (2 * 1.3),   s = 2m (1.3 - 1)
+
+rounded to whole rows of 0.27 um and whole sites of 0.054 um. The outline is
+not yet frozen. The trial netlist at six lanes gives:
+
+================= =================== =====================================
+Quantity          Value               Source
+================= =================== =====================================
+Cell area         14,236.7 um2        scan netlist, ``floorplan.rpt``
+Macro area        6,761.6 um2         8 x 351.1 + 9 x 361.2 + 702.2 um2
+Core              221.4 x 169.3 um    627 rows of 4,100 sites
+Die               225.7 x 173.6 um    aspect 1.300
+Utilization       56.0%               at the floorplan
+================= =================== =====================================
+
+Macros
+------
+
+Every signal pin of the kit's macros lies on M4 along the left edge in R0, the
+long edge. The macros are placed in mirrored pairs, so that the two pin edges
+of a pair face each other across a channel.
+
+=============== ====================== ===========================================
+Group           Place                  Orientation and channel
+=============== ====================== ===========================================
+Pilot buffers   a row along the south  pairs MY and R0, 12 um channel opening
+                edge, starting 20 um   north toward the capture, snapshot and
+                east of the corner     correlator
+Covariance      a row along the north  pairs R180 and MX, 14 um channel opening
+banks           edge, centred          south toward the crossbar
+Taps and        stacked on the east    R0, pins facing west into the core
+substitution    edge
+=============== ====================== ===========================================
+
+The gap at the south-west corner leaves the ``clk_core`` trunk a path into the
+core. Each macro keeps a 2 um halo free of cells, and the rows beside the
+macros still reach a tap cell within 25 um.
+
+Pins
+----
+
+=============================== ============ =================================
+Ports                           Edge         Place
+=============================== ============ =================================
+``clk_core``, ``rst_core_n``    south        at the south-west corner
+``smp_*``                       west         just north of the pilot row
+``wgt_*``                       east         between the east stack and the
+                                             covariance row
+``reg_*``, ``clk_reg``,         south        east half
+``rst_reg_n``, ``scan_*``
+=============================== ============ =================================
+
+Signals route on M2 to M7, and M1 carries cell pins and rails. M8 and M9 carry
+only the supply mesh.
+
+Power grid
+----------
+
+Rails run on M1 and M2 at the row pitch. Straps on M5 (5.4 um pitch), M6 (5.4
+um) and M7 (10.8 um) reach the rails, and a mesh on M8 and M9 (1.6 um wide,
+10.8 um pitch) carries the current. Every SRAM has M5 straps of its own across
+it at a 2.16 um pitch, joined to its M4 supply pins and to the M6 straps. The
+vias above M6 are given an explicit cut pitch, since the default arrays break
+the cut spacing rules there.
+
+The block is fed from package bumps on its own M9, at a 50 um pitch for each
+rail. No other level's grid lies between them and the block, so the whole 3%
+static drop limit is the block's.
+
+Clocking
+--------
+
+``clk_core`` enters at the south-west corner, where the modem's clock spine
+ends. The tree runs a trunk to the centre and balances the flops, the clock
+gates and the 18 macro clock pins, within 380 ps of insertion delay and 60 ps
+of skew at every corner. ``clk_reg`` enters on the south edge and clocks only
+the register front end (121 flops).
+
+Scan
+----
+
+The flops are swapped for scan flops after the floorplan and stitched by
+location after global placement into 16 chains. Chains 0 to 14 hold the
+``clk_core`` flops, balanced to within one flop, and chain 15 holds the
+``clk_reg`` flops. The kit's scan flop has only an inverted output, so each
+chain inverts at every stage. No chain ends on the first stage of a
+synchronizer.
