@@ -71,7 +71,10 @@
    "+test=regwrite",
    "+test=tapread",
    "+test=preamble",
-   "+test=limits"
+   "+test=limits",
+   "+test=small",
+   "+test=reset_core +reg_phase_ns=0.523 +seed=2",
+   "+test=small +reg_phase_ns=3.911 +seed=3"
   ],
   "timescale": "1ns/1ps"
  },

@@ -90,18 +90,22 @@ the table in :doc:`design_review`.
        3,000 + 84,000 / LANES.
      - R1, R2, R6, R11, R14, R16
    * - ``test=backpressure``
-     - workload, 3 to 5
+     - limits 0, 2 and 5
      - ``wgt_ready`` low from beat 5 of update 0 until update 2's
        substitution must wait for update 0 (three update bounds after its
        preamble end), then random at 10%, so update 1 leaves during update
        2's substitution. All beats, held beats stable, STATUS weights
-       pending, SCALE of the held update, UPDATES.
+       pending, UPDATES, and SCALE of the held update and of each update on
+       the port. The three updates differ in SCALE in most bits, and the
+       second has zero weights, so a beat of the wrong update shows.
      - R3, R15
    * - ``test=reset_core``
      - small
      - Eight core reset pulses of 1 to 16 cycles, each falling between just
        after a request goes up and just after its acknowledge is due, with an
-       update running and a preamble in capture. A read of SEED0 or a write
+       update running and a preamble in capture. The pulses fall at 2% to 90%
+       of the update bound after the update's preamble, so they meet the
+       covariance, the factor, the substitution and the output. A read of SEED0 or a write
        of SEED3 is caught and must complete on the right side of the reset.
        Then an access in the first ``clk_reg`` cycle after the reset and a
        preamble from the first core cycle after it (flagged short). A
@@ -177,9 +181,10 @@ counted from the edge that takes the 256th preamble sample to the edge that
 accepts the last beat, which is the number of cycles from the cycle after the
 sample to the cycle of the beat.
 
-The eleven runs simulate about 711,000 core cycles in all. On the RTL they
-took 3.1 s and 6.4 s together in two runs of the sign-off command's bench
-check on the shared project machine, against its limit of 40 s.
+The eleven runs simulate about 852,000 core cycles in all. In the sign-off
+command's bench check, run on a copy of the project with the RTL of the time,
+they took 8.5 s together on two cores of the shared project machine, against
+its limit of 40 s, and gave ``bench_update_cycles`` 16,046 at six lanes.
 
 Port checks
 -----------
@@ -238,6 +243,14 @@ port (``test=backpressure``), a shadow register left unmapped
 (``test=regwrite``), no TAP_Q latch (``test=tapread``), ``reg_ack`` not blocked
 during a core reset (``test=reset_core``) and a dropped preamble claiming a set
 released during it (``test=preamble``).
+
+The sign-off command's mutant check, run on the same copy, caught 25 of the
+30 mutants drawn over all modules (the bar is 26) and 17 of the 20 in control
+logic (the bar is 14). Each of the eight survivors left every register read,
+every accepted beat and every update time unchanged in all nine runs, when
+traced against a run without a mutant, so none of them showed at the ports
+in these runs. They need a test below the top level, or a proof that they
+change no output.
 
 Not covered
 -----------

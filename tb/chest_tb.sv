@@ -973,26 +973,39 @@ module chest_tb;
 
     // wgt_ready low from beat 5 of update 0 until update 2 waits at its
     // substitution, then random while update 1 leaves during that substitution
+    static task automatic check_scale_on_port(int seq, int update);
+      logic [31:0] value;
+      reg_rd(ADDR_SCALE, value);
+      if (updates_done == seq && value !== scale_mem[update])
+        fail($sformatf("SCALE with update %0d on the port: expected 0x%04h, got 0x%04h", seq, scale_mem[update],
+                       value));
+    endtask
+
     static task automatic test_backpressure();
-      int base;
+      int limits;
+      int update [3];
       int pid;
       logic [31:0] status;
       longint release_cycle;
-      base = load_case("workload");
-      if (base < 0) return;
-      base = base + 3;
+      limits = load_case("limits");
+      if (limits < 0) return;
+      // e_A 31, 0 and 30, e_b 20, 0 and 17, so each SCALE differs from the
+      // next in most bits; update 1 has zero weights, the others not
+      update[0] = limits;
+      update[1] = limits + 2;
+      update[2] = limits + 5;
       init_run();
       watchdog_cycles = core_cycle + 6 * update_bound() + 40000;
       hold_seq = 0;
       hold_beat = 5;
       ready_mode = READY_HIGH;
-      write_update_regs(base);
-      pid = queue_preamble(base);
+      write_update_regs(update[0]);
+      pid = queue_preamble(update[0]);
       wait_first_sample(pid);
-      write_update_regs(base + 1);
-      pid = queue_preamble(base + 1);
+      write_update_regs(update[1]);
+      pid = queue_preamble(update[1]);
       wait_first_sample(pid);
-      write_update_regs(base + 2);
+      write_update_regs(update[2]);
 
       // the third preamble takes the first set once the correlator releases it
       forever begin
@@ -1000,38 +1013,57 @@ module chest_tb;
         if (!status[BUSY_SET0] || !status[BUSY_SET1]) break;
         wait_cycles(50);
       end
-      pid = queue_preamble(base + 2);
+      pid = queue_preamble(update[2]);
       wait_preamble_end(pid);
 
       wait_first_valid(0);
       while (seq_beats[0] < 5) @(posedge clk_core);
-      reg_check(ADDR_SCALE, scale_mem[base], "SCALE with update 0 on the port");
+      reg_check(ADDR_SCALE, scale_mem[update[0]], "SCALE with update 0 on the port");
       release_cycle = seq_end_cycle[0] + 3 * update_bound();
       $display("wgt_ready low from beat 5 of update 0 at cycle %0d until cycle %0d", core_cycle, release_cycle);
       wait_until_cycle(release_cycle - 2000);
       reg_rd(ADDR_STATUS, status);
       if (!status[WEIGHTS_PENDING])
         fail($sformatf("STATUS 0x%08h: weights pending not set while a beat waits", status));
-      reg_check(ADDR_SCALE, scale_mem[base], "SCALE with update 0 held on the port");
+      reg_check(ADDR_SCALE, scale_mem[update[0]], "SCALE with update 0 held and update 1 solved");
       reg_check(ADDR_UPDATES, 32'd0, "UPDATES while update 0 is held");
       if (seq_beats[0] != 5) fail($sformatf("%0d beats of update 0 accepted while wgt_ready was low", seq_beats[0]));
       wait_until_cycle(release_cycle);
       ready_permille = 100;
       ready_mode = READY_RANDOM;
-      wait_updates(1);
-      reg_check(ADDR_UPDATES, 32'd1, "UPDATES after update 0");
+
+      // SCALE follows the update whose beats are on the port
+      wait_first_valid(1);
+      check_scale_on_port(1, update[1]);
+      reg_check(ADDR_UPDATES, 32'd1, "UPDATES with update 1 on the port");
+
+      // update 1 stays on the port until update 2 has been solved
+      ready_permille = 10;
+      forever begin
+        reg_rd(ADDR_STATUS, status);
+        if (!status[BUSY_ENGINE] || updates_done > 1) break;
+        wait_cycles(50);
+      end
+      if (updates_done > 1) fail("update 1 left the port before update 2 was solved");
+      check_scale_on_port(1, update[1]);
+      ready_permille = 100;
+      wait_first_valid(2);
+      check_scale_on_port(2, update[2]);
       wait_updates(3);
       ready_mode = READY_HIGH;
       reg_rd(ADDR_STATUS, status);
       if (status[WEIGHTS_PENDING] || status[BUSY_ENGINE])
         fail($sformatf("STATUS 0x%08h after the last beat: engine busy or weights pending", status));
       reg_check(ADDR_UPDATES, 32'd3, "UPDATES after three updates");
-      reg_check(ADDR_SCALE, scale_mem[base + 2], "SCALE after the last update");
+      reg_check(ADDR_SCALE, scale_mem[update[2]], "SCALE after the last update");
       report_updates(0, 3, 1'b0);
     endtask
 
     // a core reset falling offset ns from where the acknowledge is expected,
-    // with an update running and a preamble in capture
+    // with an update running and a preamble in capture; the resets fall at
+    // points spread over the update, in percent of the update bound
+    static int placements [8] = '{2, 15, 40, 66, 72, 78, 84, 90};
+
     static task automatic reset_across_ack(int index, int width, real offset, real latency, int update);
       bit write_access;
       string kind;
@@ -1050,7 +1082,7 @@ module chest_tb;
       write_update_regs(update);
       pid = queue_preamble(update);
       wait_preamble_end(pid);
-      wait_cycles(200 + (index * 173) % 1200);
+      wait_cycles(int'(update_bound()) * placements[index] / 100);
       pid = queue_preamble(update, 256, 0, -1, 1'b0);
       wait_first_sample(pid);
       wait_cycles(40);
