@@ -121,7 +121,9 @@ and the test or run that covers it. Bench runs are named by their plusargs
      - A flop behind a clock gate that is closed when the synchronous reset
        arrives never sees the reset.
      - Every clock gate is forced open while its domain is in reset.
-     - The four-state reset simulation (not yet written).
+     - ``make reset-check``: the four-state reset simulation with every unit
+       idle, in which no control output is unknown after reset, and a checker
+       on every clock gate wrapper that counts the edges it passes in reset.
    * - R14
      - serious
      - Snapshot element d is the sample delayed by d, while tap l is the

@@ -269,3 +269,210 @@ Not covered
 * ``clk_reg`` starts at one phase in each run, eleven in all. The core reset
   run has eight pulse widths at each of its two phases, one long core reset
   and one during the output, and the register reset run five resets.
+
+Own checks
+----------
+
+Five checks beside those of the sign-off command are scripts of the project.
+Each has a make target, and ``make own-checks`` runs all five one after
+another and fails if any of them fails. A check reads the
+latest layout stage that holds what it needs: the netlist is the first of
+``build/flow/final``, ``eco``, ``fill``, ``route``, ``cts`` and
+``detail_place`` that exists (``CHECK_NETLIST``), and the layout with a clock
+tree is the first DEF of ``final``, ``eco``, ``fill``, ``route`` and ``cts``
+(``CLOCK_DEF``), with the SPEF beside it where there is one (``CLOCK_SPEF``).
+Every script prints what it checked and ends with a PASS or FAIL line. A
+missing file, a crash, a time-out or an output line that it cannot read fails
+it. The commands of the simulator and of the equivalence checker are kept in
+``tools/``. Each check uses at most four threads.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Target
+     - What is checked
+   * - ``scan-check``
+     - The chains are traced in the netlist from each ``scan_in`` through
+       scan flops, buffers and inverters to the ``scan_out`` of the same
+       index. Every scan flop must be on exactly one chain and no flop may
+       lack scan. The netlist is then simulated in four states without
+       delays, with cell models read from the kit's Liberty, the project's
+       models of the clock gate and the memories, ``scan_en`` high, both
+       clocks at 10 ns and every other input unknown (``tests/scan``). Chain i
+       gets a one in cycle i, then a pattern that alternates, then zeros,
+       each part 32 cycles longer than the longest chain. A chain of L flops
+       passes when its ``scan_out`` is unknown before cycle L and from then on
+       gives back its input of L cycles before, inverted when the flops and
+       inverters on the chain are odd in number. The scan flop has only an
+       inverting output, so every stage inverts.
+   * - ``reset-check``
+     - Four-state simulation of the RTL (``tests/reset``). Both reset inputs
+       are low from power-up for 64 ``clk_reg`` cycles, with no samples, no
+       request, ``wgt_ready`` and ``scan_en`` low, and then rise together.
+       After 64 more ``clk_reg`` cycles the 24 registers other than the taps
+       are read through the port, and ``wgt_valid``, ``wgt_last``,
+       ``reg_ack`` and ``scan_out`` are sampled in every core cycle for at
+       least 3,000 cycles. Every read must be acknowledged with a known value
+       and no sample may be unknown. A checker bound to every clock gate
+       wrapper requires the gated clock to follow its clock in the second half
+       of the power-up reset (R13). ``wgt_ready`` is held low because with it
+       high the output register clears itself whether or not it is reset.
+   * - ``vt-check``
+     - Standard cells of the netlist by flavour (``_SL``, ``_L``, ``_R``).
+       Tap, filler and decap cells and the memories are not counted. The
+       SLVT share must be at most 25%.
+   * - ``clock-check``
+     - One timing session for each of the SS, TT and FF corners, with
+       ``sdc/func.sdc``, propagated clocks and the SPEF, or wires estimated
+       from placement where there is none. The derates for on-chip variation
+       are removed, since timing applies them on top of the tree. From each
+       clock port the network is walked through buffers, inverters and clock
+       gates. The insertion delay is the latest arrival of the rising clock
+       at a register, memory or clock gate pin, counted from the port, and
+       the skew is the latest less the earliest arrival at the register and
+       memory pins. It fails above 380 ps or 60 ps, where a clock reaches its
+       pins through no buffer ("no clock tree"), where a clock pin has no
+       arrival and where a clock reaches a pin of any other cell.
+   * - ``equiv-check``
+     - The netlist is proved equal to the RTL with ``scan_en`` held low, the
+       scan outputs left out of both, both clocks named, clock gates taken
+       as enables and glitches on clocks and resets not looked for (two
+       asynchronous clocks). The RTL's unknown values (three reads past the
+       end of an array) may take any value. The proof is guided by the
+       intermediate netlists of synthesis. Synthesis does not keep these yet,
+       so the check runs the synthesis script once more to write them and
+       reports whether that netlist is the same as ``build/synth``'s. The
+       budget is 30 minutes, and only a proof passes.
+
+The figures below are from one run of ``make own-checks`` on the first
+layout routed through the ECO stage (``build/flow/final``, with the ECO
+stage's SPEF). The five checks took 6.8 minutes together.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 70 14
+
+   * - Target
+     - Figures
+     - Result
+   * - ``scan-check``
+     - 18,127 flops in 16 chains, 3,699 shift cycles. Chains 0 to 5 hold
+       1,201 flops and invert, 6 to 14 hold 1,200 and do not invert, and
+       chain 15 (``clk_reg``) holds 121 and inverts. Each gave its pattern
+       back after exactly its length.
+     - pass
+   * - ``reset-check``
+     - 24 of 24 registers read known values. 3,841 core cycles, none with an
+       unknown control output. Both clock gates passed all 153 clock edges in
+       reset.
+     - pass
+   * - ``vt-check``
+     - Of 98,539 cells, SLVT 0 (0%), LVT 28,812 (29.2%), RVT 69,727 (70.8%).
+     - pass
+   * - ``clock-check``
+     - See the table below.
+     - pass
+   * - ``equiv-check``
+     - Equivalent.
+     - pass
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 18 18 18 18
+
+   * - Corner
+     - Clock
+     - Buffers
+     - Insertion (ps)
+     - Skew (ps)
+     - Skew at flops (ps)
+   * - SS
+     - ``clk_core``
+     - 3,744
+     - 334.6
+     - 38.5
+     - 33.6
+   * - SS
+     - ``clk_reg``
+     - 26
+     - 123.6
+     - 11.7
+     - 11.7
+   * - TT
+     - ``clk_core``
+     - 3,744
+     - 251.6
+     - 28.5
+     - 24.3
+   * - TT
+     - ``clk_reg``
+     - 26
+     - 89.2
+     - 5.5
+     - 5.5
+   * - FF
+     - ``clk_core``
+     - 3,744
+     - 204.9
+     - 24.6
+     - 21.4
+   * - FF
+     - ``clk_reg``
+     - 26
+     - 70.4
+     - 4.0
+     - 4.0
+
+The latest ``clk_core`` pin at every corner is the clock of the taps memory.
+The memories have a typical view only, so their part of these figures is an
+estimate.
+
+Each check was seen to fail on a bad input, made in ``build/checks/bad``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 46 38
+
+   * - Target
+     - Bad input
+     - Outcome
+   * - ``scan-check``
+     - Final netlist with the scan enable of ``u_correlator.addr_q[1]``, the
+       first flop of chain 3, tied low.
+     - Chain 3 known only after 1,828 cycles, not inverted, 1,231 wrong bits.
+   * - ``reset-check``
+     - ``RESET_PATCH=tests/reset/gate_closed_in_reset.patch``: the reset
+       input of ``u_correlator_gate`` tied low.
+     - That gate passed none of 153 clock edges in reset.
+   * - ``reset-check``
+     - ``RESET_PATCH=tests/reset/wgt_valid_unreset.patch``: no reset of
+       ``wgt_valid`` and ``wgt_last``.
+     - Both unknown in all 3,841 cycles.
+   * - ``vt-check``
+     - Final netlist with every LVT cell and every RVT ``INVx1`` made SLVT.
+     - SLVT 39.5%.
+   * - ``clock-check``
+     - A DEF path that does not exist, and the placed DEF before the clock
+       tree.
+     - "no clock tree"; the placed DEF also missed both limits at every
+       corner (``clk_core`` 25,044 ps at SS).
+   * - ``equiv-check``
+     - Final netlist with the data input of the ``wgt_valid`` flop tied
+       low.
+     - No proof within the budget (about 20 minutes), so a failure.
+
+What these checks leave out:
+
+* Shift timing. The scan simulation has no delays, so hold on the chains
+  rests on the sign-off command's timing of the shift mode.
+* Resets of one domain alone and resets in traffic, which the bench covers
+  (``test=reset_core``, ``test=reset_reg``). The reset check starts from
+  power-up with both resets together.
+* In four-state simulation a clock gate whose enable is unknown still passes
+  clock edges, so a gate left closed in reset does not show as unknown
+  registers. The bound checker finds it instead. A register without a reset
+  that the idle design clears in its first cycle shows nothing either: this
+  was tried with ``beat_full`` of the weight output, which stayed known.
+* The SLVT share is counted in cells, not in area or leakage.
+* The proof covers the functional mode only, with ``scan_en`` low.
