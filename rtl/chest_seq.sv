@@ -373,6 +373,17 @@ module chest_seq
   assign frame_length = pivot_frame(cur, int'(fc_c)) ? 6'(PIVOT_FRAME) : 6'(FRAME);
   assign rndprod_slot = pivot_frame(cur, int'(fc_c)) ? 6'(6 + LAT_RSQRT) : 6'd6;
 
+  // covariance pass state, read by the event decode below
+  logic [4:0]             cov_rot_a;
+  logic [4:0]             cov_rot_b;
+  logic [LANES-1:0]       cov_step;
+  logic [LANES-1:0]       cov_valid;
+  logic [LANES-1:0]       cov_wrap;
+  logic [LANES-1:0]       cov_wvalid;
+  logic [LANES-1:0]       cov_wdiag;
+  logic [LANES-1:0][2:0]  cov_wbank;
+  logic [LANES-1:0][6:0]  cov_wword;
+
   // The deferred product of column 3 needs r of column 3, so the next group waits when that r comes
   // from this group's own rsqrt.
   always_comb begin
@@ -966,15 +977,6 @@ module chest_seq
   end
 
   // covariance: the lanes' elements of the next pass, and the write addresses of this one
-  logic [4:0]             cov_rot_a;
-  logic [4:0]             cov_rot_b;
-  logic [LANES-1:0]       cov_step;
-  logic [LANES-1:0]       cov_valid;
-  logic [LANES-1:0]       cov_wrap;
-  logic [LANES-1:0]       cov_wvalid;
-  logic [LANES-1:0]       cov_wdiag;
-  logic [LANES-1:0][2:0]  cov_wbank;
-  logic [LANES-1:0][6:0]  cov_wword;
   logic [9:0]             next_e;
 
   assign next_e = cov_priming ? 10'd0 : cov_e + 10'(LANES);
