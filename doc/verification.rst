@@ -68,7 +68,7 @@ expected, so any beat from them fails.
 Runs
 ----
 
-Each run uses one case. The review findings (R) and the checks are those of
+Each run uses one case, except the limits run, which streams three. The review findings (R) and the checks are those of
 the table in :doc:`design_review`.
 
 .. list-table::
@@ -149,9 +149,13 @@ the table in :doc:`design_review`.
        UPDATES.
      - R4
    * - ``test=limits``
-     - limits
-     - The six limit updates, as in the workload run: full-scale taps, zero
-       samples, saturated weights and the ends of rsqrt. Beats, taps, SCALE.
+     - limits, workload, regwrite
+     - The six limit updates (full-scale taps, zero samples, saturated
+       weights and the ends of rsqrt), then the six of the workload case and
+       the four of the regwrite case, as one stream of sixteen updates after
+       one core reset. Preamble k comes (613 k) mod 2,048 cycles later than
+       in the workload run, so the updates start at irregular times. Beats,
+       taps, SCALE, UPDATES and UPDATE_CYCLES of every update.
      - R14
    * - ``test=small``
      - small
@@ -181,10 +185,11 @@ counted from the edge that takes the 256th preamble sample to the edge that
 accepts the last beat, which is the number of cycles from the cycle after the
 sample to the cycle of the beat.
 
-The eleven runs simulate about 852,000 core cycles in all. In the sign-off
-command's bench check, run on a copy of the project with the RTL of the time,
-they took 8.5 s together on two cores of the shared project machine, against
-its limit of 40 s, and gave ``bench_update_cycles`` 16,046 at six lanes.
+The eleven runs simulate about 1,028,000 core cycles in all, 279,000 of them
+in the limits run. In the sign-off command's bench check (run with
+``--only lock,design,bench,coverage,mutants -j 4``) they took 8.5 s together,
+against its limit of 40 s, and gave ``bench_update_cycles`` 16,046 at six
+lanes.
 
 Port checks
 -----------
@@ -244,13 +249,133 @@ port (``test=backpressure``), a shadow register left unmapped
 during a core reset (``test=reset_core``) and a dropped preamble claiming a set
 released during it (``test=preamble``).
 
-The sign-off command's mutant check, run on the same copy, caught 25 of the
-30 mutants drawn over all modules (the bar is 26) and 17 of the 20 in control
-logic (the bar is 14). Each of the eight survivors left every register read,
-every accepted beat and every update time unchanged in all nine runs, when
-traced against a run without a mutant, so none of them showed at the ports
-in these runs. They need a test below the top level, or a proof that they
-change no output.
+The sign-off command's mutant check draws 30 mutants over all modules (the
+bar is 26 caught) and 20 more in control logic (the bar is 14). It was run
+with its default draw and with those of ``--seed 2`` and ``--seed 3``. In the
+third draw, bit 10 of the start time that the weight output keeps for every
+eighth update, stuck at 0, survived, because no run had more than six updates
+after a reset. The limits run now streams sixteen updates at irregular times
+and fails on it: in the check with ``--seed 3``, UPDATE_CYCLES of the eighth
+update read 17,070 against 16,046 measured at the ports. With the current
+bench:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 22 22 40
+
+   * - Draw
+     - All modules
+     - Control logic
+     - Survivors
+   * - default
+     - 27 of 30
+     - 18 of 20
+     - 15, 19, 25, 91, 98
+   * - ``--seed 2``
+     - 26 of 30
+     - 20 of 20
+     - 0, 18, 26, 30
+   * - ``--seed 3``
+     - 26 of 30 (25 before the change)
+     - 20 of 20
+     - 12, 16, 24, 31
+
+Mutants that the check proved equivalent or set aside are replaced by new
+ones and not counted. Every survivor is listed in section Mutants.
+
+Mutants
+-------
+
+The survivors below change state inside the block that no port shows, in any
+scenario that the specification allows, at the default ``LANES``. The reasons
+come from reading the RTL. For survivors 15, 25, 91 and 98 of the default
+draw and 26 and 30 of the ``--seed 2`` draw, the condition on which the reason rests was
+also checked by a monitor of internal signals over the eleven runs. The
+monitor reaches inside ``dut``, so it was run outside the bench and is not
+kept. It never fired.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 34 54
+
+   * - Mutant (draw)
+     - Change
+     - Why no port shows it
+   * - 15 (default)
+     - Bit 2 of the held symbol of the second pilot generator of a pass is
+       inverted in every cycle that holds it.
+     - The correlator steps the generator in every cycle from the opening of
+       the window to the last symbol of a pass, since its reads never stall.
+       The symbol is held only between the pilot load and the opening, which
+       overwrites it, and after the last step, before the next load clears
+       it. A held symbol is never used.
+   * - 19 (default), 18 (seed 2), 16 (seed 3)
+     - The clock gate of the snapshot register is always open (enable stuck
+       at 1, or its test enable inverted).
+     - In every cycle in which the gate would be closed, each flop of the
+       snapshot register either has its own enable low or loads the value
+       that it holds, so the extra edges change nothing.
+   * - 0 (seed 2)
+     - The snapshot valid flag is inverted.
+     - Its only reader is the enable of the same clock gate. The gate then
+       opens while the unit is idle, and closes one cycle early after a pass,
+       which leaves the flag set until the next pass. As with the open gate,
+       no flop that is read changes.
+   * - 25 (default)
+     - In a factor update, the lanes of the pivot rows also read their own
+       element from the bank.
+     - That read has the bank and word of the pivot column read of the same
+       cycle, and the bank takes the pivot column's channel, so the macro
+       sees the same access. The read loads the lane's next-operand register,
+       which the pivot rows do not use, and every later use of that register
+       follows a load of its own.
+   * - 91 (default)
+     - The write enable of the substitution bank is raised with every write
+       of a write channel, covariance writes included.
+     - The bank wrapper writes only when the engine also requests the bank.
+       The engine never reads the substitution bank in a cycle in which it
+       writes a covariance bank, because those writes belong to the
+       covariance and the factor and those reads to the substitution.
+   * - 98 (default)
+     - Bit 3 of e_A in the second entry of the weight output's scale queue is
+       written with every update, also with those for the first entry.
+     - An entry is read once, when the first beat of its update is loaded
+       into the pin registers, and the second entry is overwritten only when
+       the next update completes. That update's substitution waits until the
+       last beat of the update before it is accepted (the two share a half
+       of the substitution bank), and by then the first beat of the update
+       in the second entry is in the beat register or a few bank reads away.
+       Holding ``wgt_ready`` low across two updates keeps this order.
+   * - 26 (seed 2)
+     - For one lane, a preload marked as unshifted is shifted by 31 - e_b.
+     - The only preload operation without a shift is the first
+       multiply-accumulate of a covariance element, whose preload is zero.
+   * - 30 (seed 2)
+     - At slot 6 of a pivot frame, the lane of the diagonal element gets the
+       flag that takes the lane's result into its hold register.
+     - The flag acts only with the hold register's enable, which no event
+       raises for that lane in that slot.
+   * - 12 (seed 3)
+     - The reciprocal square root unit loads its result register whenever
+       its step count is 0, idle or not.
+     - After each result the count wraps to 31 and stays there, so it is 0
+       while idle only after a core reset has stopped the unit at its last
+       step. The result is read only after the next computation, which loads
+       it again.
+   * - 24 (seed 3)
+     - A core reset sets the issue flag of lane 1 instead of clearing it.
+     - The lane's own pipeline is held in reset, so the flag acts once, in
+       the first cycle after the reset, while the engine is idle. The stale
+       operation writes an accumulator that the first operation of every
+       element loads anew, and its result reaches no register, since their
+       enables are reset.
+   * - 31 (seed 3)
+     - The element count in the covariance's test of valid elements is 656
+       instead of 528.
+     - At six lanes the 528 elements fill 88 passes exactly, so no element
+       of a computed pass reaches 528, and the flags of the pass after the
+       last are never used. At a lane count that does not divide 528 it
+       would show, but the bench runs the default build only.
 
 Not covered
 -----------
@@ -262,6 +387,12 @@ Not covered
   outcome is allowed.
 * Scan shift, scan chains and X propagation. ``scan_en`` is low throughout
   and the simulator has two states, so these are outside this bench.
+* Checks of the RTL before reset. From a random start state
+  (``+verilator+rand+reset+2``), the release check of the capture unit and
+  the check for two events in one slot of the sequencer can fail at time 0,
+  before the internal core reset is asserted, because they are guarded only
+  by that reset. The sign-off command runs the bench at RTL from a set start
+  state, where they hold. The RTL is left as it is.
 * Any ``LANES`` but the default build of the top; the bench adapts to the ID
   register but is run on one build.
 * Wait cycles of a tap read against the engine's preload reads are not

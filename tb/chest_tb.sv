@@ -909,10 +909,13 @@ module chest_tb;
     endtask
 
     // sustained stream: preamble k ends when update k-1 puts its first beat on
-    // the port, which is when the engine can take the next update
-    static task automatic run_stream(int base, int count);
+    // the port, which is when the engine can take the next update. A spread
+    // delays preamble k by (613 k) mod spread cycles, so that the updates start
+    // at irregular times.
+    static task automatic run_stream(int base, int count, int spread = 0);
       int pid;
       int first_seq;
+      int gap;
       longint engine_time;
       first_seq = expect_count;
       write_update_regs(base);
@@ -922,14 +925,16 @@ module chest_tb;
       wait_first_sample(pid);
       engine_time = 0;
       for (int k = 1; k < count; k++) begin
+        gap = (spread > 0) ? (613 * k) % spread : 0;
         write_update_regs(base + k);
         if (k == 1) begin
           wait_first_valid(first_seq);
           engine_time = seq_first_valid[first_seq] - seq_end_cycle[first_seq];
           $display("engine time %0d cycles from preamble end to the first beat", engine_time);
+          wait_cycles(gap);
           pid = queue_preamble(base + k);
         end else begin
-          start_preamble_at(seq_end_cycle[first_seq + k - 1] + engine_time - 255, base + k, pid);
+          start_preamble_at(seq_end_cycle[first_seq + k - 1] + engine_time + gap - 255, base + k, pid);
         end
         wait_first_sample(pid);
       end
@@ -958,15 +963,17 @@ module chest_tb;
       if (tap_sets_checked != count) fail($sformatf("%0d tap sets checked of %0d", tap_sets_checked, count));
     endtask
 
+    // the limit updates, then those of two more cases, sixteen after one reset
     static task automatic test_limits();
       int base;
       int count;
       base = load_case("limits");
       if (base < 0) return;
+      if (load_case("workload") < 0 || load_case("regwrite") < 0) return;
       count = loaded_updates - base;
       init_run(1'b1);
       watchdog_cycles = core_cycle + longint'(count) * update_bound() + 2 * update_bound() + 40000;
-      run_stream(base, count);
+      run_stream(base, count, 2048);
       report_updates(0, count, 1'b0);
       if (tap_sets_checked != count) fail($sformatf("%0d tap sets checked of %0d", tap_sets_checked, count));
     endtask
@@ -1720,8 +1727,8 @@ module chest_tb;
       wait (result_job);
       for (int k = 0; k < result_job_count; k++) begin
         seq = result_job_seq + k;
-        update = update_of_seq[seq];
         steps::wait_updates(seq + 1);
+        update = update_of_seq[seq];
         steps::reg_rd(ADDR_SCALE, value);
         if (seq_first_valid[seq + 1] < 0 && value !== scale_mem[update])
           fail($sformatf("SCALE after the last beat of update %0d: expected 0x%04h, got 0x%04h", seq,
