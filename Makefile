@@ -18,9 +18,19 @@ PICTURE = QT_QPA_PLATFORM=offscreen openroad -threads $(THREADS) -no_splash -exi
 
 RTL_WORDS := $(filter-out +% -%,$(shell sed -e 's@//.*@@' -e 's@\#.*@@' $(FILELIST) 2>/dev/null))
 RTL := $(foreach file,$(RTL_WORDS),$(if $(wildcard $(file)),$(file),$(dir $(FILELIST))$(file)))
-FLOW_COMMON := flow/common.tcl flow/settings.tcl $(SDC)
+FLOW_COMMON := flow/common.tcl flow/settings.tcl tools/layout_hooks.tcl $(SDC)
+FINAL := $(FLOW_OUT)/final
 
-.PHONY: synth floorplan pdn scan_swap gpl scan_stitch dpl place check-floorplan versions FORCE
+# the GDS: the routed DEF with the kit's cell layouts, by KLayout; the kit ships no layout for the SRAMs
+KIT_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+  $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+KIT_GDS := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_R_220121a.gds
+STREAM = klayout -zz -rd lyt=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lefs="$(KIT_LEFS)" -rd cells="$(KIT_GDS)" \
+  -rd empty='fakeram.*'
+
+.PHONY: synth floorplan pdn scan_swap gpl scan_stitch dpl place cts route fill eco final views handoff check-floorplan \
+  check-route \
+  versions FORCE
 synth: $(SYNTH_OUT)/$(TOP).v
 floorplan: $(FLOW_OUT)/floorplan/floorplan.odb
 pdn: $(FLOW_OUT)/pdn/pdn.odb
@@ -29,6 +39,14 @@ gpl: $(FLOW_OUT)/global_place/global_place.odb
 scan_stitch: $(FLOW_OUT)/scan_stitch/scan_stitch.odb
 dpl: $(FLOW_OUT)/detail_place/detail_place.odb
 place: dpl
+cts: $(FLOW_OUT)/cts/cts.odb
+route: $(FLOW_OUT)/route/route.odb
+fill: $(FLOW_OUT)/fill/fill.odb
+eco: $(FLOW_OUT)/eco/eco.odb
+final: $(FINAL)/$(TOP).def $(FINAL)/$(TOP).gds $(FINAL)/$(TOP).v $(FINAL)/$(TOP).spef
+VIEW_CORNERS := slow typical fast
+views: $(foreach corner,$(VIEW_CORNERS),$(FLOW_OUT)/views/$(TOP)_$(corner).lib)
+handoff: final views
 
 versions:
 	@$(TOOL_VERSIONS)
@@ -48,35 +66,103 @@ $(SYNTH_OUT)/$(TOP).v: $(SYNTH_OUT)/inputs.sha
 	@test -n "$(LANES)" || { echo "LANES is not set and rtl/$(TOP).sv gives no default"; exit 1; }
 	RESULTS=$(@D) REPORTS=$(@D) $(SYNTHESIS) > $(@D)/synth.log 2>&1 || { tail -n 20 $(@D)/synth.log; exit 1; }
 
-LAYOUT_STAGES := floorplan pdn scan_swap global_place scan_stitch detail_place
+LAYOUT_STAGES := floorplan pdn scan_swap global_place scan_stitch detail_place cts route fill eco
 previous_floorplan := $(SYNTH_OUT)/$(TOP).v
 previous_pdn := $(FLOW_OUT)/floorplan/floorplan.odb
 previous_scan_swap := $(FLOW_OUT)/pdn/pdn.odb
 previous_global_place := $(FLOW_OUT)/scan_swap/scan_swap.odb
 previous_scan_stitch := $(FLOW_OUT)/global_place/global_place.odb
 previous_detail_place := $(FLOW_OUT)/scan_stitch/scan_stitch.odb
+previous_cts := $(FLOW_OUT)/detail_place/detail_place.odb
+previous_route := $(FLOW_OUT)/cts/cts.odb
+previous_fill := $(FLOW_OUT)/route/route.odb
+previous_eco := $(FLOW_OUT)/fill/fill.odb
+
+# steps that some stages add to their own: clock reports at each corner in a session of its own, the
+# congestion map (drawn before the stage, so that a route stopped at global routing still has it), the GDS
+define clock_reports
+	for corner in slow fast; do STAGE=$(1) CORNER=$$$$corner $$(LAYOUT) flow/clock_report.tcl \
+	  > $(FLOW_OUT)/$(1)/clock_$$$$corner.log 2>&1 || { tail -n 20 $(FLOW_OUT)/$(1)/clock_$$$$corner.log; exit 1; }; done
+endef
+define congestion_map
+	@mkdir -p $(FLOW_OUT)/$(1)
+	STAGE=$(previous_stage_$(1)) OUT_STAGE=$(1) $$(CONGESTION) > $(FLOW_OUT)/$(1)/congestion_map.log 2>&1 \
+	  || { tail -n 20 $(FLOW_OUT)/$(1)/congestion_map.log; exit 1; }
+endef
+define stream_gds
+	$$(STREAM) -rd design=$(FLOW_OUT)/$(1)/$(1).def -rd out=$(FLOW_OUT)/$(1)/$(1).gds -r flow/gds.py > $(FLOW_OUT)/$(1)/gds.log 2>&1 \
+	  || { tail -n 20 $(FLOW_OUT)/$(1)/gds.log; exit 1; }
+endef
+previous_stage_route := cts
+CONGESTION = QT_QPA_PLATFORM=offscreen openroad -threads $(THREADS) -no_splash -exit flow/congestion.tcl
+inputs_cts := flow/clock_report.tcl
+inputs_route := flow/clock_report.tcl flow/congestion.tcl
+inputs_fill := flow/gds.py
+inputs_eco := flow/clock_report.tcl flow/gds.py
+define bump_check
+	python3 scripts/bump_sites.py --def $(FLOW_OUT)/pdn/pdn.def --settings flow/settings.tcl > $(FLOW_OUT)/pdn/bump_sites.toml
+	sed -n '/^sources\.VDD = \[/,/^\]/p; /^sources\.VSS = \[/,/^\]/p' signoff/$(TOP).toml | diff - $(FLOW_OUT)/pdn/bump_sites.toml \
+	  || { echo "the supply sources in signoff/$(TOP).toml differ from the bump sites of this die"; exit 1; }
+endef
+inputs_pdn := scripts/bump_sites.py
+after_pdn = $(bump_check)
+before_route = $(call congestion_map,route)
+after_cts = $(call clock_reports,cts)
+after_route = $(call clock_reports,route)
+after_fill = $(call stream_gds,fill)
+after_eco = $(call clock_reports,eco)$(newline)$(call stream_gds,eco)
+define newline
+
+
+endef
 
 # a layout stage: the script of its name on the previous checkpoint, its log, and a picture
 define layout_stage
 $(FLOW_OUT)/$(1)/inputs.sha: FORCE $(previous_$(1))
-	$$(call stamp,flow/$(1).tcl $(FLOW_COMMON) $(previous_$(1)),)
+	$$(call stamp,flow/$(1).tcl $(FLOW_COMMON) $(inputs_$(1)) $(previous_$(1)),)
 
 $(FLOW_OUT)/$(1)/$(1).odb: $(FLOW_OUT)/$(1)/inputs.sha
+	$(before_$(1))
 	$$(LAYOUT) flow/$(1).tcl > $(FLOW_OUT)/$(1)/$(1).log 2>&1 || { tail -n 20 $(FLOW_OUT)/$(1)/$(1).log; exit 1; }
 	STAGE=$(1) $$(PICTURE) > $(FLOW_OUT)/$(1)/picture.log 2>&1
+	$(after_$(1))
 endef
 $(foreach stage,$(LAYOUT_STAGES),$(eval $(call layout_stage,$(stage))))
 
 $(FLOW_OUT)/floorplan/floorplan.odb: export NETLIST = $(SYNTH_OUT)/$(TOP).v
 
+# the final files, which sign-off reads, are the ECO stage's
+$(FINAL)/$(TOP).%: $(FLOW_OUT)/eco/eco.odb
+	@mkdir -p $(@D)
+	cp $(FLOW_OUT)/eco/eco.$* $@
+
+# hand-off views of the final layout, one corner a session; the abstract LEF comes with the slow one
+$(FLOW_OUT)/views/view.sdc: $(SDC)
+	@mkdir -p $(@D)
+	sed '/set_driving_cell/d' $(SDC) > $@
+
+$(FLOW_OUT)/views/$(TOP)_%.lib: $(FLOW_OUT)/eco/eco.odb $(FLOW_OUT)/views/view.sdc flow/views.tcl $(FLOW_COMMON)
+	CORNER=$* $(LAYOUT) flow/views.tcl > $(@D)/views_$*.log 2>&1 || { tail -n 20 $(@D)/views_$*.log; exit 1; }
+
 check-floorplan: $(FLOW_OUT)/detail_place/detail_place.odb
 	python3 scripts/check_floorplan.py --def $(FLOW_OUT)/detail_place/detail_place.def --settings flow/settings.tcl
 
-# the project's own checks, the sign-off command and the flow through placement
+# the project's own checks, the sign-off command and the flow through detailed routing
 SIGNOFF = signoff run signoff/$(TOP).toml -j $(THREADS)
 
-.PHONY: ci model-check unit-check engine-check bench early
-ci: model-check unit-check engine-check bench place check-floorplan early
+.PHONY: ci model-check unit-check engine-check bench early signoff signoff-backend own-checks route-equiv
+ci: model-check unit-check engine-check bench place check-floorplan early route check-route route-equiv
+
+check-route: $(FLOW_OUT)/route/route.odb
+	python3 scripts/check_route.py --summary $(FLOW_OUT)/route/summary.rpt --pending signoff/pending
+
+# every stage to the GDS, the whole sign-off in both modes at every corner, then the project's own checks
+signoff: final
+	status=0; $(SIGNOFF) || status=1; $(MAKE) own-checks || status=1; exit $$status
+
+# the layout's part of sign-off, between layouts
+signoff-backend: final
+	$(SIGNOFF) --only slack,electrical,clocks,placement,macros,grid,routing --out build/signoff/backend
 
 model-check:
 	python3 model/test_model.py
@@ -93,10 +179,60 @@ engine-check:
 	$(MAKE) -C tests/engine
 
 bench:
-	$(SIGNOFF) --only lock,design,bench --out build/signoff/bench
+	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff/bench
+
+# the routed netlist against the RTL, with scan held off
+route-equiv: $(FLOW_OUT)/route/route.odb
+	$(MAKE) equiv-check CHECK_NETLIST=$(FLOW_OUT)/route/route.v
 
 early: $(FLOW_OUT)/detail_place/detail_place.def
 	$(SIGNOFF) --early $(FLOW_OUT)/detail_place/detail_place.def --out build/signoff/early
+
+# own checks: scan shift, reset from power-up, threshold voltage mix, clock tree and equivalence, each on
+# the latest layout stage that has what it reads
+include tools/checks.mk
+
+CHECKS_OUT ?= build/checks
+CHECK_THREADS ?= 4
+LATEST_NETLIST := $(firstword $(wildcard $(FINAL)/$(TOP).v $(foreach stage,eco fill route cts detail_place,\
+  $(FLOW_OUT)/$(stage)/$(stage).v)))
+LATEST_TREE := $(firstword $(wildcard $(FINAL)/$(TOP).def $(foreach stage,eco fill route cts,$(FLOW_OUT)/$(stage)/$(stage).def)))
+CHECK_NETLIST ?= $(or $(LATEST_NETLIST),$(FLOW_OUT)/detail_place/detail_place.v)
+CLOCK_DEF ?= $(or $(LATEST_TREE),$(FLOW_OUT)/cts/cts.def)
+CLOCK_SPEF ?= $(firstword $(wildcard $(basename $(CLOCK_DEF)).spef $(if $(filter $(FINAL)/%,$(CLOCK_DEF)),\
+  $(FLOW_OUT)/eco/eco.spef)))
+CLOCK_TIMER ?= openroad -no_splash -exit -threads 1
+RESET_PATCH ?=
+OWN_CHECKS := scan-check reset-check vt-check clock-check equiv-check
+
+.PHONY: own-checks $(OWN_CHECKS)
+own-checks:
+	@failed=; for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; done; \
+	  test -z "$$failed" || { echo "own checks failed:$$failed"; exit 1; }
+
+scan-check:
+	python3 scripts/scan_check.py --netlist $(CHECK_NETLIST) --testbench tests/scan/scan_tb.sv \
+	  --models $(wildcard models/*.sv) --platform $(PLATFORM_DIR) --simulator '$(SIMULATE)' --chains 16 \
+	  --out $(CHECKS_OUT)/scan
+
+reset-check:
+	python3 scripts/reset_check.py --filelist $(FILELIST) --models $(wildcard models/*.sv) \
+	  --testbench tests/reset/gate_reset_check.sv tests/reset/reset_tb.sv --top reset_tb \
+	  $(if $(RESET_PATCH),--patch $(RESET_PATCH)) --simulator '$(SIMULATE)' --out $(CHECKS_OUT)/reset
+
+vt-check:
+	python3 scripts/vt_check.py $(CHECK_NETLIST) --limit-pct 25
+
+clock-check:
+	python3 scripts/clock_check.py --def $(CLOCK_DEF) $(if $(CLOCK_SPEF),--spef '$(CLOCK_SPEF)') --sdc sdc/func.sdc \
+	  --platform $(PLATFORM_DIR) --macros $(MACROS) --clocks clk_core clk_reg --timer '$(CLOCK_TIMER)' \
+	  --insertion-ps 380 --skew-ps 60 --out $(CHECKS_OUT)/clock
+
+equiv-check:
+	$(EQUIVALENCE) --netlist $(CHECK_NETLIST) --top $(TOP) --filelist $(FILELIST) --platform $(PLATFORM_DIR) \
+	  --macros $(MACROS) --clocks clk_core clk_reg --constants scan_en=0 --remove-port scan_out \
+	  --synth-out $(SYNTH_OUT) --synth-netlist $(SYNTH_OUT)/$(TOP).v --threads $(CHECK_THREADS) --budget-s 1800 \
+	  --out $(CHECKS_OUT)/equiv
 
 .DELETE_ON_ERROR:
 

@@ -10,9 +10,30 @@ are ideal. Area is the standard-cell area of the placed design.
 Run                     Commit  Stage        WNS ps  TNS ps  Hold   Overflow DRC   Area um2
 ======================= ======= ============ ======= ======= ====== ======== ===== ============
 trial-placement         2cdd776 detail place -2.4    -2.4    +12.0  n/a      n/a   14,581
+cts-1                   2cdd776 clock tree   +17.5   0.0     +10.0  n/a      n/a   15,761
+cts-2                   2cdd776 clock tree   +15.7   0.0     +10.0  n/a      n/a   15,604
+route-1                 2cdd776 global route +30.1   0.0     +10.3  4 (0)    n/a   15,786
+route-2                 2cdd776 detail route +33.1   0.0     +10.0  4 (0)    0     15,865
+eco-1                   2cdd776 ECO          +33.2   0.0     +11.9  n/a      0     n/a
+flow-1                  02f0c3b ECO, GDS     +33.1   0.0     +10.2  4 (0)    0     15,865
+flow-2                  02f0c3b ECO, GDS     +21.4   0.0     +10.1  3 (0)    0     15,786
+flow-3                  02f0c3b ECO, GDS     +17.4   0.0     +10.1  2 (0)    0     15,793
 ======================= ======= ============ ======= ======= ====== ======== ===== ============
+
+From the clock tree on, slack is from both corners in one session: WNS and TNS
+at the slow corner, hold the worse of the slow and fast corners (always the
+fast one here), on estimated wires until global routing and on extracted ones
+after detailed routing. Overflow counts the global route's gcell edges over
+their adjusted capacity, with those over their full track count in brackets.
+The commit is that of the checkout, with the back-end scripts of the work tree
+on top of it.
 
 Records:
 
 * ``trial-synthesis.rst``: cell counts at 5, 6 and 7 lanes and the choice of 6.
 * ``trial-placement.rst``: the first placement of the full design.
+* ``cts-sram-clocks.rst``: the SRAM clock pins and the leaf slew of the clock tree.
+* ``route-first.rst``: the overflow gate at global routing and the first detailed route.
+* ``eco-hold.rst``: hold padding in the ECO stage.
+* ``backend-signoff.rst``: the flow from the floorplan to the GDS, and the layout's part of sign-off.
+* ``supply-bumps.rst``: the bump sites, the M8 and M9 mesh and static IR drop.

@@ -1,0 +1,10 @@
+source [file join [file dirname [info script]] common.tcl]
+
+set ::clock_tree_built 1
+load_checkpoint route {slow fast}
+
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+
+save_checkpoint fill
