@@ -31,47 +31,57 @@ route, ECO) now add the shift mode's hold checks on the scan ports, and the
 same path in the flow's own timing then read -3.6 ps at the fast corner before
 repair.
 
-flow-2
-------
+flow-2 and flow-3
+-----------------
 
-The flow took 11 min 43 s; the ECO stage found nothing to change.
+flow-2 took 11 min 43 s, and its ECO stage found nothing to change. The same
+seven checks passed on it (setup +26.6 ps, hold +9.7 ps, both at their worst
+corner). A rerun with unchanged inputs gave the same DEF, byte for byte,
+and a rerun after edits that changed no result stopped at the first stage
+whose checkpoint came out the same. flow-3 (13 min 40 s) has the power grid
+of ``supply-bumps.rst``; its ECO stage padded hold at 3 cells. On flow-3, with
+power and IR drop added to the run::
 
-::
-
-    PASS  placement    4 of 4 items passed, 94 s
-    PASS  grid         7 of 7 items passed, 169 s
-    PASS  macros       15 of 15 items passed, 531 s
-    PASS  electrical   13 of 13 items passed, 617 s
+    PASS  placement    4 of 4 items passed, 140 s
+    PASS  grid         7 of 7 items passed, 242 s
+    PASS  macros       15 of 15 items passed, 768 s
+    PASS  electrical   13 of 13 items passed, 1200 s
             note: neither Liberty nor the SDC limits fanout
-    PASS  slack        36 of 36 items passed, 619 s
+    PASS  slack        36 of 36 items passed, 1203 s
             note: paths that touch fakeram7_128x64, fakeram7_256x32, fakeram_256x64 are estimates: the timing views are typical only
-    PASS  routing      5 of 5 items passed, 1437 s
+    PASS  power        4 of 4 items passed, 1357 s
+    PASS  ir           2 of 2 items passed, 1703 s
+    PASS  routing      5 of 5 items passed, 1941 s
             note: nets with a non-default rule were held to the LEF's spacing, not to that rule's
-    PASS  clocks       16 of 16 items passed, 1769 s
-    figures: die_area_um2=39187 core_area_um2=37481 cell_area_um2=15788 wire_length_um=6.4183e+05 period_ns=0.833 setup_slack_ns=0.026604 hold_slack_ns=0.009747
-    SIGNOFF PARTIAL anglesite_chest (not signed off): 7 passed; not run: ...
+    PASS  clocks       16 of 16 items passed, 2456 s
+    figures: die_area_um2=39187 core_area_um2=37481 cell_area_um2=15793 wire_length_um=6.4179e+05 power_mw=128.57 period_ns=0.833 setup_slack_ns=0.02306 hold_slack_ns=0.009344
+    SIGNOFF PARTIAL anglesite_chest (not signed off): 9 passed; not run: ...
 
 =================================== ========== ========== ========== ==========
 Figure (ps unless stated)           flow SS    sign-off   flow FF    sign-off
                                                SS                    FF
 =================================== ========== ========== ========== ==========
-Setup slack, func, clk_core         +21.4      +26.6      +272.4     +277.8
-Hold slack, func                    +29.0      +28.3      +10.1      +9.7
-Hold slack, shift                   n/a        +28.3      n/a        +9.7
-Mean clock latency                  303.2      307.2      184.4      187.3
-Insertion delay (latest register)   317.9      n/a        195.6      n/a
-Skew (latest less earliest)         30.2       30.2 (worst corner)   20.3
-Port registers off the mean         +7.8       14.7 (worst corner)   +10.0
-Clock slew at registers, TT         n/a        38.8 (limit 60)
+Setup slack, func, clk_core         +17.4      +23.1      +270.7     +277.0
+Hold slack, func and shift          +29.4      +28.6      +10.1      +9.3
+Mean clock latency                  306.9      310.2      186.7      189.3
+Insertion delay (latest register)   322.7      n/a        199.0      n/a
+Skew (latest less earliest)         30.5       30.4 (worst corner)   20.8
+Port registers off the mean         +9.3       13.7 (worst corner)   +10.2
+Clock slew at registers, TT         n/a        39.1 (limit 60)
+Static drop VDD / VSS               n/a        0.98% / 1.44% (limit 3%)
 =================================== ========== ========== ========== ==========
 
 The flow's figures are from ``build/flow/eco/summary.rpt`` and
 ``clock_slow.rpt`` / ``clock_fast.rpt``, extracted by the layout tool with
 both corners in one session for slack and one corner a session for the
-clocks. At the typical corner sign-off reads +213.7 ps setup and +15.6 ps
-hold. The worst setup path is again a lane's first multiplier stage
-(``g_lane[2].u_lane.b_1[18]`` to ``low_2[2][13]``). Routing uses 641,828 um of
-wire and 995,902 vias, none on M8 or M9, with no router violation.
+clocks. At the typical corner sign-off reads +212.1 ps setup, +15.8 ps hold
+and a mean latency of 232.8 ps. The worst setup path now runs in the
+correlator (``g_pilot[1].u_pilot.history[11]`` to ``acc_q[1][3][16]``),
+within a few picoseconds of the lanes' multiplier stage. Routing uses 641,789
+um of wire and 995,679 vias, none on M8 or M9, with no router violation.
+Power is 128.6 mW, of which 87.5 mW in the SRAMs (Liberty's access energy
+and the 1.5 mW each that the specification adds) and 15.5 mW in the clock
+network.
 
-Not run here: DRC and LVS of the GDS, power and static IR drop with the bump
-sources, antenna, and the checks of function, logic and constraints.
+Not run here: DRC and LVS of the GDS, antenna, and the checks of function,
+logic and constraints.

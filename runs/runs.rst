@@ -37,3 +37,4 @@ Records:
 * ``eco-hold.rst``: hold padding in the ECO stage.
 * ``backend-signoff.rst``: the flow from the floorplan to the GDS, and the layout's part of sign-off.
 * ``supply-bumps.rst``: the bump sites, the M8 and M9 mesh and static IR drop.
+* ``signoff-1.rst``: the first whole sign-off, its failures and what followed.

@@ -66,6 +66,22 @@ from = ["u_reg_if.cross_write", "u_reg_if.cross_addr", "u_reg_if.cross_wdata", "
 to = ["u_regs.cmd_write", "u_regs.cmd_addr", "u_regs.cmd_wdata", "u_reg_if.reg_rdata"]
 reason = "held stable from before the request rises until after the acknowledge is seen, and taken only when the synchronized level says so"
 
+# the outline fixed at RTL freeze: 56% utilization of the scan netlist on a 1.3:1 die
+[[goal]]
+figure = "die_width_um"
+min = 225.71
+max = 225.73
+
+[[goal]]
+figure = "die_height_um"
+min = 173.60
+max = 173.62
+
+[[goal]]
+figure = "core_area_um2"
+min = 37480
+max = 37482
+
 # supply bumps on M9, each rail at a 50 um pitch, each feeding its rail at points on the M9 straps under
 # its 16 um pad (scripts/bump_sites.py writes these lines from the die size and the bump settings, and
 # checks that each site lies on a strap of its rail)
