@@ -115,7 +115,9 @@ and the test or run that covers it. Bench runs are named by their plusargs
      - No change. The bumps land on the block's own M9 and no other level's
        grid lies between, so the whole 3% is the block's. The bump sites are
        the supply sources.
-     - Sign-off's ir check with the bump sites as sources (not yet run).
+     - Sign-off's ir check with the bump sites as sources
+       (``scripts/bump_sites.py``): 0.98% on VDD and 1.44% on VSS on the
+       layout of flow-3 (``runs/supply-bumps.rst``).
    * - R13
      - moderate
      - A flop behind a clock gate that is closed when the synchronous reset
