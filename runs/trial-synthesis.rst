@@ -33,3 +33,28 @@ at 17,100 against 7,500, so the total still lands near the plan.
 
 Vt mix: 62,495 RVT and 20,862 LVT cells, no SLVT. 2,754 clock gates cover
 16,189 register bits.
+
+Units alone
+-----------
+
+Before the top existed, each unit was synthesized alone at the slow corner
+with an 833 ps clock, as a trial with scripts outside the project (design
+review R10 asks for the correlator). Slack is the synthesis tool's estimate of
+the layout, before placement.
+
+======================= ======== ============= =========================
+Unit                    Cells    Slack (ps)    Note
+======================= ======== ============= =========================
+``chest_lane``          7,422    +13           one lane
+``chest_rsqrt``         691      +2
+``chest_correlator``    6,002    +2            also meets 700 ps
+``chest_snapshot``      3,624    +50
+``chest_capture``       519      +101
+``chest_wgt_out``       2,180    +6
+``chest_regs``          1,945    +14
+``chest_seq``           7,784    -2.7          six lanes
+``chest_xbar``          17,111   +16           six lanes
+======================= ======== ============= =========================
+
+The correlator's 16 accumulators over eight passes fit the clock, against
+the ripple carry of 32 accumulators that R10 found missing it.
