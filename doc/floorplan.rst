@@ -76,14 +76,20 @@ Power grid
 ----------
 
 Rails run on M1 and M2 at the row pitch. Straps on M5 (5.4 um pitch), M6 (5.4
-um) and M7 (10.8 um) reach the rails, and a mesh on M8 and M9 (1.6 um wide,
-10.8 um pitch) carries the current. Every SRAM has M5 straps of its own across
-it at a 2.16 um pitch, joined to its M4 supply pins and to the M6 straps. The
-vias above M6 are given an explicit cut pitch, since the default arrays break
-the cut spacing rules there.
+um) and M7 (10.8 um) reach the rails, and a mesh on M8 (2.0 um straps at a
+6.0 um pitch) and M9 (1.6 um straps, nine of each rail to a bump pitch, so
+that three lie under every bump's pad) carries the current. Every SRAM has M5
+straps of its own across it at a 2.16 um pitch, joined to its M4 supply pins
+and to the M6 straps. The vias above M6 are given an explicit cut pitch, since
+the default arrays break the cut spacing rules there.
 
-The block is fed from package bumps on its own M9, at a 50 um pitch for each
-rail. No other level's grid lies between them and the block, so the whole 3%
+The block is fed from package bumps on its own M9, each rail at a 50 um
+pitch, the first VDD site 12.5 um from the die's lower left corner and the
+VSS sites half a pitch over in both directions. ``scripts/bump_sites.py``
+computes the sites from the die, gives them to sign-off as supply sources (the
+points of the rail's straps under a 16 um pad, which is an assumed pad size,
+not a package figure) and fails where a site misses a strap of its rail. No
+other level's grid lies between the bumps and the block, so the whole 3%
 static drop limit is the block's.
 
 Clocking
@@ -92,7 +98,10 @@ Clocking
 ``clk_core`` enters at the south-west corner, where the modem's clock spine
 ends. The tree runs a trunk to the centre and balances the flops, the clock
 gates and the 18 macro clock pins, within 380 ps of insertion delay and 60 ps
-of skew at every corner. ``clk_reg`` enters on the south edge and clocks only
+of skew at every corner. Each SRAM's clock pin is taken off the tree before it
+is built and then driven by a buffer of its own from the net above the
+nearest leaf buffer, so that the macros are clocked with the registers around
+them. ``clk_reg`` enters on the south edge and clocks only
 the register front end (121 flops).
 
 Scan
