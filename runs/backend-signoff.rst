@@ -83,5 +83,18 @@ Power is 128.6 mW, of which 87.5 mW in the SRAMs (Liberty's access energy
 and the 1.5 mW each that the specification adds) and 15.5 mW in the clock
 network.
 
-Not run here: DRC and LVS of the GDS, antenna, and the checks of function,
-logic and constraints.
+The GDS of flow-3 (the kit's LVT and RVT cell layouts merged into the routed
+DEF by KLayout, the SRAMs left as their LEF abstracts since the kit ships no
+layout for them) then went through the decks::
+
+    signoff run signoff/anglesite_chest.toml -j 8 --only drc,lvs --out build/signoff/decks
+
+    PASS  lvs          7 of 7 items passed, 456 s
+            note: black boxes with no layout, taken as their LEF pins: fakeram7_128x64, fakeram7_256x32, fakeram_256x64
+            note: asap7 has no LVS deck: the GDS's metal and vias were traced to the cells' pins, and no device was extracted
+    PASS  drc          3 of 3 items passed, 1225 s
+            note: the deck ran on 83 of the die's 414 windows; --seed draws others
+            note: 64840 markers lie in 13 rules that stock blocks break too, and are not judged
+
+Not run here: antenna (the kit has no rules), DRC on the other 331 windows,
+and the checks of function, logic and constraints.
