@@ -157,8 +157,15 @@ check-route: $(FLOW_OUT)/route/route.odb
 	python3 scripts/check_route.py --summary $(FLOW_OUT)/route/summary.rpt --pending signoff/pending
 
 # every stage to the GDS, the whole sign-off in both modes at every corner, then the project's own checks
+# the configuration must be the committed one and must not change while the run reads it
+SIGNOFF_CONFIG := signoff/$(TOP).toml signoff/$(TOP).limits.toml design.json sdc/func.sdc sdc/shift.sdc
 signoff: final
-	status=0; $(SIGNOFF) || status=1; $(MAKE) own-checks || status=1; exit $$status
+	git diff --quiet HEAD -- $(SIGNOFF_CONFIG) || { echo "the sign-off configuration differs from the commit"; exit 1; }
+	@mkdir -p build/signoff
+	sha256sum $(SIGNOFF_CONFIG) > build/signoff/config.sha256
+	status=0; $(SIGNOFF) || status=1; \
+	  sha256sum --check --quiet build/signoff/config.sha256 || { echo "the sign-off configuration changed during the run"; status=1; }; \
+	  $(MAKE) own-checks || status=1; exit $$status
 
 # the layout's part of sign-off, between layouts
 signoff-backend: final

@@ -11,19 +11,28 @@ settings are in ``flow/settings.tcl``.
 Outline
 -------
 
-The core is sized so that the standard cells of the scan netlist (every flop
-counted at its scan flop's size) and the 18 macros fill 56% of it, and the
-die, with a margin of 2.16 um on each side, is 1.3 times as wide as high.
-With the core height h, the margin m and the aspect 1.3, the die condition
-1.3 (h + 2m) = w + 2m gives the core width w, and w h = area / 0.56 gives
+The outline was fixed at RTL freeze and is held as numbers in
+``flow/settings.tcl``: a die of 225.72 x 173.61 um and, with a margin of
+2.16 um on each side, a core of 221.40 x 169.29 um (627 rows of 0.27 um and
+4,100 sites of 0.054 um). The floorplan stage builds exactly this outline,
+fails if it is not whole rows and sites, and reports in ``floorplan.rpt`` the
+utilization that the current netlist gives in it. The floorplan check in CI
+holds the die to these numbers and the utilization of the placed design to
+56 +- 2%.
+
+The outline was derived from the trial netlist at six lanes. The core was
+sized so that the standard cells of the scan netlist (every flop counted at
+its scan flop's size) and the 18 macros fill 56% of it, and the die was made
+1.3 times as wide as high. With the core height h, the margin m and the
+aspect 1.3, the die condition 1.3 (h + 2m) = w + 2m gives the core width w,
+and w h = area / 0.56 gives
 
     h = (sqrt(s^2 + 4 * 1.3 * A) - s) / (2 * 1.3),   s = 2m (1.3 - 1)
 
-rounded to whole rows of 0.27 um and whole sites of 0.054 um. The outline is
-not yet frozen. The trial netlist at six lanes gives:
+rounded to whole rows and whole sites.
 
 ================= =================== =====================================
-Quantity          Value               Source
+Quantity          At RTL freeze       Source
 ================= =================== =====================================
 Cell area         14,236.7 um2        scan netlist, ``floorplan.rpt``
 Macro area        6,761.6 um2         8 x 351.1 + 9 x 361.2 + 702.2 um2
@@ -31,6 +40,9 @@ Core              221.4 x 169.3 um    627 rows of 4,100 sites
 Die               225.7 x 173.6 um    aspect 1.300
 Utilization       56.0%               at the floorplan
 ================= =================== =====================================
+
+The fan-out limit added 836 buffers to the netlist afterwards (84,211 cells),
+which fill 56.08% of the same core.
 
 Macros
 ------
@@ -113,3 +125,24 @@ location after global placement into 16 chains. Chains 0 to 14 hold the
 ``clk_reg`` flops. The kit's scan flop has only an inverted output, so each
 chain inverts at every stage. No chain ends on the first stage of a
 synchronizer.
+
+In the ``shift`` mode ``scan_en`` is timed as a tester input on both clocks,
+with 3 ns of input delay as the scan inputs have, so its buffer tree to the
+scan flops' SE pins and the clock gates' test enables is checked for setup and
+hold. A launch on one clock and a capture on the other is excluded for
+``scan_en`` alone, because the tester moves it with each clock. The
+``func`` mode holds it low by case analysis. The layout steps that repair
+timing free it and give it the same hold constraint, so that its ends get
+hold buffers.
+
+Fan-out
+-------
+
+Every net drives at most 32 pins (``set_max_fanout`` in both modes'
+constraints), which synthesis and every repair step of the flow read and
+sign-off checks. Without a limit, wide nets (the crossbar's selects in
+synthesis, and ``scan_en`` to about 18,100 flops and every clock gate once the
+scan flops are in) are bounded only by slew and capacitance, and sign-off's
+fan-out check has nothing to hold. 32 keeps a word-wide select on one driver,
+while wider nets get buffer trees whose delay is timed on their wires. The limit cost 836 buffers in synthesis (84,211 cells against
+83,375), and the estimated slack at synthesis went from 0 to +9 ps.

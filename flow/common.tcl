@@ -58,7 +58,7 @@ proc prepare_timing {} {
 
 # The functional constraints give the scan ports no hold check, which the shift mode has (delays from 0
 # against the mean clock arrival). Steps that repair hold add those checks, so that the first and last
-# flop of each chain are padded too.
+# flop of each chain and the ends of scan_en are padded too.
 proc add_scan_hold_checks {} {
   global scan_chains core_chains
   set reference [dict create clk_core [at_mean_arrival clk_core] clk_reg [at_mean_arrival clk_reg]]
@@ -71,6 +71,11 @@ proc add_scan_hold_checks {} {
     set_input_delay -min 0 {*}[dict get $reference $clock] $input
     set_output_delay -min 0 {*}[dict get $reference $clock] $output
   }
+
+  # scan_en as the shift mode times it, for the steps that free it
+  set enable [get_ports $::scan_enable_port]
+  set_input_delay -min 0 {*}[dict get $reference clk_core] $enable
+  set_input_delay -min 0 {*}[dict get $reference clk_reg] $enable -add_delay
 }
 
 proc load_checkpoint {stage {corners {}}} {

@@ -33,20 +33,20 @@ foreach lib [$db getLibs] {
 set row_height [um [$site getHeight]]
 set site_width [um [$site getWidth]]
 
-# the die is outline_aspect times as wide as high, and its core holds cells and macros at core_utilization
-set core_area [expr {($cell_area + $macro_area) / $core_utilization}]
-set skew [expr {2 * $core_margin * ($outline_aspect - 1)}]
-set height [expr {(sqrt($skew * $skew + 4 * $outline_aspect * $core_area) - $skew) / (2 * $outline_aspect)}]
-set rows [expr {int(round($height / $row_height))}]
-set sites [expr {int(round(($outline_aspect * ($rows * $row_height + 2 * $core_margin) - 2 * $core_margin) / $site_width))}]
+# the frozen outline: whole rows and sites inside the core margin
+set rows [expr {int(round(($die_height - 2 * $core_margin) / $row_height))}]
+set sites [expr {int(round(($die_width - 2 * $core_margin) / $site_width))}]
 set core_width [expr {$sites * $site_width}]
 set core_height [expr {$rows * $row_height}]
+if {abs($core_width + 2 * $core_margin - $die_width) > 1e-6 || abs($core_height + 2 * $core_margin - $die_height) > 1e-6} {
+  error "floorplan: the die $die_width x $die_height um is not whole rows and sites inside a $core_margin um margin"
+}
 set core_llx $core_margin
 set core_lly $core_margin
 set core_urx [expr {$core_margin + $core_width}]
 set core_ury [expr {$core_margin + $core_height}]
 initialize_floorplan -site $place_site \
-  -die_area [list 0 0 [expr {$core_urx + $core_margin}] [expr {$core_ury + $core_margin}]] \
+  -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $core_llx $core_lly $core_urx $core_ury]
 source $platform/openRoad/make_tracks.tcl
 set_routing_layers -signal $signal_layers

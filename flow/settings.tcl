@@ -1,6 +1,6 @@
-# outline
-set core_utilization 0.56
-set outline_aspect 1.3
+# outline, fixed at RTL freeze (doc/floorplan.rst derives it)
+set die_width 225.72
+set die_height 173.61
 set core_margin 2.16
 set place_site asap7sc7p5t
 

@@ -12,6 +12,7 @@ UTILIZATION = 0.56
 UTILIZATION_TOLERANCE = 0.02
 ASPECT = 1.3
 ASPECT_TOLERANCE = 0.02
+DIE = (225.72, 173.61)
 SCAN_CHAINS = 16
 CORE_CHAINS = 15
 TOP_SIGNAL_LAYER = "M7"
@@ -230,14 +231,16 @@ def main():
         else:
             cell_area += area
     utilization = (cell_area + macro_area) / core_area
-    results.report(settings["core_utilization"] == UTILIZATION, "utilization setting",
-                   f"{settings['core_utilization']} against {UTILIZATION}")
+    frozen = (settings["die_width"], settings["die_height"])
+    size = (die[2] - die[0], die[3] - die[1])
+    results.report(frozen == DIE, "outline setting", f"die {frozen[0]} x {frozen[1]} um against {DIE[0]} x {DIE[1]}")
+    results.report(all(abs(value - target) < 1e-3 for value, target in zip(size, DIE)), "outline",
+                   f"die {size[0]:.3f} x {size[1]:.3f} um against {DIE[0]} x {DIE[1]}")
     results.report(abs(utilization - UTILIZATION) <= UTILIZATION_TOLERANCE, "utilization",
                    f"{100 * utilization:.2f}% (cells {cell_area:.0f} um2, macros {macro_area:.0f} um2, "
                    f"core {core_area:.0f} um2), target {100 * UTILIZATION:.0f} +- {100 * UTILIZATION_TOLERANCE:.0f}")
     die_aspect = (die[2] - die[0]) / (die[3] - die[1])
     core_aspect = (core[2] - core[0]) / (core[3] - core[1])
-    results.report(settings["outline_aspect"] == ASPECT, "aspect setting", f"{settings['outline_aspect']} against {ASPECT}")
     results.report(abs(die_aspect - ASPECT) <= ASPECT_TOLERANCE and abs(core_aspect - ASPECT) <= ASPECT_TOLERANCE,
                    "aspect ratio", f"die {die_aspect:.3f}, core {core_aspect:.3f}, target {ASPECT} +- {ASPECT_TOLERANCE}")
 

@@ -23,6 +23,10 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs -no_clocks]
 set_load 4 [all_outputs]
 set_load 10 [get_ports {reg_ack reg_rdata[*]}]
 
+# a net drives at most 32 pins, so that no branch of a high-fanout net outgrows the placement bins that
+# repair sizes its buffers for
+set_max_fanout 32 [current_design]
+
 # on-chip variation
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay

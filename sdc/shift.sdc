@@ -14,14 +14,15 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }
 
-# scan_en is high in the shift mode: every flop takes its scan input and every clock gate is open
-set_case_analysis 1 [get_ports scan_en]
-
 # drivers and loads
 set_driving_cell -lib_cell BUFx8_ASAP7_75t_L -pin Y [get_ports {clk_core clk_reg}]
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs -no_clocks]
 set_load 4 [all_outputs]
 set_load 10 [get_ports {reg_ack reg_rdata[*] scan_out[*]}]
+
+# a net drives at most 32 pins, so that no branch of a high-fanout net outgrows the placement bins that
+# repair sizes its buffers for
+set_max_fanout 32 [current_design]
 
 # on-chip variation
 set_timing_derate -early 0.95 -cell_delay
@@ -51,6 +52,17 @@ set_input_delay {*}$reg -max 3000 [get_ports {scan_in[15]}]
 set_input_delay {*}$reg -min 0 [get_ports {scan_in[15]}]
 set_output_delay {*}$reg -max 3000 [get_ports {scan_out[15]}]
 set_output_delay {*}$reg -min 0 [get_ports {scan_out[15]}]
+
+# scan enable from the tester, timed on both clocks as the chains are; it selects the scan inputs and opens
+# every clock gate while high
+set_input_delay {*}$core -max 3000 [get_ports scan_en]
+set_input_delay {*}$core -min 0 [get_ports scan_en]
+set_input_delay {*}$reg -max 3000 [get_ports scan_en] -add_delay
+set_input_delay {*}$reg -min 0 [get_ports scan_en] -add_delay
+# the tester moves scan_en with each clock, so a launch on one clock and a capture on the other is no path;
+# each domain's flops and gates are timed against their own clock's delay above
+set_false_path -from [get_clocks clk_core] -through [get_ports scan_en] -to [get_clocks clk_reg]
+set_false_path -from [get_clocks clk_reg] -through [get_ports scan_en] -to [get_clocks clk_core]
 
 # functional ports, which the tester holds still while shifting
 set functional_inputs [get_ports {smp_* wgt_ready reg_req reg_write reg_addr[*] reg_wdata[*]}]

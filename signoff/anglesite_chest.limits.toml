@@ -85,3 +85,9 @@ macro_mw = { fakeram7_256x32 = 1.5, fakeram7_128x64 = 1.5, fakeram_256x64 = 1.5 
 figure = "update_cycles_margin"
 value = "3000 + 84000 / bench_lanes - bench_update_cycles"
 min = 0
+
+# outline fixed at RTL freeze: 225.72 x 173.61 um, 1.3:1, 56% utilization of the frozen scan netlist with its macros
+[[goal]]
+figure = "die_area_um2"
+min = 39180
+max = 39195

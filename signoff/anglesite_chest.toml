@@ -83,8 +83,8 @@ min = 37480
 max = 37482
 
 # supply bumps on M9, each rail at a 50 um pitch, each feeding its rail at points on the M9 straps under
-# its 16 um pad (scripts/bump_sites.py writes these lines from the die size and the bump settings, and
-# checks that each site lies on a strap of its rail)
+# its 16 um pad; the power grid stage computes the sites of its die with scripts/bump_sites.py and fails
+# where they differ from these lines, and no step of the flow writes this file
 [power]
 sources.VDD = [
   ["M9", 6.945, 5.300], ["M9", 6.945, 12.500], ["M9", 6.945, 19.700], ["M9", 12.501, 5.300], ["M9", 12.501, 12.500], ["M9", 12.501, 19.700], ["M9", 18.057, 5.300], ["M9", 18.057, 12.500], ["M9", 18.057, 19.700],
