@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import json
 import filecmp
 import os
 import re
@@ -185,6 +186,16 @@ def main():
                 if 'Verdict:' in line:
                     verdict = line.split('Verdict:', 1)[1].strip()
         print(f'verdict: {verdict or "none"}')
+        # a refutation names its first differing point and the length of its witness
+        try:
+            with open(os.path.join(work, 'report.json')) as handle:
+                comparison = json.load(handle).get('comparison') or {}
+        except (OSError, ValueError):
+            comparison = {}
+        if comparison.get('difference_kind') == 'refuted':
+            for difference in comparison.get('differences', [])[:4]:
+                print(f"counterexample: {difference.get('golden')} differs after {difference.get('frames')} "
+                      f"clock frames (witness in {os.path.join(args.out, 'report.json')})")
     except (CheckError, OSError) as error:
         print(f'error: {error}')
         print('EQUIV CHECK FAIL')
