@@ -150,8 +150,10 @@ check-floorplan: $(FLOW_OUT)/detail_place/detail_place.odb
 # the project's own checks, the sign-off command and the flow through detailed routing
 SIGNOFF = signoff run signoff/$(TOP).toml -j $(THREADS)
 
-.PHONY: ci model-check unit-check engine-check bench early signoff signoff-backend own-checks route-equiv
-ci: model-check unit-check engine-check bench place check-floorplan early route check-route route-equiv
+.PHONY: ci model-check unit-check engine-check bench early signoff signoff-backend own-checks route-equiv \
+  route-equiv-refute
+ci: model-check unit-check engine-check bench place check-floorplan early route check-route route-equiv \
+  route-equiv-refute
 
 check-route: $(FLOW_OUT)/route/route.odb
 	python3 scripts/check_route.py --summary $(FLOW_OUT)/route/summary.rpt --pending signoff/pending
@@ -191,6 +193,17 @@ bench:
 # the routed netlist against the RTL, with scan held off
 route-equiv: $(FLOW_OUT)/route/route.odb
 	$(MAKE) equiv-check CHECK_NETLIST=$(FLOW_OUT)/route/route.v
+
+# the equivalence check on a bad input: the routed netlist with wgt_valid inverted must be refuted with a
+# counterexample, not only left unproved
+route-equiv-refute: $(FLOW_OUT)/route/route.odb
+	@mkdir -p $(CHECKS_OUT)/refute
+	python3 scripts/invert_output.py $(FLOW_OUT)/route/route.v --port wgt_valid --out $(CHECKS_OUT)/refute/inverted.v
+	$(MAKE) --no-print-directory equiv-check CHECK_NETLIST=$(CHECKS_OUT)/refute/inverted.v \
+	  CHECKS_OUT=$(CHECKS_OUT)/refute > $(CHECKS_OUT)/refute/equiv.log 2>&1; \
+	  status=$$?; tail -n 6 $(CHECKS_OUT)/refute/equiv.log; \
+	  test $$status -ne 0 && grep -q '^counterexample: wgt_valid ' $(CHECKS_OUT)/refute/equiv.log \
+	  || { echo "the equivalence check did not refute the inverted wgt_valid"; exit 1; }
 
 early: $(FLOW_OUT)/detail_place/detail_place.def
 	$(SIGNOFF) --early $(FLOW_OUT)/detail_place/detail_place.def --out build/signoff/early

@@ -64,17 +64,15 @@ set_input_delay {*}$reg -min 0 [get_ports scan_en] -add_delay
 set_false_path -from [get_clocks clk_core] -through [get_ports scan_en] -to [get_clocks clk_reg]
 set_false_path -from [get_clocks clk_reg] -through [get_ports scan_en] -to [get_clocks clk_core]
 
-# functional ports, which the tester holds still while shifting
-set functional_inputs [get_ports {smp_* wgt_ready reg_req reg_write reg_addr[*] reg_wdata[*]}]
-set functional_outputs [get_ports {wgt_valid wgt_data[*] wgt_last reg_ack reg_rdata[*]}]
-# the functional inputs are held still while shifting, so their paths are only bounded to one core period
-set_max_delay 833 -ignore_clock_latency -from $functional_inputs
-# held functional inputs have no hold requirement while shifting
-set_false_path -hold -from $functional_inputs
-# nothing reads the functional outputs while shifting, so their paths are only bounded to one core period
-set_max_delay 833 -ignore_clock_latency -to $functional_outputs
-# the functional outputs have no reader while shifting, so they have no hold check
-set_false_path -hold -to $functional_outputs
+# functional ports, driven and read by the tester on their own clocks as the scan ports are
+set_input_delay {*}$core -max 3000 [get_ports {smp_* wgt_ready}]
+set_input_delay {*}$core -min 0 [get_ports {smp_* wgt_ready}]
+set_output_delay {*}$core -max 3000 [get_ports {wgt_valid wgt_data[*] wgt_last}]
+set_output_delay {*}$core -min 0 [get_ports {wgt_valid wgt_data[*] wgt_last}]
+set_input_delay {*}$reg -max 3000 [get_ports {reg_req reg_write reg_addr[*] reg_wdata[*]}]
+set_input_delay {*}$reg -min 0 [get_ports {reg_req reg_write reg_addr[*] reg_wdata[*]}]
+set_output_delay {*}$reg -max 3000 [get_ports {reg_ack reg_rdata[*]}]
+set_output_delay {*}$reg -min 0 [get_ports {reg_ack reg_rdata[*]}]
 
 # crossings between the asynchronous clocks
 # no chain crosses between the clocks; the functional crossings still enter synchronizers or are held

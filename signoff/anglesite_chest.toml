@@ -49,7 +49,7 @@ reason = "no register has bits above 22, so writes ignore them"
 scheme = "reset"
 from = ["rst_core_n", "rst_reg_n"]
 to = ["u_reset_core.meta_n", "u_reset_reg.meta_n", "u_reg_if.u_core_reset_sync.meta"]
-modes = ["func"]
+modes = ["func", "shift"]
 gated_by = ["u_reset_reg.rst"]
 reason = "outside pins; each domain synchronizes its own reset, and the register front end takes the core reset as an early notice, whose synchronizer its own domain's reset clears"
 
