@@ -44,9 +44,6 @@ route: $(FLOW_OUT)/route/route.odb
 fill: $(FLOW_OUT)/fill/fill.odb
 eco: $(FLOW_OUT)/eco/eco.odb
 final: $(FINAL)/$(TOP).def $(FINAL)/$(TOP).gds $(FINAL)/$(TOP).v $(FINAL)/$(TOP).spef
-VIEW_CORNERS := slow typical fast
-views: $(foreach corner,$(VIEW_CORNERS),$(FLOW_OUT)/views/$(TOP)_$(corner).lib)
-handoff: final views
 
 versions:
 	@$(TOOL_VERSIONS)
@@ -136,13 +133,8 @@ $(FINAL)/$(TOP).%: $(FLOW_OUT)/eco/eco.odb
 	@mkdir -p $(@D)
 	cp $(FLOW_OUT)/eco/eco.$* $@
 
-# hand-off views of the final layout, one corner a session; the abstract LEF comes with the slow one
-$(FLOW_OUT)/views/view.sdc: $(SDC)
-	@mkdir -p $(@D)
-	sed '/set_driving_cell/d' $(SDC) > $@
-
-$(FLOW_OUT)/views/$(TOP)_%.lib: $(FLOW_OUT)/eco/eco.odb $(FLOW_OUT)/views/view.sdc flow/views.tcl $(FLOW_COMMON)
-	CORNER=$* $(LAYOUT) flow/views.tcl > $(@D)/views_$*.log 2>&1 || { tail -n 20 $(@D)/views_$*.log; exit 1; }
+# hand-off package of the final layout: views, pin order, checks and manifest
+include flow/handoff.mk
 
 check-floorplan: $(FLOW_OUT)/detail_place/detail_place.odb
 	python3 scripts/check_floorplan.py --def $(FLOW_OUT)/detail_place/detail_place.def --settings flow/settings.tcl
@@ -158,8 +150,9 @@ ci: model-check unit-check engine-check bench place check-floorplan early route 
 check-route: $(FLOW_OUT)/route/route.odb
 	python3 scripts/check_route.py --summary $(FLOW_OUT)/route/summary.rpt --pending signoff/pending
 
-# every stage to the GDS, the whole sign-off in both modes at every corner, then the project's own checks
-# the configuration must be the committed one and must not change while the run reads it
+# every stage to the GDS, the whole sign-off in both modes at every corner, then the project's own checks and
+# the hand-off package with its checks, each also run on bad inputs; the configuration must be the committed
+# one and must not change while the run reads it
 SIGNOFF_CONFIG := signoff/$(TOP).toml signoff/$(TOP).limits.toml design.json sdc/func.sdc sdc/shift.sdc
 signoff: final
 	git diff --quiet HEAD -- $(SIGNOFF_CONFIG) || { echo "the sign-off configuration differs from the commit"; exit 1; }
@@ -167,7 +160,7 @@ signoff: final
 	sha256sum $(SIGNOFF_CONFIG) > build/signoff/config.sha256
 	status=0; $(SIGNOFF) || status=1; \
 	  sha256sum --check --quiet build/signoff/config.sha256 || { echo "the sign-off configuration changed during the run"; status=1; }; \
-	  $(MAKE) own-checks || status=1; exit $$status
+	  $(MAKE) own-checks || status=1; $(MAKE) handoff-bad-inputs || status=1; exit $$status
 
 # the layout's part of sign-off, between layouts
 signoff-backend: final
