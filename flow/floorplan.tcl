@@ -136,18 +136,36 @@ place_pin -pin_name clk_core -layer $pin_layer_vertical -location [list [expr {$
 place_pin -pin_name rst_core_n -layer $pin_layer_vertical \
   -location [list [expr {$core_llx + $core_reset_pin_offset}] 0] -force_to_die_boundary
 
+# each interface in one group, its buses in bit order, so that the pin order reads the same as the port list;
+# west and east run south to north, south runs west to east
+proc in_order {patterns} {
+  set names {}
+  foreach pattern $patterns {
+    lappend names {*}[lsort -dictionary [ports_matching $pattern]]
+  }
+  return $names
+}
+
 # samples on the west edge just north of the pilot row
 set low [expr {$pilot_top + $macro_halo}]
-set_io_pin_constraint -pin_names [ports_matching smp_*] -region left:$low-[expr {$low + $sample_pin_span}]
+set sample_ports [in_order {smp_valid smp_preamble smp_data*}]
+set_io_pin_constraint -pin_names $sample_ports -region left:$low-[expr {$low + $sample_pin_span}]
+set_io_pin_constraint -pin_names $sample_ports -group -order
 
 # weights on the east edge above the stack
 set low [expr {$stack_top + $macro_halo}]
+set weight_ports [in_order {wgt_ready wgt_valid wgt_last wgt_data*}]
 set_io_pin_constraint -pin_names $weight_ports -region right:$low-[expr {$bank_bottom - $macro_halo}]
+set_io_pin_constraint -pin_names $weight_ports -group -order
 
-# register port, its clock and reset, and scan on the east half of the south edge
+# register port with its clock and reset, then scan, on the east half of the south edge
 set low [expr {max($pilot_end + 2 * $macro_halo, ($core_urx + $core_margin) / 2)}]
 set high [expr {$core_urx - [width_of $subs] / 2}]
-set_io_pin_constraint -pin_names [ports_matching {reg_* clk_reg rst_reg_n scan_*}] -region bottom:$low-$high
+set register_ports [in_order {clk_reg rst_reg_n reg_req reg_write reg_addr* reg_wdata* reg_ack reg_rdata*}]
+set scan_ports [in_order {scan_en scan_in* scan_out*}]
+set_io_pin_constraint -pin_names [concat $register_ports $scan_ports] -region bottom:$low-$high
+set_io_pin_constraint -pin_names $register_ports -group -order
+set_io_pin_constraint -pin_names $scan_ports -group -order
 
 place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
 
