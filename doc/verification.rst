@@ -592,6 +592,17 @@ Each check was seen to fail on a bad input, made in ``build/checks/bad``:
      - Final netlist with the data input of the ``wgt_valid`` flop tied
        low.
      - No proof within the budget (about 20 minutes), so a failure.
+   * - ``equiv-check``
+     - Routed netlist with ``wgt_valid`` inverted at the port
+       (``scripts/invert_output.py``, target ``route-equiv-refute``, in CI).
+     - Not equivalent, refuted with a counterexample of 73 clock frames
+       from power-up, in about 8 minutes with 4 threads.
+   * - ``equiv-check``
+     - Synthesized netlist with ``wgt_data[0]`` inverted at the port.
+     - Inconclusive, so a failure, but with no counterexample: the checker
+       named the inverted bit's register as the suspect, and found no trace
+       that shows the difference at a port, because that register has no
+       reset.
 
 What these checks leave out:
 
@@ -607,3 +618,6 @@ What these checks leave out:
   was tried with ``beat_full`` of the weight output, which stayed known.
 * The SLVT share is counted in cells, not in area or leakage.
 * The proof covers the functional mode only, with ``scan_en`` low.
+* A fault on a datapath output that has no reset is left undecided rather
+  than refuted (``wgt_data[0]`` above). Such a netlist still fails the check,
+  since only a proof passes.
