@@ -153,12 +153,14 @@ check-route: $(FLOW_OUT)/route/route.odb
 # every stage to the GDS, the whole sign-off in both modes at every corner, then the project's own checks and
 # the hand-off package with its checks, each also run on bad inputs; the configuration must be the committed
 # one and must not change while the run reads it
+# SIGNOFF_RECORD=--record writes the run's figures into runs/signoff.csv, after a change that moves them
+SIGNOFF_RECORD ?=
 SIGNOFF_CONFIG := signoff/$(TOP).toml signoff/$(TOP).limits.toml design.json sdc/func.sdc sdc/shift.sdc
 signoff: final
 	git diff --quiet HEAD -- $(SIGNOFF_CONFIG) || { echo "the sign-off configuration differs from the commit"; exit 1; }
 	@mkdir -p build/signoff
 	sha256sum $(SIGNOFF_CONFIG) > build/signoff/config.sha256
-	status=0; $(SIGNOFF) || status=1; \
+	status=0; $(SIGNOFF) $(SIGNOFF_RECORD) || status=1; \
 	  sha256sum --check --quiet build/signoff/config.sha256 || { echo "the sign-off configuration changed during the run"; status=1; }; \
 	  $(MAKE) own-checks || status=1; $(MAKE) handoff-bad-inputs || status=1; exit $$status
 

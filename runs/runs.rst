@@ -18,6 +18,7 @@ eco-1                   2cdd776 ECO          +33.2   0.0     +11.9  n/a      0  
 flow-1                  02f0c3b ECO, GDS     +33.1   0.0     +10.2  4 (0)    0     15,865
 flow-2                  02f0c3b ECO, GDS     +21.4   0.0     +10.1  3 (0)    0     15,786
 flow-3                  02f0c3b ECO, GDS     +17.4   0.0     +10.1  2 (0)    0     15,793
+closure-1               79a40a5 sign-off     +30.8   0.0     +9.0   7 (0)    0     15,761
 ======================= ======= ============ ======= ======= ====== ======== ===== ============
 
 From the clock tree on, slack is from both corners in one session: WNS and TNS
@@ -25,8 +26,11 @@ at the slow corner, hold the worse of the slow and fast corners (always the
 fast one here), on estimated wires until global routing and on extracted ones
 after detailed routing. Overflow counts the global route's gcell edges over
 their adjusted capacity, with those over their full track count in brackets.
-The commit is that of the checkout, with the back-end scripts of the work tree
-on top of it.
+Up to flow-3 the commit is that of the checkout, with the back-end scripts of
+the work tree on top of it, so those runs cannot be rebuilt from a commit.
+From closure-1 on, every run is ``make signoff`` (or the make target named in
+its record) in a clean checkout of the named commit, with ``build/`` empty,
+and its slack, hold and area are sign-off's figures.
 
 Records:
 
@@ -38,3 +42,5 @@ Records:
 * ``backend-signoff.rst``: the flow from the floorplan to the GDS, and the layout's part of sign-off.
 * ``supply-bumps.rst``: the bump sites, the M8 and M9 mesh and static IR drop.
 * ``signoff-1.rst``: the first whole sign-off, its failures and what followed.
+* ``closure-1.rst``: the first whole run from a clean checkout, and the shift
+  mode's ``scan_en``.

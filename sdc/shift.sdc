@@ -59,10 +59,6 @@ set_input_delay {*}$core -max 3000 [get_ports scan_en]
 set_input_delay {*}$core -min 0 [get_ports scan_en]
 set_input_delay {*}$reg -max 3000 [get_ports scan_en] -add_delay
 set_input_delay {*}$reg -min 0 [get_ports scan_en] -add_delay
-# the tester moves scan_en with each clock, so a launch on one clock and a capture on the other is no path;
-# each domain's flops and gates are timed against their own clock's delay above
-set_false_path -from [get_clocks clk_core] -through [get_ports scan_en] -to [get_clocks clk_reg]
-set_false_path -from [get_clocks clk_reg] -through [get_ports scan_en] -to [get_clocks clk_core]
 
 # functional ports, driven and read by the tester on their own clocks as the scan ports are
 set_input_delay {*}$core -max 3000 [get_ports {smp_* wgt_ready}]
@@ -74,15 +70,17 @@ set_input_delay {*}$reg -min 0 [get_ports {reg_req reg_write reg_addr[*] reg_wda
 set_output_delay {*}$reg -max 3000 [get_ports {reg_ack reg_rdata[*]}]
 set_output_delay {*}$reg -min 0 [get_ports {reg_ack reg_rdata[*]}]
 
-# crossings between the asynchronous clocks
-# no chain crosses between the clocks; the functional crossings still enter synchronizers or are held
-# under a synchronized request, so one core period bounds them in this mode too
-set_max_delay 833 -ignore_clock_latency -from [get_clocks clk_reg] -to [get_clocks clk_core]
+# crossings between the clocks, which the tester runs from one source at the same period in this mode
+# no chain crosses between the clocks; the functional crossings start at registers and still enter
+# synchronizers or are held under a synchronized request, so one core period bounds them as in the
+# functional mode; scan_en, the one port timed on both clocks, keeps the full shift period to either
+set_max_delay 833 -ignore_clock_latency -from [all_registers -clock clk_reg] -to [get_clocks clk_core]
 # no hold check from clk_reg into the core: the synchronizers and the held data take any arrival
 set_false_path -hold -from [get_clocks clk_reg] -to [get_clocks clk_core]
 # the acknowledge, read data and core reset into clk_reg, bounded as in the functional mode
-set_max_delay 833 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_reg]
-# no hold check from the core into clk_reg, for the same reason
+set_max_delay 833 -ignore_clock_latency -from [all_registers -clock clk_core] -to [get_clocks clk_reg]
+# no hold check from the core into clk_reg, for the same reason; scan_en's hold into each domain is
+# checked against that domain's own delay above
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_reg]
 
 # asynchronous resets

@@ -66,6 +66,21 @@ from = ["u_reg_if.cross_write", "u_reg_if.cross_addr", "u_reg_if.cross_wdata", "
 to = ["u_regs.cmd_write", "u_regs.cmd_addr", "u_regs.cmd_wdata", "u_reg_if.reg_rdata"]
 reason = "held stable from before the request rises until after the acknowledge is seen, and taken only when the synchronized level says so"
 
+# in the shift mode the tester drives scan_en and the functional ports on their own clocks, with the scan
+# data's budget
+[[timing.port]]
+name = ["scan_en", "smp_*", "wgt_*"]
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+
+[[timing.port]]
+name = "reg_*"
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+load_ff = 10.0
+
 # the outline fixed at RTL freeze: 56% utilization of the scan netlist on a 1.3:1 die
 [[goal]]
 figure = "die_width_um"
