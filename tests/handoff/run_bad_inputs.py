@@ -144,13 +144,18 @@ class Case:
         self.make = make
 
 
+# the views are linked, never the reports and the manifest, which the checks write and which a link would
+# carry back into the package
+WRITTEN = re.compile(r"\.rpt$|^manifest\.tsv$")
+
+
 def link_package(package, folder):
     if os.path.exists(folder):
         shutil.rmtree(folder)
     os.makedirs(os.path.join(folder, "work"))
     for name in os.listdir(package):
         path = os.path.join(package, name)
-        if os.path.isfile(path):
+        if os.path.isfile(path) and not WRITTEN.search(name):
             os.symlink(os.path.abspath(path), os.path.join(folder, name))
 
 
