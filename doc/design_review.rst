@@ -117,7 +117,8 @@ and the test or run that covers it. Bench runs are named by their plusargs
        the supply sources.
      - Sign-off's ir check with the bump sites as sources
        (``scripts/bump_sites.py``): 0.98% on VDD and 1.44% on VSS on the
-       layout of flow-3 (``runs/supply-bumps.rst``).
+       layout of flow-3 (``runs/supply-bumps.rst``), 0.93% and 1.45% in the
+       signed-off run closure-2 (``runs/closure-2.rst``).
    * - R13
      - moderate
      - A flop behind a clock gate that is closed when the synchronous reset

@@ -19,6 +19,7 @@ flow-1                  02f0c3b ECO, GDS     +33.1   0.0     +10.2  4 (0)    0  
 flow-2                  02f0c3b ECO, GDS     +21.4   0.0     +10.1  3 (0)    0     15,786
 flow-3                  02f0c3b ECO, GDS     +17.4   0.0     +10.1  2 (0)    0     15,793
 closure-1               79a40a5 sign-off     +30.8   0.0     +9.0   7 (0)    0     15,761
+closure-2               2757405 sign-off     +28.4   0.0     +9.7   2 (0)    0     15,705
 ======================= ======= ============ ======= ======= ====== ======== ===== ============
 
 From the clock tree on, slack is from both corners in one session: WNS and TNS
@@ -44,3 +45,6 @@ Records:
 * ``signoff-1.rst``: the first whole sign-off, its failures and what followed.
 * ``closure-1.rst``: the first whole run from a clean checkout, and the shift
   mode's ``scan_en``.
+* ``closure-2.rst``: the signed-off run of release 1.0, the findings of the
+  closure, and two further DRC draws.
+* ``handoff-1.rst``: the hand-off package of release 1.0 and its checks.
