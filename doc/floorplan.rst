@@ -81,6 +81,11 @@ Ports                           Edge         Place
 ``rst_reg_n``, ``scan_*``
 =============================== ============ =================================
 
+Each interface is one group of pins in the order of its port list, buses LSB
+first, running south to north on the west and east edges and west to east on
+the south edge. The pin order table of :doc:`integration` is generated from
+the final DEF.
+
 Signals route on M2 to M7, and M1 carries cell pins and rails. M8 and M9 carry
 only the supply mesh.
 
