@@ -1,5 +1,5 @@
 HANDOFF_OUT ?= build/handoff
-HANDOFF_WORK := $(HANDOFF_OUT)/work
+HANDOFF_WORK := $(HANDOFF_OUT)/steps
 HANDOFF_CORNERS := slow typical fast
 HANDOFF_RUN ?= the flow in $(FLOW_OUT) at commit $(shell git rev-parse --short HEAD)
 BENCH_REPORT ?= build/signoff/$(TOP)/report.json

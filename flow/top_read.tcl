@@ -37,7 +37,7 @@ foreach mterm [$master getMTerms] {
 }
 set top_name ${block_name}_top
 set ports [lsort [dict keys $widths]]
-set verilog [open $package/work/top_$corner.v w]
+set verilog [open $package/steps/top_$corner.v w]
 puts $verilog "module $top_name ([join $ports {, }]);"
 foreach port $ports {
   set msb [dict get $widths $port]
@@ -46,7 +46,7 @@ foreach port $ports {
 puts $verilog "  $block_name u_block ([join [lmap port $ports { string cat .$port ( $port ) }] {, }]);"
 puts $verilog "endmodule"
 close $verilog
-read_verilog $package/work/top_$corner.v
+read_verilog $package/steps/top_$corner.v
 link_design $top_name
 
 # the block on a die of its own with a margin that is a whole number of every track pitch, so that the

@@ -10,7 +10,7 @@ set ::clock_tree_built 1
 
 # the views are timed from the constraints without their driving cells, which a timing model would count
 # into every arc; the top's own constraints give the real drivers
-read_sdc $package/work/view.sdc
+read_sdc $package/steps/view.sdc
 source $platform/setRC.tcl
 read_spef $out/eco/eco.spef
 

@@ -199,7 +199,7 @@ def contents(package, top, name, gds_log):
 
 
 def write_manifest(args):
-    made_folder = os.path.join(args.package, "work")
+    made_folder = os.path.join(args.package, "steps")
     layout_digest = digest(args.layout)
     print(f"# hand-off package of {args.top}")
     print(f"# layout: {args.layout} sha256 {layout_digest}")

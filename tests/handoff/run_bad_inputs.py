@@ -152,7 +152,7 @@ WRITTEN = re.compile(r"\.rpt$|^manifest\.tsv$")
 def link_package(package, folder):
     if os.path.exists(folder):
         shutil.rmtree(folder)
-    os.makedirs(os.path.join(folder, "work"))
+    os.makedirs(os.path.join(folder, "steps"))
     for name in os.listdir(package):
         path = os.path.join(package, name)
         if os.path.isfile(path) and not WRITTEN.search(name):
@@ -288,12 +288,12 @@ def cases(args):
 
     def manifest_case(folder):
         link_package(package, folder)
-        os.rmdir(os.path.join(folder, "work"))
-        shutil.copytree(os.path.join(package, "work"), os.path.join(folder, "work"),
+        os.rmdir(os.path.join(folder, "steps"))
+        shutil.copytree(os.path.join(package, "steps"), os.path.join(folder, "steps"),
                         ignore=shutil.ignore_patterns("bad_inputs", "*.log", "top_*.v"))
-        os.remove(os.path.join(folder, "work", f"{TOP}.lef.made"))
+        os.remove(os.path.join(folder, "steps", f"{TOP}.lef.made"))
         return {}
-    found.append(Case("manifest record missing", "manifest", f"work/{TOP}.lef.made", ["is missing"], manifest_case))
+    found.append(Case("manifest record missing", "manifest", f"steps/{TOP}.lef.made", ["is missing"], manifest_case))
 
     def top_case(edit_name, edit):
         def make(folder):
