@@ -133,6 +133,37 @@ $(FINAL)/$(TOP).%: $(FLOW_OUT)/eco/eco.odb
 	@mkdir -p $(@D)
 	cp $(FLOW_OUT)/eco/eco.$* $@
 
+# release 1.1: the solve-health report as an ECO on the final layout of release 1.0. The patches in eco/
+# change a copy of the RTL, the model, its test cases and the testbench under $(ECO1_OUT)/src, whose RTL
+# is synthesized with the same script and settings as release 1.0
+ECO1_OUT ?= build/eco1
+ECO1_SRC := $(ECO1_OUT)/src
+ECO1_PATCHES := $(wildcard eco/rtl.patch eco/model.patch eco/tb.patch)
+ECO1_TREES := rtl model tests/cases tb models
+
+$(ECO1_SRC)/inputs.sha: FORCE
+	$(call stamp,$(ECO1_PATCHES) $(shell find $(ECO1_TREES) -type f | sort),)
+
+$(ECO1_SRC)/applied: $(ECO1_SRC)/inputs.sha
+	rm -rf $(ECO1_SRC)/tree && mkdir -p $(ECO1_SRC)/tree
+	tar -cf - $(ECO1_TREES) | tar -xf - -C $(ECO1_SRC)/tree
+	for patch in $(ECO1_PATCHES); do patch -s -p1 -d $(ECO1_SRC)/tree < $$patch || exit 1; done
+	sed -e 's@^rtl/@$(ECO1_SRC)/tree/rtl/@' $(ECO1_SRC)/tree/rtl/files.f > $(ECO1_SRC)/files.f
+	touch $@
+
+ECO1_SYNTH := $(ECO1_OUT)/synth
+$(ECO1_SYNTH)/inputs.sha: FORCE $(ECO1_SRC)/applied
+	$(call stamp,tools/synth.tcl sdc/func.sdc $(ECO1_SRC)/files.f $(shell sed -e 's@^@$(ECO1_SRC)/tree/@' \
+	  rtl/files.f),LANES=$(LANES) VT=$(SYNTH_VT) EFFORT=$(SYNTH_EFFORT))
+
+$(ECO1_SYNTH)/$(TOP).v: $(ECO1_SYNTH)/inputs.sha
+	FILELIST=$(ECO1_SRC)/files.f RESULTS=$(@D) REPORTS=$(@D) $(SYNTHESIS) > $(@D)/synth.log 2>&1 \
+	  || { tail -n 20 $(@D)/synth.log; exit 1; }
+
+.PHONY: eco1-src eco1-synth
+eco1-src: $(ECO1_SRC)/applied
+eco1-synth: $(ECO1_SYNTH)/$(TOP).v
+
 # hand-off package of the final layout: views, pin order, checks and manifest
 include flow/handoff.mk
 

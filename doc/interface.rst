@@ -100,8 +100,10 @@ and is acknowledged like any other.
 ======== ============== ===== ==============================================
 Address  Name           Type  Contents
 ======== ============== ===== ==============================================
-0x000    ID             RO    31:16 0xC4E5, 15:8 version 1, 3:0 LANES
-0x001    STATUS         RW1C  0 dropped, 1 short, 2 long (sticky);
+0x000    ID             RO    31:16 0xC4E5, 15:8 version (2 from release
+                              1.1, 1 before), 3:0 LANES
+0x001    STATUS         RW1C  0 dropped, 1 short, 2 long, 3 health (from
+                              release 1.1) (sticky);
                               RO: 8 engine busy, 9 set 0 busy, 10 set 1 busy,
                               11 weights pending on the port
 0x004+t  SEED t         RW    22:0 pilot seed of transmitter t (t = 0..3)
@@ -118,12 +120,35 @@ Address  Name           Type  Contents
                               the last tap write of every update; 18:16 the
                               decision delay of the taps in the bank
 0x023    UPDATE_CYCLES  RO    cycles of the last completed update
+0x024    HEALTH         RO    5:0 clipped pivots (0 to 32), 15:8 clipped
+                              weight elements (0 to 128) of the update on
+                              the port (or the last one sent); from release
+                              1.1, unmapped before
 0x100+2x TAP_I          RO    I of tap x = 32t + 8s + l, sign-extended
 0x101+2x TAP_Q          RO    Q of tap x, sign-extended
 ======== ============== ===== ==============================================
 
 Reset values: the seeds are 0x000001, 0x000002, 0x000003 and 0x000004, the
 load is 0x0100, the delay is 2, and the rest are 0.
+
+HEALTH and STATUS bit 3 (release 1.1)
+-------------------------------------
+
+HEALTH counts the pivots whose reciprocal square root was clipped and the
+weight elements in which a saturation clipped, for one update, as the
+specification defines them (section Solve health). It changes at the same
+clock edge as SCALE: the edge that loads beat 0 of the next update into the
+weight port registers. Writes to it are ignored.
+
+STATUS bit 3 is set at that edge when the new HEALTH value is not zero, and
+stays set until a write of 1 to bit 3 clears it. It tells the software that
+at least one update since the last clear clipped, so that it can raise
+DIAG_LOAD. HEALTH then gives the counts of the update on the port.
+
+A core reset clears HEALTH and bit 3, and an update that it drops never
+reaches HEALTH. A reset of the register port alone leaves both, since the
+register file is in the core domain. Release 1.0 reads 0 at 0x024, 1 as the
+version and 0 in bit 3.
 
 Where requests meet
 -------------------
@@ -155,7 +180,25 @@ against the shadows               claimed. A write acknowledged before the
                                   across the first sample applies to one of
                                   the two.
 STATUS write against a new flag   A flag set in the same cycle as a write of
-                                  1 to it stays set.
+                                  1 to it stays set. This holds for bit 3
+                                  too, set by an update with a nonzero
+                                  HEALTH reaching the port.
+HEALTH or SCALE read as the next  The read returns the value in the core
+update reaches the port           cycle in which the access is performed:
+                                  the earlier update's before the edge that
+                                  loads beat 0 of the next one, the next
+                                  one's from that edge on. HEALTH and SCALE
+                                  read one after the other can therefore
+                                  belong to two updates. They belong to one
+                                  when UPDATES reads the same before and
+                                  after the pair and a STATUS read after it
+                                  shows no update pending (bit 11 low).
+STATUS bit 3 against a HEALTH     The bit and HEALTH change at the same edge,
+read                              so a STATUS read that shows bit 3 newly set
+                                  is followed by a HEALTH read of that update
+                                  or of a later one.
+Core reset against an update      The update never reaches the port, and its
+counted but not yet on the port   counts are dropped with it.
 Weight reads against the next     The sequencer has the substitution bank
 update's substitution             first. The weight output reads only in
                                   cycles it leaves free and raises

@@ -267,6 +267,33 @@ of the update whose weights are on the port. A load that is too small for the
 channel's conditioning saturates weights, and choosing it is the software's
 part.
 
+Solve health
+------------
+
+*Added in release 1.1.* The HEALTH register reports how often the factor and
+the solve of an update clipped, so that the software can see when the
+diagonal load is too small for the channel.
+
+* A pivot is counted when its reciprocal square root was clipped to 2^17 - 1,
+  that is when Re t[j][j] is at most 2^-10 (at most 64 in integers with 16
+  fraction bits, every value of zero or below included). This is exactly the
+  case r[j] = 2^17 - 1. The count is 0 to 32.
+* A weight element w_t[i] (128 complex elements an update) is counted when
+  either of the two saturations of its last step in the back substitution
+  clipped, on the I or on the Q part: the saturation of round(acc, 16) or the
+  saturation of the rounded product with r[i]. A saturation clips when the
+  value before it lies outside -2^17 to 2^17 - 1. The count is 0 to 128.
+  Elements of y and of the factor are not counted.
+
+Both counts belong to one update. HEALTH takes them, and SCALE takes e_A and
+e_b, at the clock edge that loads beat 0 of that update into the weight port
+registers, so in the first cycle in which beat 0 is on ``wgt_data`` both
+registers describe the update on the port. Bit 3 of STATUS is set at the same
+edge when the new HEALTH value is not zero. A core reset clears both counts
+of every update that has not reached the port. Nothing else in the function
+or the schedule changes from release 1.0: weights, taps, SCALE and the update
+cycles are bit-exact and cycle-exact with it.
+
 Lanes
 -----
 
