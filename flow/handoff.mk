@@ -5,8 +5,13 @@ HANDOFF_RUN ?= the flow in $(FLOW_OUT) at commit $(shell git rev-parse --short H
 BENCH_REPORT ?= build/signoff/$(TOP)/report.json
 HANDOFF_PYTHON ?= $(or $(PYTHON_EXE),python3)
 PIN_ORDER_DOC := doc/pin_order.inc
+# the layout that the views are written from, the name of its sign-off figures, and the final DEF of an
+# earlier release whose pins this one must keep (none for release 1.0)
+HANDOFF_LAYOUT ?= $(FLOW_OUT)/eco/eco
+HANDOFF_NAME ?= $(TOP)
+HANDOFF_REFERENCE_DEF ?=
 
-export HANDOFF_OUT
+export HANDOFF_OUT HANDOFF_LAYOUT
 
 CORNER_FILES = $(HANDOFF_OUT)/$(TOP)_$(1).lib $(HANDOFF_OUT)/$(TOP)_$(1)_clocks.txt \
   $(HANDOFF_OUT)/$(TOP)_func_$(1).sdc $(HANDOFF_OUT)/$(TOP)_shift_$(1).sdc
@@ -45,7 +50,7 @@ $(HANDOFF_WORK)/view.sdc: $(SDC)
 
 VIEWS_COMMAND = CORNER=$(1) HANDOFF_OUT=$(HANDOFF_OUT) $(LAYOUT) flow/views.tcl
 define corner_views
-$(call CORNER_FILES,$(1)) $(if $(filter slow,$(1)),$(SLOW_EXTRAS)) &: $(FLOW_OUT)/eco/eco.odb $(FLOW_OUT)/eco/eco.spef \
+$(call CORNER_FILES,$(1)) $(if $(filter slow,$(1)),$(SLOW_EXTRAS)) &: $(HANDOFF_LAYOUT).odb $(HANDOFF_LAYOUT).spef \
   $(HANDOFF_WORK)/view.sdc flow/views.tcl sdc/func.sdc sdc/shift.sdc $(FLOW_COMMON)
 	$(call VIEWS_COMMAND,$(1)) > $(HANDOFF_WORK)/views_$(1).log 2>&1 || { tail -n 20 $(HANDOFF_WORK)/views_$(1).log; exit 1; }
 	$$(call made,$(call CORNER_FILES,$(1)) $(if $(filter slow,$(1)),$(SLOW_EXTRAS)),$(call VIEWS_COMMAND,$(1)))
@@ -65,7 +70,7 @@ pin-order-doc: $(HANDOFF_OUT)/pin_order.rst
 
 # measured update cycles, from the last whole sign-off run, else from the recorded figures
 UPDATE_CYCLES = python3 scripts/handoff_manifest.py cycles --report $(BENCH_REPORT) --recorded runs/signoff.csv \
-  --name $(TOP) --out $(HANDOFF_OUT)/update_cycles.tsv
+  --name $(HANDOFF_NAME) --out $(HANDOFF_OUT)/update_cycles.tsv
 $(HANDOFF_OUT)/update_cycles.tsv: scripts/handoff_manifest.py runs/signoff.csv $(wildcard $(BENCH_REPORT))
 	@mkdir -p $(@D)
 	$(UPDATE_CYCLES)
@@ -74,9 +79,9 @@ $(HANDOFF_OUT)/update_cycles.tsv: scripts/handoff_manifest.py runs/signoff.csv $
 # checks of the views against the layout, the specification's pin edges and the port budgets; the
 # report is kept where the check fails
 CHECK_VIEWS = $(HANDOFF_PYTHON) scripts/check_views.py --package $(HANDOFF_OUT) --top $(TOP) --def $(FINAL)/$(TOP).def \
-  --doc $(PIN_ORDER_DOC)
+  --doc $(PIN_ORDER_DOC) $(if $(HANDOFF_REFERENCE_DEF),--reference-def $(HANDOFF_REFERENCE_DEF))
 $(HANDOFF_OUT)/check_views.rpt: $(VIEW_FILES) $(COPIED_FILES) $(HANDOFF_OUT)/pin_order.rst $(FINAL)/$(TOP).def \
-  $(PIN_ORDER_DOC) scripts/check_views.py scripts/pin_order.py
+  $(PIN_ORDER_DOC) scripts/check_views.py scripts/pin_order.py $(HANDOFF_REFERENCE_DEF)
 	$(CHECK_VIEWS) > $(HANDOFF_WORK)/check_views.log 2>&1 || { cat $(HANDOFF_WORK)/check_views.log; exit 1; }
 	cp $(HANDOFF_WORK)/check_views.log $@
 	$(call made,$@,$(CHECK_VIEWS))
@@ -89,8 +94,8 @@ $(HANDOFF_OUT)/top_read_%.rpt: $(HANDOFF_OUT)/check_views.rpt flow/top_read.tcl
 	$(call made,$@,$(call TOP_READ_COMMAND,$*))
 
 $(HANDOFF_OUT)/manifest.tsv: $(PACKAGE_FILES) scripts/handoff_manifest.py
-	python3 scripts/handoff_manifest.py manifest --package $(HANDOFF_OUT) --top $(TOP) --layout $(FLOW_OUT)/eco/eco.odb \
-	  --gds-log $(FLOW_OUT)/eco/gds.log --files $(notdir $(PACKAGE_FILES)) > $@.new
+	python3 scripts/handoff_manifest.py manifest --package $(HANDOFF_OUT) --top $(TOP) --layout $(HANDOFF_LAYOUT).odb \
+	  --gds-log $(dir $(HANDOFF_LAYOUT))gds.log --files $(notdir $(PACKAGE_FILES)) > $@.new
 	mv $@.new $@
 
 # each check of the package seen to fail on an edited copy of one of its inputs
@@ -98,4 +103,4 @@ $(HANDOFF_OUT)/manifest.tsv: $(PACKAGE_FILES) scripts/handoff_manifest.py
 handoff-bad-inputs: $(HANDOFF_OUT)/manifest.tsv
 	$(HANDOFF_PYTHON) tests/handoff/run_bad_inputs.py --package $(HANDOFF_OUT) --def $(FINAL)/$(TOP).def \
 	  --doc $(PIN_ORDER_DOC) --report $(BENCH_REPORT) --layout '$(LAYOUT)' --python $(HANDOFF_PYTHON) \
-	  --out $(HANDOFF_WORK)/bad_inputs
+	  $(if $(HANDOFF_REFERENCE_DEF),--reference-def $(HANDOFF_REFERENCE_DEF)) --out $(HANDOFF_WORK)/bad_inputs

@@ -5,14 +5,15 @@ set corner $::env(CORNER)
 set top $::env(TOP)
 set package $::env(HANDOFF_OUT)
 read_libraries [list $corner]
-read_db $out/eco/eco.odb
+set layout [expr {[info exists ::env(HANDOFF_LAYOUT)] ? $::env(HANDOFF_LAYOUT) : "$out/eco/eco"}]
+read_db $layout.odb
 set ::clock_tree_built 1
 
 # the views are timed from the constraints without their driving cells, which a timing model would count
 # into every arc; the top's own constraints give the real drivers
 read_sdc $package/steps/view.sdc
 source $platform/setRC.tcl
-read_spef $out/eco/eco.spef
+read_spef $layout.spef
 
 write_timing_model -library_name ${top}_$corner $package/${top}_$corner.lib
 

@@ -571,12 +571,50 @@ def check_doc(results, doc, table):
                    f"differ from {doc}{sample(changed, 2)}")
 
 
+def check_reference_pins(results, die, def_pins, lef, reference):
+    """Every pin of the layout and of the abstract against the same pin of an earlier release's layout."""
+    reference_die, reference_pins = reference
+
+    def placed(pins, origin):
+        return {name: sorted((layer, tuple(round(value - origin[index % 2], 3) for index, value in enumerate(box)))
+                             for layer, box in pin["shapes"]) for name, pin in pins.items()}
+
+    layout = placed(def_pins, die[:2])
+    earlier = placed(reference_pins, reference_die[:2])
+    abstract = {name: sorted((layer, tuple(round(value, 3) for value in box)) for layer, box in pin["shapes"])
+                for name, pin in lef["pins"].items() if name in reference_pins}
+    results.report(die == reference_die, "outline against the earlier release",
+                   f"die {die} against {reference_die}")
+    missing = sorted(set(earlier) ^ set(layout))
+    results.report(not missing, "pin set against the earlier release",
+                   f"{len(layout)} pins against {len(earlier)}, {len(missing)} only in one{sample(missing)}")
+
+    def differing(shapes):
+        return [name for name in earlier if name in shapes and (len(shapes[name]) != len(earlier[name]) or any(
+            first[0] != second[0] or any(abs(a - b) >= SHAPE_TOLERANCE_UM for a, b in zip(first[1], second[1]))
+            for first, second in zip(shapes[name], earlier[name])))]
+
+    moved = differing(layout)
+    results.report(layout and not moved, "pin layer and position against the earlier release",
+                   f"{len(layout)} DEF pins compared by layer and rectangle, {len(moved)} differ{sample(moved)}")
+    moved_abstract = differing(abstract)
+    results.report(abstract and not moved_abstract, "abstract pins against the earlier release",
+                   f"{len(abstract)} LEF pins compared by layer and rectangle, {len(moved_abstract)} "
+                   f"differ{sample(moved_abstract)}")
+    turned = [name for name in earlier if name in def_pins and reference_pins[name]["shapes"] and def_pins[name]["shapes"]
+              and pin_order.edge_of(def_pins[name]["shapes"][0][1], die)
+              != pin_order.edge_of(reference_pins[name]["shapes"][0][1], reference_die)]
+    results.report(not turned, "pin edges against the earlier release",
+                   f"{len(earlier)} pins, {len(turned)} on another edge{sample(turned)}")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--package", required=True)
     parser.add_argument("--top", required=True)
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--doc", required=True, help="the pin order table of the integration notes")
+    parser.add_argument("--reference-def", help="the final DEF of an earlier release, whose pins must be kept")
     args = parser.parse_args()
     results = Results()
 
@@ -587,6 +625,7 @@ def main():
         _, die, def_pins = pin_order.read_def(args.def_file)
         masters = def_masters(args.def_file)
         lef = read_lef(path(f"{args.top}.lef"), args.top)
+        reference = pin_order.read_def(args.reference_def)[1:] if args.reference_def else None
         netlist_ports, timing_masters, unread = read_netlist(path(f"{args.top}.v"), args.top)
         lvs_ports, lvs_masters, _ = read_netlist(path(f"{args.top}_lvs.v"), args.top)
         liberty = {}
@@ -603,6 +642,8 @@ def main():
     check_port_sets(results, lef, def_pins, netlist_ports, lvs_ports, liberty)
     check_shapes(results, lef, die, def_pins)
     check_edges(results, die, def_pins)
+    if reference:
+        check_reference_pins(results, die, def_pins, lef, reference)
     try:
         check_budgets(results, liberty, clocks, unread)
     except (KeyError, ViewError) as error:

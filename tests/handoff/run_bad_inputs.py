@@ -114,8 +114,8 @@ def drop_obstruction_layer(text, layer):
     return head + edited
 
 
-def def_pin_place(lines, pin, x=None, y=None):
-    """The DEF's lines with one pin placed elsewhere (database units)."""
+def def_pin_place(lines, pin, x=None, y=None, shift=0):
+    """The DEF's lines with one pin placed elsewhere, or moved up by shift (database units)."""
     inside = False
     found = False
     for line in lines:
@@ -124,7 +124,7 @@ def def_pin_place(lines, pin, x=None, y=None):
         if inside and re.search(r"\+ (PLACED|FIXED) \(", line):
             match = re.search(r"\( (-?\d+) (-?\d+) \)", line)
             new_x = x if x is not None else int(match.group(1))
-            new_y = y if y is not None else int(match.group(2))
+            new_y = y if y is not None else int(match.group(2)) + shift
             line = line[:match.start()] + f"( {new_x} {new_y} )" + line[match.end():]
             inside = False
             found = True
@@ -202,7 +202,7 @@ def cases(args):
     def views(name, edited, expect, edit_name=None, edit=None, def_edit=None, doc_edit=None, gds=None):
         def make(folder):
             link_package(package, folder)
-            options = {"def": args.def_file, "doc": args.doc}
+            options = {"def": args.def_file, "doc": args.doc, "reference": args.reference_def}
             if edit_name:
                 write_edit(package, folder, edit_name, edit)
             if def_edit:
@@ -255,6 +255,15 @@ def cases(args):
           def_edit=lambda lines: def_pin_place(lines, "smp_data[0]", x=225720 - 42))
     views("def clock pin far from the corner", "final DEF", ["clk_core at the south-west corner"],
           def_edit=lambda lines: def_pin_place(lines, "clk_core", x=40012))
+    if args.reference_def:
+        def reference_case(folder):
+            link_package(package, folder)
+            edited = os.path.join(folder, "edited_reference.def")
+            write_def(args.reference_def, edited, lambda lines: def_pin_place(lines, "wgt_data[7]", shift=48))
+            return {"def": args.def_file, "doc": args.doc, "reference": edited}
+        found.append(Case("earlier release with a pin moved", "check_views", "earlier release's DEF",
+                          ["pin layer and position against the earlier release",
+                           "abstract pins against the earlier release"], reference_case))
     views("pin order document edited", "doc/pin_order.inc", ["pin order document"],
           doc_edit=lambda text: replace_once(text, "x 3.180", "x 3.228"))
     views("gds top cell", f"{TOP}.gds", ["GDS top cell"], gds=("other", (0, 0, 225.72, 173.61), []))
@@ -326,6 +335,8 @@ def run(case, args, folder):
     if case.tool == "check_views":
         command = [args.python, os.path.join(ROOT, "scripts", "check_views.py"), "--package", folder, "--top", TOP,
                    "--def", options["def"], "--doc", options["doc"]]
+        if options.get("reference"):
+            command += ["--reference-def", options["reference"]]
     elif case.tool == "pin_order":
         command = [sys.executable, os.path.join(ROOT, "scripts", "pin_order.py"), "--def", options["def"],
                    "--run", "a bad input", "--csv", os.path.join(folder, "pin_order.csv.new"),
@@ -370,6 +381,7 @@ def main():
     parser.add_argument("--report", default="", help="a sign-off report.json to edit")
     parser.add_argument("--layout", required=True, help="the layout tool's command, which runs flow/top_read.tcl")
     parser.add_argument("--python", default=sys.executable, help="a Python that has the klayout module")
+    parser.add_argument("--reference-def", default="", help="the final DEF of the release whose pins are kept")
     parser.add_argument("--out", required=True)
     parser.add_argument("--jobs", type=int, default=4)
     args = parser.parse_args()
@@ -384,9 +396,9 @@ def main():
             caught, code, shown = run(case, args, folder)
         except (CaseError, OSError, subprocess.TimeoutExpired) as error:
             caught, code, shown = False, None, [f"case could not be made or run: {error}"]
-        edited = os.path.join(folder, "edited.def")
-        if os.path.exists(edited):
-            os.remove(edited)
+        for name in ("edited.def", "edited_reference.def"):
+            if os.path.exists(os.path.join(folder, name)):
+                os.remove(os.path.join(folder, name))
         return caught, code, shown
 
     # the layout tool runs one session at a time, after the scripts
