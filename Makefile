@@ -160,9 +160,53 @@ $(ECO1_SYNTH)/$(TOP).v: $(ECO1_SYNTH)/inputs.sha
 	FILELIST=$(ECO1_SRC)/files.f RESULTS=$(@D) REPORTS=$(@D) $(SYNTHESIS) > $(@D)/synth.log 2>&1 \
 	  || { tail -n 20 $(@D)/synth.log; exit 1; }
 
-.PHONY: eco1-src eco1-synth
+.PHONY: eco1-src eco1-synth eco1-model-check eco1-bench eco1-signoff eco1-own-checks eco1-handoff
 eco1-src: $(ECO1_SRC)/applied
 eco1-synth: $(ECO1_SYNTH)/$(TOP).v
+
+# the patched model's self-checks, and its cases against a fresh run of the patched generator
+eco1-model-check: $(ECO1_SRC)/applied
+	cd $(ECO1_SRC)/tree && python3 model/test_model.py
+	rm -rf $(ECO1_SRC)/cases && cd $(ECO1_SRC)/tree && python3 model/gen_cases.py --out ../cases > ../gen_cases.log
+	diff -r $(ECO1_SRC)/tree/tests/cases $(ECO1_SRC)/cases
+
+# the layout stage of the ECO, from the final layout of release 1.0
+-include flow/eco1.mk
+
+ECO1_CONFIG := signoff/$(TOP)_eco1.toml
+ECO1_SIGNOFF = signoff run $(ECO1_CONFIG) -j $(THREADS)
+ECO1_FINAL := $(ECO1_OUT)/final
+ECO1_CHECKS = CHECK_NETLIST=$(ECO1_FINAL)/$(TOP).v CLOCK_DEF=$(ECO1_FINAL)/$(TOP).def CLOCK_SPEF=$(ECO1_FINAL)/$(TOP).spef \
+  FILELIST=$(ECO1_SRC)/files.f SYNTH_OUT=$(ECO1_SYNTH) CHECKS_OUT=$(ECO1_OUT)/checks
+ECO1_HANDOFF = HANDOFF_OUT=$(ECO1_OUT)/handoff HANDOFF_LAYOUT=$(ECO1_LAYOUT) FINAL=$(ECO1_FINAL) \
+  HANDOFF_NAME=$(TOP)_eco1 HANDOFF_REFERENCE_DEF=$(FINAL)/$(TOP).def BENCH_REPORT=build/signoff/$(TOP)_eco1/report.json \
+  HANDOFF_RUN="the ECO layout in $(ECO1_OUT) at commit $(shell git rev-parse --short HEAD)"
+
+# the patched bench alone, as continuous integration runs it
+eco1-bench: $(ECO1_SRC)/applied
+	$(ECO1_SIGNOFF) --only design,bench --out build/signoff/eco1-bench
+
+eco1-own-checks: $(ECO1_FINAL)/$(TOP).v
+	$(MAKE) own-checks $(ECO1_CHECKS)
+
+eco1-handoff: $(ECO1_FINAL)/$(TOP).v $(FINAL)/$(TOP).def
+	$(MAKE) handoff-bad-inputs $(ECO1_HANDOFF)
+
+# release 1.1: the frozen flow to the final layout of release 1.0, the ECO stage, the whole sign-off of the
+# ECO configuration, the own checks on the ECO layout and its hand-off package. --record writes
+# runs/signoff.csv, which is set aside while the package is made, so that its manifest names a clean commit,
+# and put back after
+ECO1_SIGNOFF_CONFIG := $(ECO1_CONFIG) signoff/$(TOP).limits.toml eco/design.json sdc/func.sdc sdc/shift.sdc
+eco1-signoff: $(ECO1_FINAL)/$(TOP).v $(ECO1_FINAL)/$(TOP).gds $(ECO1_FINAL)/$(TOP).def $(ECO1_FINAL)/$(TOP).spef
+	git diff --quiet HEAD -- $(ECO1_SIGNOFF_CONFIG) || { echo "the ECO sign-off configuration differs from the commit"; exit 1; }
+	@mkdir -p build/signoff
+	sha256sum $(ECO1_SIGNOFF_CONFIG) > build/signoff/eco1_config.sha256
+	status=0; $(ECO1_SIGNOFF) $(SIGNOFF_RECORD) || status=1; \
+	  sha256sum --check --quiet build/signoff/eco1_config.sha256 || { echo "the ECO sign-off configuration changed during the run"; status=1; }; \
+	  $(MAKE) eco1-own-checks || status=1; \
+	  cp runs/signoff.csv $(ECO1_OUT)/signoff.csv.recorded && git checkout -- runs/signoff.csv; \
+	  $(MAKE) eco1-handoff || status=1; \
+	  cp $(ECO1_OUT)/signoff.csv.recorded runs/signoff.csv; exit $$status
 
 # hand-off package of the final layout: views, pin order, checks and manifest
 include flow/handoff.mk
@@ -176,7 +220,7 @@ SIGNOFF = signoff run signoff/$(TOP).toml -j $(THREADS)
 .PHONY: ci model-check unit-check engine-check bench early signoff signoff-backend own-checks route-equiv \
   route-equiv-refute
 ci: model-check unit-check engine-check bench place check-floorplan early route check-route route-equiv \
-  route-equiv-refute
+  route-equiv-refute eco1-model-check eco1-bench
 
 check-route: $(FLOW_OUT)/route/route.odb
 	python3 scripts/check_route.py --summary $(FLOW_OUT)/route/summary.rpt --pending signoff/pending
@@ -193,7 +237,8 @@ signoff: final
 	sha256sum $(SIGNOFF_CONFIG) > build/signoff/config.sha256
 	status=0; $(SIGNOFF) $(SIGNOFF_RECORD) || status=1; \
 	  sha256sum --check --quiet build/signoff/config.sha256 || { echo "the sign-off configuration changed during the run"; status=1; }; \
-	  $(MAKE) own-checks || status=1; $(MAKE) handoff-bad-inputs || status=1; exit $$status
+	  $(MAKE) own-checks || status=1; $(MAKE) handoff-bad-inputs || status=1; $(MAKE) eco1-signoff || status=1; \
+	  exit $$status
 
 # the layout's part of sign-off, between layouts
 signoff-backend: final
