@@ -64,18 +64,18 @@
   ],
   "seconds": 40,
   "plusargs": [
-   "+test=workload",
-   "+test=backpressure",
-   "+test=reset_core",
-   "+test=reset_reg",
-   "+test=regwrite",
-   "+test=tapread",
-   "+test=preamble",
-   "+test=limits",
-   "+test=small",
-   "+test=reset_core +reg_phase_ns=0.523 +seed=2",
-   "+test=small +reg_phase_ns=3.911 +seed=3",
-   "+test=health"
+   "+test=workload +cases=build/eco1/src/tree/tests/cases",
+   "+test=backpressure +cases=build/eco1/src/tree/tests/cases",
+   "+test=reset_core +cases=build/eco1/src/tree/tests/cases",
+   "+test=reset_reg +cases=build/eco1/src/tree/tests/cases",
+   "+test=regwrite +cases=build/eco1/src/tree/tests/cases",
+   "+test=tapread +cases=build/eco1/src/tree/tests/cases",
+   "+test=preamble +cases=build/eco1/src/tree/tests/cases",
+   "+test=limits +cases=build/eco1/src/tree/tests/cases",
+   "+test=small +cases=build/eco1/src/tree/tests/cases",
+   "+test=reset_core +reg_phase_ns=0.523 +seed=2 +cases=build/eco1/src/tree/tests/cases",
+   "+test=small +reg_phase_ns=3.911 +seed=3 +cases=build/eco1/src/tree/tests/cases",
+   "+test=health +cases=build/eco1/src/tree/tests/cases"
   ],
   "timescale": "1ns/1ps"
  },
