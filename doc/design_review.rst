@@ -170,3 +170,50 @@ and the test or run that covers it. Bench runs are named by their plusargs
      - The load is copied into the set's shadow with the seeds, when the
        preamble is claimed.
      - ``test=regwrite``.
+   * - E1
+     - serious
+     - Release 1.1 ECO plan. Synthesis of the patched RTL infers clock gates
+       that drive only new flip-flops (the health counters, one queue
+       field, one HEALTH field), since it derives enables from the
+       counters' logic. Without a step for them, the new flops are clocked
+       ungated (the counters then count every cycle and HEALTH is wrong on a
+       clean update) or the gate's test enable stays tied low (its flops do
+       not shift).
+     - The ECO stage creates each gate that drives only new flops, copies
+       its enable cone like a register's, connects its test enable to
+       ``scan_en`` and its clock to the nearest leaf of the ungated tree. A
+       gate that also drives flops of release 1.0 is mapped to the 1.0 gate
+       by those flops.
+     - ``equiv`` of the ECO configuration and ``make equiv-check`` on the
+       ECO netlist; ``make scan-check`` on it (16 chains); ``gatesim`` on
+       the final netlist; ``test=health`` (a clean update gives HEALTH 0).
+   * - E2
+     - serious
+     - The chain position and clock leaf of each new flop were to be chosen
+       by the nearest flop or leaf before placement, when every new cell
+       still lies at the die origin: all would join one chain and one leaf
+       by the clock pin.
+     - The stage places the new cells first, then picks the chain and the
+       leaf from the placed location and legalizes again.
+     - The stage's chain report (lengths before and after) and sink report
+       (sinks added to each leaf); ``make clock-check`` on the ECO layout
+       (insertion and skew).
+   * - E3
+     - serious
+     - Hold of the new scan links in the shift mode was not repaired, since
+       the functional constraints hold ``scan_en`` at 0.
+     - The stage repairs hold with ``scan_en`` free and the scan ports' hold
+       checks added, as the 1.0 timing ECO does.
+     - ``slack`` of the ECO configuration in the shift mode at the fast
+       corner; ``make scan-check``.
+   * - E4
+     - moderate
+     - The lanes' inner clip detectors load the accumulator outputs, which
+       start the single-cycle accumulate loop, and the cells of release 1.0
+       are locked.
+     - None in the RTL: the accumulate loop had 82 ps of setup slack in
+       release 1.0 (slow corner, laypnr on the final database), more than
+       the added load costs. The stage repairs every path through a net
+       whose pins changed.
+     - ``slack`` of the ECO configuration; the stage's timing report of the
+       changed cone.

@@ -621,3 +621,79 @@ What these checks leave out:
 * A fault on a datapath output that has no reset is left undecided rather
   than refuted (``wgt_data[0]`` above). Such a netlist still fails the check,
   since only a proof passes.
+
+Release 1.1
+-----------
+
+The testbench of release 1.1 is ``tb/chest_tb.sv`` with ``eco/tb.patch``
+applied, run on the patched RTL and cases (``eco/design.json``, twelve runs).
+It reads its case folder from ``+cases`` (``tests/cases`` by default), since
+the patched cases lie under ``build/eco1/src/tree``. The bench of release 1.0
+stays as it is and passes on the 1.0 RTL. On the patched RTL it fails in
+every run at the ID check, which expects version 1.
+
+Checks added to every run:
+
+* HEALTH against the case's ``health.hex`` wherever SCALE is checked: with
+  each update on the port, after each last beat, and beside the SCALE checks
+  of ``test=backpressure`` and ``test=reset_core``.
+* STATUS bit 3 in every STATUS read, against what the ports have shown since
+  the last clear (a set when an update with a nonzero HEALTH value reached
+  the port, writes of 1 to bit 3, core resets). Where a set falls inside a
+  read's window, either value is taken.
+* ID version 2, HEALTH 0 after reset, writes to HEALTH ignored.
+
+``test=health`` runs the cases ``health`` and ``limits``. It holds the last
+beat of an update on the port and releases ``wgt_ready`` in a chosen cycle,
+which fixes the edge E at which the next update's beat 0 loads and SCALE,
+HEALTH and bit 3 change. Register requests are raised at one fixed phase of
+the two clocks, and the latency from request to the core's access is found
+by SCALE reads on both sides of E (11 core cycles). The run then:
+
+* reads HEALTH with the access performed 2 and 1 cycles before E, at E and
+  1 after (old, old, new, new) and STATUS 1 cycle before E and at E (bit 3
+  0, then 1);
+* writes 1 to bit 3 with the write taking effect one edge before the set, at
+  the same edge and one edge after (bit 3 ends 1, 1 and 0), and 0 to bit 3
+  (no effect);
+* resets the core once and the register port once, each during a back
+  substitution, with a register access in the first ``clk_reg`` cycle after
+  each reset. After the core reset HEALTH and bit 3 read 0 and the dropped
+  update never shows, and after the register port reset both keep their
+  values.
+
+The run takes 385,132 core cycles (20 updates) and 3.3 to 3.8 s. All twelve
+runs took 13.1 to 14.0 s together, against the 40 s limit (sign-off's
+``--only design,bench`` on the ECO configuration).
+
+Every new check was seen to fail on a bad input: 27 broken copies of the
+patched RTL or the bench and 5 edited case folders, among them HEALTH's
+fields swapped, bit 3 set a cycle late, a set that loses to a clear in the
+same cycle, HEALTH loading a cycle after SCALE, HEALTH or bit 3 kept through
+a core reset, the register file cleared by a register port reset, a dropped
+update's counts kept, bit 3 cleared by a write to bit 2, and a case file
+without ``health.hex``. None of the broken copies is kept.
+
+The patched model's self-checks (32) include the pivot rule at d = 64 and 65
+in 16-fraction-bit integers and over all 2^18 pivots, ten typed-in weight
+elements that clip in the inner saturation alone, in the outer alone, in
+both and in neither, and a recount of every update of the cases element by
+element. Four assertions in the sequencer check the orderings that the counts
+rely on, and each was seen to fire on an injected pulse.
+
+Weaknesses and what is not covered in release 1.1:
+
+* The timed accesses of ``test=health`` assume that a write is performed
+  with the same latency from the request as a read at the same phase. The
+  interface gives no such latency, so a design with another write latency
+  fails that run although it may be correct.
+* The latency is calibrated on SCALE, so a fault that moves SCALE and HEALTH
+  by the same number of cycles is not seen by the read trials.
+* One phase of the request, one core reset and one register port reset are
+  placed in ``test=health``. The register port reset has no access in
+  flight.
+* No case clips an element of the factor or of the forward substitution, so
+  that such clips are not counted rests on the sequencer's assertion, not on
+  data.
+* Bits 0 to 2 of STATUS are still not tested against a write in the cycle
+  in which they set. Bit 3 is.

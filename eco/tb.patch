@@ -1,3 +1,451 @@
+diff --git a/tb/chest_lane_clip_tb.sv b/tb/chest_lane_clip_tb.sv
+new file mode 100644
+index 0000000..cf24718
+--- /dev/null
++++ b/tb/chest_lane_clip_tb.sv
+@@ -0,0 +1,442 @@
++`timescale 1ns/1ps
++
++module chest_lane_clip_tb;
++
++  localparam logic [2:0] MODE_LOADMAC = 3'd3;
++  localparam logic [2:0] MODE_RNDACC = 3'd4;
++  localparam logic [2:0] MODE_RNDPROD = 3'd5;
++  localparam int LATENCY = 6;
++  localparam int MAX_ERRORS = 10;
++  localparam int RANDOM_VECTORS = 600;
++  localparam longint WATCHDOG_CYCLES = 200000;
++  localparam longint HIGH = 131071;
++  localparam longint LOW = -131072;
++  localparam longint ONE_Q12 = 4096;
++
++  logic        clk = 1'b0;
++  logic        rst = 1'b1;
++  logic        issue = 1'b0;
++  logic [2:0]  mode = '0;
++  logic [1:0]  acc_sel = '0;
++  logic [35:0] a = '0;
++  logic [35:0] b = '0;
++  logic        conj_a = 1'b0;
++  logic        conj_b = 1'b0;
++  logic        negate = 1'b0;
++  logic [63:0] pre = '0;
++  logic [5:0]  pre_shift = '0;
++  logic        pre_diag = 1'b0;
++  logic [15:0] diag_load = '0;
++  logic        res_valid;
++  logic [35:0] res;
++  logic [63:0] res_exact;
++  logic        res_clipped;
++
++  chest_lane dut (
++    .clk       (clk),
++    .rst       (rst),
++    .issue     (issue),
++    .mode      (mode),
++    .acc_sel   (acc_sel),
++    .a         (a),
++    .b         (b),
++    .conj_a    (conj_a),
++    .conj_b    (conj_b),
++    .negate    (negate),
++    .pre       (pre),
++    .pre_shift (pre_shift),
++    .pre_diag  (pre_diag),
++    .diag_load (diag_load),
++    .res_valid (res_valid),
++    .res       (res),
++    .res_exact (res_exact),
++    .res_clipped(res_clipped)
++  );
++
++  real period_ns = 0.833;
++  int unsigned seed = 1;
++  longint cycle = 0;
++  int errors = 0;
++  int results = 0;
++  int products = 0;
++  int inner_clips = 0;
++  int outer_clips = 0;
++  int flagged = 0;
++
++  // accumulators as the bench holds them, and the clip of the last RNDACC
++  longint model_i [4];
++  longint model_q [4];
++  bit inner_flag = 1'b0;
++
++  // errors
++
++  function automatic void fail(string message);
++    errors++;
++    if (errors <= MAX_ERRORS)
++      $display("[%0.3f ns] cycle %0d: ERROR %s", $realtime, cycle, message);
++  endfunction
++
++  task automatic finish_bench();
++    if (errors == 0) begin
++      $display("BENCH PASS");
++      $finish;
++    end else begin
++      $display("BENCH FAIL: %0d errors", errors);
++      $error("BENCH FAIL: %0d errors", errors);
++      $finish;
++    end
++  endtask
++
++  // reference arithmetic
++
++  function automatic longint rounded(longint value, int bits);
++    return (value + (longint'(1) << (bits - 1))) >>> bits;
++  endfunction
++
++  function automatic bit outside(longint value);
++    return value > HIGH || value < LOW;
++  endfunction
++
++  function automatic logic [17:0] saturated(longint value);
++    if (value > HIGH) return 18'h1ffff;
++    if (value < LOW) return 18'h20000;
++    return value[17:0];
++  endfunction
++
++  function automatic longint part(logic [17:0] bits);
++    return longint'($signed(bits));
++  endfunction
++
++  function automatic logic [35:0] complex18(longint value_i, longint value_q);
++    return {value_q[17:0], value_i[17:0]};
++  endfunction
++
++  function automatic longint near(longint base, longint spread);
++    return base + longint'($urandom_range(2 * spread)) - spread;
++  endfunction
++
++  // clock and cycle count
++
++  initial begin : clock
++    longint period_ps;
++    if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 0.833;
++    period_ps = longint'($rtoi(period_ns * 1000.0 + 0.5));
++    forever begin
++      #(real'(period_ps - period_ps / 2) / 1000.0);
++      clk = 1'b1;
++      cycle = cycle + 1;
++      #(real'(period_ps / 2) / 1000.0);
++      clk = 1'b0;
++    end
++  end
++
++  initial begin : watchdog
++    repeat (WATCHDOG_CYCLES) @(posedge clk);
++    fail($sformatf("watchdog: %0d cycles, %0d results", cycle, results));
++    finish_bench();
++  end
++
++  always @(posedge clk)
++    if (errors >= MAX_ERRORS) finish_bench();
++
++  // lane operations
++
++  // inputs change only at falling edges, because the simulator may let a change made at a rising edge reach
++  // the lane at that edge. each call takes one cycle and returns at the next falling edge
++  task automatic send(logic [2:0] op, int target, logic [35:0] x, logic [35:0] y, bit conjugate_x, bit conjugate_y,
++                      logic [63:0] preload);
++    issue = 1'b1;
++    mode = op;
++    acc_sel = 2'(target);
++    a = x;
++    b = y;
++    conj_a = conjugate_x;
++    conj_b = conjugate_y;
++    negate = 1'b0;
++    pre = preload;
++    pre_shift = 6'd16;
++    @(negedge clk);
++    issue = 1'b0;
++    mode = 3'($urandom_range(7));
++    a = {$urandom, $urandom};
++    b = {$urandom, $urandom};
++    pre = {$urandom, $urandom};
++  endtask
++
++  // a LOADMAC of (value >> 16) << 16 plus the low 16 bits times 1 sets any 48-bit value
++  task automatic load(int target, longint value_i, longint value_q);
++    longint high_i = value_i >>> 16;
++    longint high_q = value_q >>> 16;
++    send(MODE_LOADMAC, target, complex18(value_i & 64'hffff, value_q & 64'hffff), complex18(1, 0), 1'b0, 1'b0,
++         {high_q[31:0], high_i[31:0]});
++    model_i[target] = value_i;
++    model_q[target] = value_q;
++  endtask
++
++  // one result, at the LATENCY-th edge counted from the one that takes the operation
++  task automatic wait_result(string what);
++    for (int edge_count = 2; edge_count <= LATENCY; edge_count++) begin
++      @(negedge clk);
++      if (edge_count < LATENCY && (res_valid || res_clipped))
++        fail($sformatf("%s: res_valid %b, res_clipped %b %0d edges after the issue", what, res_valid, res_clipped,
++                       edge_count));
++    end
++    if (!res_valid) fail($sformatf("%s: no result %0d edges after the issue", what, LATENCY));
++    results++;
++  endtask
++
++  task automatic check_accumulator(int target, string what);
++    logic [35:0] expected;
++    longint value_i = rounded(model_i[target], 16);
++    longint value_q = rounded(model_q[target], 16);
++    send(MODE_RNDACC, target, {$urandom, $urandom}, {$urandom, $urandom}, 1'($urandom), 1'($urandom),
++         {$urandom, $urandom});
++    wait_result(what);
++    expected = {saturated(value_q), saturated(value_i)};
++    if (res !== expected)
++      fail($sformatf("%s: RNDACC of accumulator %0d (%0d, %0d) gave res %h, expected %h", what, target,
++                     model_i[target], model_q[target], res, expected));
++    if (res_exact !== {model_q[target][31:0], model_i[target][31:0]})
++      fail($sformatf("%s: res_exact %h of accumulator %0d", what, res_exact, target));
++    if (res_clipped !== 1'b0) fail($sformatf("%s: res_clipped with an RNDACC result", what));
++    inner_flag = outside(value_i) || outside(value_q);
++    inner_clips += int'(inner_flag);
++  endtask
++
++  task automatic check_product(logic [35:0] x, logic [35:0] y, bit conjugate_x, bit conjugate_y, string what);
++    logic [35:0] expected;
++    bit expected_flag;
++    longint x_i = part(x[17:0]);
++    longint x_q = conjugate_x ? -part(x[35:18]) : part(x[35:18]);
++    longint y_i = part(y[17:0]);
++    longint y_q = conjugate_y ? -part(y[35:18]) : part(y[35:18]);
++    longint value_i = rounded(x_i * y_i - x_q * y_q, 12);
++    longint value_q = rounded(x_i * y_q + x_q * y_i, 12);
++    expected_flag = inner_flag || outside(value_i) || outside(value_q);
++    send(MODE_RNDPROD, $urandom_range(3), x, y, conjugate_x, conjugate_y, {$urandom, $urandom});
++    wait_result(what);
++    expected = {saturated(value_q), saturated(value_i)};
++    if (res !== expected)
++      fail($sformatf("%s: RNDPROD of %h and %h (conj %b%b) gave res %h, expected %h", what, x, y, conjugate_x,
++                     conjugate_y, res, expected));
++    if (res_clipped !== expected_flag)
++      fail($sformatf("%s: res_clipped %b, expected %b (inner %b, product %0d, %0d)", what, res_clipped,
++                     expected_flag, inner_flag, value_i, value_q));
++    products++;
++    outer_clips += int'(outside(value_i) || outside(value_q));
++    flagged += int'(expected_flag);
++  endtask
++
++  // accumulator values at both edges of round(acc, 16), and whether each clips
++  longint acc_edges [$];
++  bit acc_clips [$];
++
++  task automatic add_acc_edge(longint value, bit clips);
++    if (outside(rounded(value, 16)) != clips) fail($sformatf("edge table: accumulator %0d", value));
++    acc_edges.push_back(value);
++    acc_clips.push_back(clips);
++  endtask
++
++  // the lane decides from acc[47:15] alone. where acc[32:15] is all ones the rounding carries across bit 32,
++  // which pushes 2^33 - 2^15 out of range and keeps -2^33 - 2^15 and -2^15 to -1 in it
++  task automatic fill_acc_edges();
++    add_acc_edge((longint'(1) << 33) - (1 << 15) - 1, 1'b0);
++    add_acc_edge((longint'(1) << 33) - (1 << 15), 1'b1);
++    add_acc_edge((longint'(1) << 33) - (1 << 15) + 1, 1'b1);
++    add_acc_edge((longint'(1) << 33) - (1 << 16), 1'b0);
++    add_acc_edge((longint'(1) << 33) - 1, 1'b1);
++    add_acc_edge(longint'(1) << 33, 1'b1);
++    add_acc_edge((longint'(1) << 34) - (1 << 15), 1'b1);
++    add_acc_edge(-(longint'(1) << 33) - (1 << 15), 1'b0);
++    add_acc_edge(-(longint'(1) << 33) - (1 << 15) + 1, 1'b0);
++    add_acc_edge(-(longint'(1) << 33) - (1 << 15) - 1, 1'b1);
++    add_acc_edge(-(longint'(1) << 33), 1'b0);
++    add_acc_edge(-(longint'(1) << 33) - (1 << 16), 1'b1);
++    add_acc_edge(-(longint'(1) << 34) - (1 << 15), 1'b1);
++    add_acc_edge(-1, 1'b0);
++    add_acc_edge(-(1 << 15), 1'b0);
++    add_acc_edge(-(1 << 15) - 1, 1'b0);
++    add_acc_edge(0, 1'b0);
++    add_acc_edge((1 << 15) - 1, 1'b0);
++    add_acc_edge(1 << 15, 1'b0);
++    add_acc_edge((longint'(1) << 47) - 1, 1'b1);
++    add_acc_edge(-(longint'(1) << 47), 1'b1);
++    add_acc_edge((longint'(1) << 40) + (longint'(1) << 33) - (1 << 15), 1'b1);
++    add_acc_edge(-(longint'(1) << 40) + (longint'(1) << 33) - (1 << 15), 1'b1);
++  endtask
++
++  // products at both edges of round(p, 12), made exact by a second term of 1 or 8192
++  longint product_edges [$];
++  bit product_clips [$];
++
++  task automatic add_product_edge(longint value, bit clips);
++    if (outside(rounded(value, 12)) != clips) fail($sformatf("edge table: product %0d", value));
++    product_edges.push_back(value);
++    product_clips.push_back(clips);
++  endtask
++
++  task automatic fill_product_edges();
++    add_product_edge((longint'(1) << 29) - 2049, 1'b0);
++    add_product_edge((longint'(1) << 29) - 2048, 1'b1);
++    add_product_edge((longint'(1) << 29) + 2047, 1'b1);
++    add_product_edge(-(longint'(1) << 29) - 2048, 1'b0);
++    add_product_edge(-(longint'(1) << 29) - 2049, 1'b1);
++    add_product_edge(-(longint'(1) << 29) + 2047, 1'b0);
++    add_product_edge(2047, 1'b0);
++    add_product_edge(-2048, 1'b0);
++    add_product_edge(-2049, 1'b0);
++  endtask
++
++  // the other accumulators clip where the one under test does not, and the reverse
++  function automatic longint other_value(bit clips);
++    return clips ? 64'd0 : (longint'(1) << 33);
++  endfunction
++
++  task automatic directed_accumulators();
++    foreach (acc_edges[e]) begin
++      for (int target = 0; target < 4; target++) begin
++        for (int quadrature = 0; quadrature < 2; quadrature++) begin
++          string what = $sformatf("accumulator %0d %s at %0d", target, quadrature ? "Q" : "I", acc_edges[e]);
++          for (int k = 0; k < 4; k++) begin
++            if (k == target)
++              load(k, quadrature ? 64'd12345 : acc_edges[e], quadrature ? acc_edges[e] : -64'd12345);
++            else
++              load(k, other_value(acc_clips[e]), -other_value(acc_clips[e]));
++          end
++          check_accumulator(target, what);
++          if (inner_flag != acc_clips[e]) fail($sformatf("%s: reference clip %b", what, inner_flag));
++          check_product(res, complex18(ONE_Q12, 0), 1'b0, 1'b0, what);
++        end
++      end
++    end
++  endtask
++
++  // exact products from b = 8192 + j (I part x_i * 8192 - x_q) or b = 1 + 8192 j (Q part x_i * 8192 + x_q)
++  task automatic directed_products();
++    foreach (product_edges[e]) begin
++      for (int quadrature = 0; quadrature < 2; quadrature++) begin
++        for (int inner = 0; inner < 2; inner++) begin
++          string what = $sformatf("product %s at %0d, inner clip %0d", quadrature ? "Q" : "I", product_edges[e], inner);
++          longint x_i = (product_edges[e] + 4096) >>> 13;
++          longint x_q = quadrature ? product_edges[e] - 8192 * x_i : 8192 * x_i - product_edges[e];
++          load(0, inner ? (longint'(1) << 33) : 64'd0, 0);
++          check_accumulator(0, what);
++          check_product(complex18(x_i, x_q), quadrature ? complex18(1, 8192) : complex18(8192, 1), 1'b0, 1'b0, what);
++        end
++      end
++    end
++  endtask
++
++  // full-scale operands with every conjugation
++  task automatic corner_products();
++    longint corners [5] = '{LOW, HIGH, 0, 1, -1};
++    for (int n = 0; n < 40; n++) begin
++      logic [35:0] x = complex18(corners[$urandom_range(4)], corners[$urandom_range(4)]);
++      logic [35:0] y = complex18(corners[$urandom_range(4)], corners[$urandom_range(4)]);
++      load(1, 0, 0);
++      check_accumulator(1, "corner");
++      check_product(x, y, 1'($urandom), 1'($urandom), "corner");
++    end
++  endtask
++
++  // random accumulators near the edges, each rounded and multiplied by a pivot as in the substitution
++  task automatic random_vectors();
++    longint bases [6] = '{(longint'(1) << 33) - (1 << 15), -(longint'(1) << 33) - (1 << 15), 0,
++                          (longint'(1) << 33) - (1 << 15), -(longint'(1) << 33) - (1 << 15), -(1 << 15)};
++    for (int n = 0; n < RANDOM_VECTORS; n++) begin
++      int target = $urandom_range(3);
++      longint pivot;
++      for (int k = 0; k < 4; k++)
++        load(k, near(bases[$urandom_range(5)], 3 << 14), near(bases[$urandom_range(5)], 3 << 14));
++      check_accumulator(target, "random");
++      case ($urandom_range(2))
++        0: pivot = near(ONE_Q12, 8);
++        1: pivot = longint'($urandom_range(131071));
++        default: pivot = near(8192, 4);
++      endcase
++      check_product(res, complex18(pivot, 0), 1'b0, 1'b0, "random");
++    end
++  endtask
++
++  // two RNDACCs back to back, and the product issued in the first cycle in which res holds the first result.
++  // the second result lands at the product's issue edge, so a flag pipeline of the wrong length takes its flag
++  task automatic pipelined_pair(int first, int second, longint pivot);
++    logic [35:0] first_res;
++    logic [35:0] second_res;
++    bit first_flag;
++    bit second_flag;
++    longint first_i = rounded(model_i[first], 16);
++    longint first_q = rounded(model_q[first], 16);
++    longint second_i = rounded(model_i[second], 16);
++    longint second_q = rounded(model_q[second], 16);
++    first_res = {saturated(first_q), saturated(first_i)};
++    second_res = {saturated(second_q), saturated(second_i)};
++    first_flag = outside(first_i) || outside(first_q);
++    second_flag = outside(second_i) || outside(second_q);
++
++    send(MODE_RNDACC, first, {$urandom, $urandom}, {$urandom, $urandom}, 1'b0, 1'b0, {$urandom, $urandom});
++    send(MODE_RNDACC, second, {$urandom, $urandom}, {$urandom, $urandom}, 1'b0, 1'b0, {$urandom, $urandom});
++    repeat (LATENCY - 3) begin
++      @(negedge clk);
++      if (res_valid || res_clipped) fail("pipelined pair: early result");
++    end
++    @(negedge clk);
++    if (!res_valid || res !== first_res || res_clipped)
++      fail($sformatf("pipelined pair: first result %b %h %b, expected %h", res_valid, res, res_clipped, first_res));
++    inner_flag = first_flag;
++    inner_clips += int'(first_flag);
++    results++;
++    fork
++      check_product(first_res, complex18(pivot, 0), 1'b0, 1'b0, "pipelined pair");
++      begin
++        @(posedge clk);
++        @(negedge clk);
++        if (!res_valid || res !== second_res || res_clipped)
++          fail($sformatf("pipelined pair: second result %b %h %b, expected %h", res_valid, res, res_clipped,
++                         second_res));
++      end
++    join
++    inner_flag = second_flag;
++    inner_clips += int'(second_flag);
++    results++;
++  endtask
++
++  task automatic pipelined_vectors();
++    longint bases [4] = '{(longint'(1) << 33) - (1 << 15), -(longint'(1) << 33) - (1 << 15), 0, -(1 << 15)};
++    for (int n = 0; n < 200; n++) begin
++      int first = $urandom_range(3);
++      int second = (first + 1 + $urandom_range(2)) % 4;
++      for (int k = 0; k < 4; k++)
++        load(k, near(bases[$urandom_range(3)], 1 << 15), near(bases[$urandom_range(3)], 1 << 15));
++      pipelined_pair(first, second, near(ONE_Q12, 4));
++    end
++  endtask
++
++  initial begin : main
++    if (!$value$plusargs("seed=%d", seed)) seed = 1;
++    void'($urandom(seed));
++    $display("lane clip test, seed %0d, clk %0.3f ns", seed, period_ns);
++    fill_acc_edges();
++    fill_product_edges();
++
++    repeat (4) @(negedge clk);
++    rst = 1'b0;
++    @(negedge clk);
++    if (res_valid || res_clipped) fail("res_valid or res_clipped after reset");
++
++    directed_accumulators();
++    directed_products();
++    corner_products();
++    random_vectors();
++    pipelined_vectors();
++
++    repeat (LATENCY + 2) begin
++      @(negedge clk);
++      if (res_valid || res_clipped) fail("res_valid or res_clipped while idle");
++    end
++    $display("%0d results, %0d products, %0d inner clips, %0d product clips, %0d flagged, %0d cycles", results,
++             products, inner_clips, outer_clips, flagged, cycle);
++    finish_bench();
++  end
++
++endmodule
 diff --git a/tb/chest_tb.sv b/tb/chest_tb.sv
 index f707bb5..6ce7c96 100644
 --- a/tb/chest_tb.sv

@@ -17,6 +17,13 @@ gds = "$final_dir/anglesite_chest.gds"
 start = "$start_dir/anglesite_chest.def"
 keep = ["pins", "pin_order", "outline", "placement"]
 
+# the lane's clip flags at both saturation edges, on the patched lane alone
+[[extra_bench]]
+top = "chest_lane_clip_tb"
+files = ["build/eco1/src/tree/tb/chest_lane_clip_tb.sv"]
+plusargs = ["+seed=1", "+seed=2"]
+timescale = "1ns/1ps"
+
 [[mode]]
 name = "func"
 sdc = ["sdc/func.sdc"]
