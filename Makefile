@@ -171,7 +171,7 @@ eco1-model-check: $(ECO1_SRC)/applied
 	diff -r $(ECO1_SRC)/tree/tests/cases $(ECO1_SRC)/cases
 
 # the layout stage of the ECO, from the final layout of release 1.0
--include flow/eco1.mk
+include flow/eco1.mk
 
 ECO1_CONFIG := signoff/$(TOP)_eco1.toml
 ECO1_SIGNOFF = signoff run $(ECO1_CONFIG) -j $(THREADS)

@@ -17,6 +17,29 @@ gds = "$final_dir/anglesite_chest.gds"
 start = "$start_dir/anglesite_chest.def"
 keep = ["pins", "pin_order", "outline", "placement"]
 
+# the ECO's own bounds, from the plan's estimate (doc/eco.rst, section Estimate): about 1,460 cells in the
+# copied cones, new flops and gates, and a third more for buffers; no cell of release 1.0 removed, moved or
+# resized; about 3,600 new and rewired nets, and as many again of the neighbours that the router may move
+[[goal]]
+figure = "cells_added"
+max = 1950
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 7200
+
 # the lane's clip flags at both saturation edges, on the patched lane alone
 [[extra_bench]]
 top = "chest_lane_clip_tb"
