@@ -662,9 +662,38 @@ by SCALE reads on both sides of E (11 core cycles). The run then:
   update never shows, and after the register port reset both keep their
   values.
 
-The run takes 385,132 core cycles (20 updates) and 3.3 to 3.8 s. All twelve
-runs took 13.1 to 14.0 s together, against the 40 s limit (sign-off's
-``--only design,bench`` on the ECO configuration).
+The run takes 385,132 core cycles (20 updates) and 3.3 to 3.8 s.
+
+The patched generator appends two updates to the case ``limits`` (its
+updates 6 and 7), which ``test=limits`` plays with the rest. Two streams of
+each are sparse (each sample 0, or +-1+-1j with probability 0.02) and the load
+is 0xFFFF, so that many weights come from an accumulator between -2^15 and
+-1, which rounds to 0 and must not count as clipped. The generator asserts
+that both updates have HEALTH 0, that update 6 has such a weight on every
+lane for transmitter 0, I part, and that the two cover at least 45 of the 48
+combinations of lane, accumulator and part. They were added for a mutant
+that the bench let survive (below). ``test=limits`` now streams 18 updates in
+312,813 core cycles. All twelve runs took 11.8 s together, against the 40 s
+limit (sign-off's ``--only bench,mutants`` on the ECO configuration).
+
+The lane clip bench ``tb/chest_lane_clip_tb.sv``, an extra bench of the ECO
+configuration, drives the patched lane alone with accumulators and products
+at and around both saturation edges of I and Q and of each accumulator, and
+checks ``res_clipped`` and the result against the specification's rule (two
+seeds, 0.07 s). It failed on each of eight broken copies of the lane. The
+sign-off command puts its mutants into the flattened top only, so this bench
+cannot catch them.
+
+Coverage and mutants of the patched RTL (``signoff run --only
+coverage,mutants`` on the ECO configuration): 99.35% of lines and 98.33% of
+branches. Before the two updates were added, 26 of 30 mutants and 18 of 20 of
+the control logic were caught. Survivor 32 reported an inner clip for an
+accumulator in lane 4 between -2^15 and -1; with the two updates ``test=limits``
+fails under it (``HEALTH after the last beat of update 6: expected 0x0000,
+got 0x0100``), and the same draw gives 27 of 30 and 18 of 20. The survivors
+15, 19, 26, 91 and 98 make the same changes to release 1.0 logic as the
+survivors 15, 19, 25, 91 and 98 of release 1.0 in the table above, which no
+port shows, and the patch does not touch that logic.
 
 Every new check was seen to fail on a bad input: 27 broken copies of the
 patched RTL or the bench and 5 edited case folders, among them HEALTH's
@@ -695,5 +724,13 @@ Weaknesses and what is not covered in release 1.1:
 * No case clips an element of the factor or of the forward substitution, so
   that such clips are not counted rests on the sequencer's assertion, not on
   data.
+* The two limits updates are chosen for six lanes: the generator maps rows to
+  lanes for ``LANES`` = 6 only. Three combinations of lane, accumulator and
+  part (lane 0 accumulator 3 Q, lane 3 accumulator 1 I, lane 4 accumulator 3
+  Q) have no such weight, and no case has an accumulator at the other edge of
+  the same fault (from -2^33 - 2^15 to -2^33), which only the lane clip bench
+  drives.
+* The 204 cells of release 1.0 that the ECO leaves without a load (most of
+  the old read multiplexer) stay in the layout, unused.
 * Bits 0 to 2 of STATUS are still not tested against a write in the cycle
   in which they set. Bit 3 is.
