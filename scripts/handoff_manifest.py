@@ -32,12 +32,13 @@ def cycles_from_report(path):
     if missing:
         raise ManifestError(f"{path} lacks {', '.join(missing)}")
     items = report.get("checks", {}).get("bench", {}).get("items", [])
-    runs = [item for item in items if item.get("name") == MEASURING_RUN]
+    # the run may carry further plusargs after the test's name, such as the case folder
+    runs = [item for item in items if item.get("name", "").split(",")[0] == MEASURING_RUN]
     if len(runs) != 1 or runs[0].get("status") != "pass":
         raise ManifestError(f"{path}: the bench check has no passing {MEASURING_RUN}")
     written = datetime.datetime.fromtimestamp(os.path.getmtime(path), datetime.timezone.utc)
     source = (f"{path}, sign-off of {report.get('name')} (verdict {report.get('verdict')}, written "
-              f"{written:%Y-%m-%d %H:%M} UTC), bench check, {MEASURING_RUN}")
+              f"{written:%Y-%m-%d %H:%M} UTC), bench check, {runs[0]['name']}")
     return {name: figures[name] for name in CYCLE_FIGURES}, source
 
 
@@ -140,7 +141,7 @@ def contents(package, top, name, gds_log):
         return (f"layout streamed from the final DEF by flow/gds.py with the kit's cell layouts merged; the kit ships "
                 f"no layout for the SRAMs, so they stay abstracts (pins and obstructions of their LEF); stream step: {line}")
     if name == f"{top}.spef":
-        return ("parasitics of the final layout, extracted once by flow/eco.tcl (extract_parasitics) with the "
+        return ("parasitics of the final layout, extracted once by the last layout stage (extract_parasitics) with the "
                 "platform's rcx_patterns.rules, a single set of rules without process corners; the block's timing "
                 "and its Liberty views read this one SPEF at the slow, typical and fast corners")
     if name == f"{top}.v":

@@ -293,7 +293,7 @@ def cases(args):
                       report_case(lambda report: report["figures"].pop("bench_update_cycles"))))
     found.append(Case("report with the workload run failed", "cycles", "report.json", ["no passing run/test=workload"],
                       report_case(lambda report: [item.update(status="fail") for item in report["checks"]["bench"]["items"]
-                                                  if item["name"] == "run/test=workload"])))
+                                                  if item["name"].split(",")[0] == "run/test=workload"])))
 
     def manifest_case(folder):
         link_package(package, folder)
