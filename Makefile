@@ -197,7 +197,8 @@ eco1-handoff: $(ECO1_FINAL)/$(TOP).v $(FINAL)/$(TOP).def
 # runs/signoff.csv, which is set aside while the package is made, so that its manifest names a clean commit,
 # and put back after
 ECO1_SIGNOFF_CONFIG := $(ECO1_CONFIG) signoff/$(TOP).limits.toml eco/design.json sdc/func.sdc sdc/shift.sdc
-eco1-signoff: $(ECO1_FINAL)/$(TOP).v $(ECO1_FINAL)/$(TOP).gds $(ECO1_FINAL)/$(TOP).def $(ECO1_FINAL)/$(TOP).spef
+eco1-signoff: $(ECO1_FINAL)/$(TOP).v $(ECO1_FINAL)/$(TOP).gds $(ECO1_FINAL)/$(TOP).def $(ECO1_FINAL)/$(TOP).spef \
+  $(FINAL)/$(TOP).def
 	git diff --quiet HEAD -- $(ECO1_SIGNOFF_CONFIG) || { echo "the ECO sign-off configuration differs from the commit"; exit 1; }
 	@mkdir -p build/signoff
 	sha256sum $(ECO1_SIGNOFF_CONFIG) > build/signoff/eco1_config.sha256
