@@ -211,9 +211,11 @@ and the test or run that covers it. Bench runs are named by their plusargs
      - The lanes' inner clip detectors load the accumulator outputs, which
        start the single-cycle accumulate loop, and the cells of release 1.0
        are locked.
-     - None in the RTL: the accumulate loop had 82 ps of setup slack in
-       release 1.0 (slow corner, laypnr on the final database), more than
-       the added load costs. The stage repairs every path through a net
-       whose pins changed.
-     - ``slack`` of the ECO configuration; the stage's timing report of the
-       changed cone.
+     - None in the RTL: in release 1.0 the paths from the accumulators had
+       66 ps of setup slack at the slow corner, 82 ps around the loop itself
+       (laypnr on the final database). The stage gives a cut point with more
+       than two new loads a buffer of its own and repairs the paths through
+       every net whose pins changed.
+     - ``slack`` of the ECO configuration (+28.7 ps, run release-1.1); the
+       paths from the accumulators to registers of release 1.0 have 47.2 ps
+       after the ECO (``runs/release-1.1.rst``, section Changed cone).

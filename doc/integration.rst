@@ -43,6 +43,49 @@ Figures below are from the sign-off run of release 1.0 (closure-2, commit
 2757405) and the hand-off package built from it, unless a row says
 otherwise.
 
+Release 1.1
+-----------
+
+Release 1.1 is the layout of release 1.0 with the solve-health report added
+by an ECO (:doc:`eco`). For the top level it changes only this:
+
+* The register file has HEALTH at 0x024, bit 3 of STATUS and version 2 in
+  ID (:doc:`interface`, section HEALTH and STATUS bit 3). The register
+  port's protocol and timing are unchanged.
+* ``make eco1-handoff`` writes the package into ``build/eco1/handoff/`` with
+  the same files and checks as release 1.0. Its check of the views also
+  compares every pin with the final DEF of release 1.0: all 363 pins have the
+  same edge, layer and rectangle in the DEF and in the LEF, and the outline is
+  the same, so a top placed for release 1.0 takes release 1.1 in its place.
+* No cell of release 1.0 moved. The new cells sit in free sites beside the
+  lanes, the sequencer, the weight output and the register file, and only
+  the nets they touch were rerouted.
+* Scan chains 2 to 12 are longer by 1 to 30 flip-flops (1,200 to 1,231 flops
+  a chain on ``clk_core``, 121 on ``clk_reg``), since each new flop is
+  stitched next to its nearest flop. A tester pattern set of release 1.0 must
+  be regenerated.
+
+Figures of release 1.1 from its sign-off run (release-1.1, commit fafde5e,
+``runs/release-1.1.rst``), against release 1.0's:
+
+=============================== ================= =================
+Figure                          Release 1.0       Release 1.1
+=============================== ================= =================
+Setup slack, SS                 +28.4 ps          +28.7 ps
+Hold slack, FF                  +9.7 ps           +8.7 ps
+``clk_core`` insertion, SS      350.1 ps          350.5 ps
+Skew, SS, SRAM pins in          52.7 ps           52.7 ps
+Samples hold at FF, top read    6.9 ps            7.1 ps
+Power, workload                 128.7 mW          128.8 mW
+Static IR drop, VDD / VSS       0.93% / 1.45%     0.93% / 1.45%
+Update cycles                   16,046            16,046
+=============================== ================= =================
+
+The port budgets, clocks, resets and scan protocol of the sections below hold
+for both releases, and their figures are release 1.0's. The package's
+figures of release 1.1 are in ``build/eco1/handoff`` after ``make
+eco1-signoff``.
+
 Pins
 ----
 
@@ -192,6 +235,13 @@ took. ``UPDATES`` counts updates whose last beat was accepted, ``SCALE``
 gives the exponents of the weights on the port, ``UPDATE_CYCLES`` the cycles
 of the last completed update, and ``STATUS`` the sticky dropped, short and
 long preamble flags (write 1 to clear).
+
+From release 1.1, STATUS bit 3 tells that an update whose pivots or weights
+clipped has reached the port since the bit was last cleared. The software
+then reads HEALTH (0x024) for the counts of the update on the port, raises
+``DIAG_LOAD`` if they are not zero (the new load applies to the next
+preamble claimed after the write's acknowledge), and writes 8 to STATUS to
+clear the bit.
 
 The taps of the last update can be read back for antenna alignment:
 

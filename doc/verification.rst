@@ -710,6 +710,17 @@ both and in neither, and a recount of every update of the cases element by
 element. Four assertions in the sequencer check the orderings that the counts
 rely on, and each was seen to fire on an injected pulse.
 
+The own checks run on the ECO layout with ``make eco1-own-checks``: the same
+five scripts, with the ECO's netlist, DEF and SPEF (``build/eco1/final``),
+the patched RTL (``build/eco1/src/files.f``) and its synthesis. In the run
+release-1.1 (commit fafde5e) all five passed: 16 chains of 121 to 1,231
+flops shift correctly (18,227 flops), the four-state reset check of the
+patched RTL, an SLVT share of 0%, a ``clk_core`` insertion delay of 350.5 ps
+and a skew of 52.7 ps with the SRAM clock pins (42.5 ps among the flops) at
+SS, and the ECO netlist proved equal to the patched RTL. The reset check's
+bench reads the 24 registers of release 1.0 and not HEALTH, whose reset value
+the patched bench checks.
+
 Weaknesses and what is not covered in release 1.1:
 
 * The timed accesses of ``test=health`` assume that a write is performed

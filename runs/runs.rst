@@ -20,6 +20,7 @@ flow-2                  02f0c3b ECO, GDS     +21.4   0.0     +10.1  3 (0)    0  
 flow-3                  02f0c3b ECO, GDS     +17.4   0.0     +10.1  2 (0)    0     15,793
 closure-1               79a40a5 sign-off     +30.8   0.0     +9.0   7 (0)    0     15,761
 closure-2               2757405 sign-off     +28.4   0.0     +9.7   2 (0)    0     15,705
+release-1.1             fafde5e ECO sign-off +28.7   0.0     +8.7   0 (0)    0     15,881
 ======================= ======= ============ ======= ======= ====== ======== ===== ============
 
 From the clock tree on, slack is from both corners in one session: WNS and TNS
@@ -30,7 +31,8 @@ their adjusted capacity, with those over their full track count in brackets.
 Up to flow-3 the commit is that of the checkout, with the back-end scripts of
 the work tree on top of it, so those runs cannot be rebuilt from a commit.
 From closure-1 on, every run is ``make signoff`` (or the make target named in
-its record) in a clean checkout of the named commit, with ``build/`` empty,
+its record, ``make eco1-signoff`` for release-1.1, whose overflow is that of
+the ECO stage's incremental global route) in a clean checkout of the named commit, with ``build/`` empty,
 and its slack, hold and area are sign-off's figures.
 
 Records:
@@ -48,3 +50,6 @@ Records:
 * ``closure-2.rst``: the signed-off run of release 1.0, the findings of the
   closure, and two further DRC draws.
 * ``handoff-1.rst``: the hand-off package of release 1.0 and its checks.
+* ``release-1.1.rst``: the signed-off run of release 1.1, the ECO on the
+  final layout of release 1.0 (``make eco1-signoff``), its frozen figures,
+  the changed cone and its hand-off package.

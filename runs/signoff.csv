@@ -16,3 +16,20 @@ anglesite_chest,synth_cells,84193
 anglesite_chest,timed_endpoints,101255
 anglesite_chest,update_cycles_margin,954
 anglesite_chest,wire_length_um,655675
+anglesite_chest_eco1,bench_lanes,6
+anglesite_chest_eco1,bench_output_cycles,125
+anglesite_chest_eco1,bench_update_cycles,16046
+anglesite_chest_eco1,cell_area_um2,15880.9
+anglesite_chest_eco1,core_area_um2,37480.8
+anglesite_chest_eco1,die_area_um2,39187.2
+anglesite_chest_eco1,excepted_endpoints,21346
+anglesite_chest_eco1,exceptions,17
+anglesite_chest_eco1,hold_slack_ns,0.008749
+anglesite_chest_eco1,max_delays_ns,0.833
+anglesite_chest_eco1,period_ns,0.833
+anglesite_chest_eco1,power_mw,128.838
+anglesite_chest_eco1,setup_slack_ns,0.028704
+anglesite_chest_eco1,synth_cells,86204
+anglesite_chest_eco1,timed_endpoints,101764
+anglesite_chest_eco1,update_cycles_margin,954
+anglesite_chest_eco1,wire_length_um,673655
