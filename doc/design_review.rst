@@ -213,7 +213,7 @@ and the test or run that covers it. Bench runs are named by their plusargs
        are locked.
      - None in the RTL: in release 1.0 the paths from the accumulators had
        66 ps of setup slack at the slow corner, 82 ps around the loop itself
-       (laypnr on the final database). The stage gives a cut point with more
+       (the layout tool on the final database). The stage gives a cut point with more
        than two new loads a buffer of its own and repairs the paths through
        every net whose pins changed.
      - ``slack`` of the ECO configuration (+28.7 ps, run release-1.1); the

@@ -89,8 +89,8 @@ detailed routing (``build/eco1/layout/global_summary.rpt`` and
 slack and 10.7 ps of hold slack, with no overflow; after routing, extraction
 and the second repair round, 21.8 ps and 10.5 ps. The worst paths through the
 changed cone in the stage's own timing, with the same endpoints in the
-final layout of release 1.0 (laypnr on both databases, slow corner for setup
-and fast for hold):
+final layout of release 1.0 (the layout tool's timer on both databases, slow
+corner for setup and fast for hold):
 
 ========================================================== ======== ========
 Path                                                       1.0      1.1
