@@ -10,7 +10,17 @@ SYNTH_VT ?= LVT RVT
 SYNTH_EFFORT ?= medium
 SDC := sdc/func.sdc
 
-export TOP THREADS FILELIST LANES SYNTH_OUT FLOW_OUT PLATFORM_DIR MACROS SYNTH_VT SYNTH_EFFORT SDC
+# a speed grade sets its core period (ps), its settings over flow/settings.tcl, the threshold voltages of
+# its cell layouts and its sign-off configuration
+CORE_PERIOD_PS ?=
+GRADE_SETTINGS ?=
+KIT_VT ?= L R
+SIGNOFF_TOML ?= signoff/$(TOP).toml
+ROUTE_PENDING_PREFIX ?=
+GRADE_STAMP := $(if $(CORE_PERIOD_PS),PERIOD=$(CORE_PERIOD_PS) SETTINGS=$(GRADE_SETTINGS) KIT_VT=$(KIT_VT))
+
+export TOP THREADS FILELIST LANES SYNTH_OUT FLOW_OUT PLATFORM_DIR MACROS SYNTH_VT SYNTH_EFFORT SDC CORE_PERIOD_PS \
+  GRADE_SETTINGS
 
 include tools/tools.mk
 
@@ -18,13 +28,13 @@ PICTURE = QT_QPA_PLATFORM=offscreen openroad -threads $(THREADS) -no_splash -exi
 
 RTL_WORDS := $(filter-out +% -%,$(shell sed -e 's@//.*@@' -e 's@\#.*@@' $(FILELIST) 2>/dev/null))
 RTL := $(foreach file,$(RTL_WORDS),$(if $(wildcard $(file)),$(file),$(dir $(FILELIST))$(file)))
-FLOW_COMMON := flow/common.tcl flow/settings.tcl tools/layout_hooks.tcl $(SDC)
+FLOW_COMMON := flow/common.tcl flow/settings.tcl $(GRADE_SETTINGS) tools/layout_hooks.tcl $(SDC)
 FINAL := $(FLOW_OUT)/final
 
 # the GDS: the routed DEF with the kit's cell layouts, by KLayout; the kit ships no layout for the SRAMs
-KIT_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
-  $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
-KIT_GDS := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_R_220121a.gds
+KIT_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,$(KIT_VT),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+KIT_GDS := $(foreach vt,$(KIT_VT),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 STREAM = klayout -zz -rd lyt=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lefs="$(KIT_LEFS)" -rd cells="$(KIT_GDS)" \
   -rd empty='fakeram.*'
 
@@ -57,7 +67,8 @@ define stamp
 endef
 
 $(SYNTH_OUT)/inputs.sha: FORCE
-	$(call stamp,tools/synth.tcl sdc/func.sdc $(FILELIST) $(RTL),LANES=$(LANES) VT=$(SYNTH_VT) EFFORT=$(SYNTH_EFFORT))
+	$(call stamp,tools/synth.tcl sdc/func.sdc $(FILELIST) $(RTL),LANES=$(LANES) VT=$(SYNTH_VT) EFFORT=$(SYNTH_EFFORT)$(if \
+	  $(GRADE_STAMP), $(GRADE_STAMP)))
 
 $(SYNTH_OUT)/$(TOP).v: $(SYNTH_OUT)/inputs.sha
 	@test -n "$(LANES)" || { echo "LANES is not set and rtl/$(TOP).sv gives no default"; exit 1; }
@@ -98,8 +109,8 @@ inputs_fill := flow/gds.py
 inputs_eco := flow/clock_report.tcl flow/gds.py
 define bump_check
 	python3 scripts/bump_sites.py --def $(FLOW_OUT)/pdn/pdn.def --settings flow/settings.tcl > $(FLOW_OUT)/pdn/bump_sites.toml
-	sed -n '/^sources\.VDD = \[/,/^\]/p; /^sources\.VSS = \[/,/^\]/p' signoff/$(TOP).toml | diff - $(FLOW_OUT)/pdn/bump_sites.toml \
-	  || { echo "the supply sources in signoff/$(TOP).toml differ from the bump sites of this die"; exit 1; }
+	sed -n '/^sources\.VDD = \[/,/^\]/p; /^sources\.VSS = \[/,/^\]/p' $(SIGNOFF_TOML) | diff - $(FLOW_OUT)/pdn/bump_sites.toml \
+	  || { echo "the supply sources in $(SIGNOFF_TOML) differ from the bump sites of this die"; exit 1; }
 endef
 inputs_pdn := scripts/bump_sites.py
 after_pdn = $(bump_check)
@@ -116,7 +127,7 @@ endef
 # a layout stage: the script of its name on the previous checkpoint, its log, and a picture
 define layout_stage
 $(FLOW_OUT)/$(1)/inputs.sha: FORCE $(previous_$(1))
-	$$(call stamp,flow/$(1).tcl $(FLOW_COMMON) $(inputs_$(1)) $(previous_$(1)),)
+	$$(call stamp,flow/$(1).tcl $(FLOW_COMMON) $(inputs_$(1)) $(previous_$(1)),$(GRADE_STAMP))
 
 $(FLOW_OUT)/$(1)/$(1).odb: $(FLOW_OUT)/$(1)/inputs.sha
 	$(before_$(1))
@@ -212,19 +223,34 @@ eco1-signoff: $(ECO1_FINAL)/$(TOP).v $(ECO1_FINAL)/$(TOP).gds $(ECO1_FINAL)/$(TO
 # hand-off package of the final layout: views, pin order, checks and manifest
 include flow/handoff.mk
 
+# release 2.0, the 1.3 GHz grade
+include flow/grade1300.mk
+
 check-floorplan: $(FLOW_OUT)/detail_place/detail_place.odb
-	python3 scripts/check_floorplan.py --def $(FLOW_OUT)/detail_place/detail_place.def --settings flow/settings.tcl
+	python3 scripts/check_floorplan.py --def $(FLOW_OUT)/detail_place/detail_place.def --settings flow/settings.tcl \
+	  $(if $(GRADE_SETTINGS),--settings $(GRADE_SETTINGS))
 
 # the project's own checks, the sign-off command and the flow through detailed routing
-SIGNOFF = signoff run signoff/$(TOP).toml -j $(THREADS)
+SIGNOFF = signoff run $(SIGNOFF_TOML) -j $(THREADS)
+EARLY_OUT ?= build/signoff/early
 
 .PHONY: ci model-check unit-check engine-check bench early signoff signoff-backend own-checks route-equiv \
   route-equiv-refute
-ci: model-check unit-check engine-check bench place check-floorplan early route check-route route-equiv \
-  route-equiv-refute eco1-model-check eco1-bench
+# the flows of release 1.0 and of the 1.3 GHz grade side by side, each with its own checks in order
+.PHONY: ci-main ci-grade1300
+ci:
+	$(MAKE) -j2 --output-sync=recurse ci-main ci-grade1300
+
+ci-main:
+	$(MAKE) -j1 model-check unit-check engine-check bench place check-floorplan early route check-route route-equiv \
+	  route-equiv-refute eco1-model-check eco1-bench
+
+ci-grade1300: $(ECO1_SRC)/applied
+	$(GRADE1300) -j1 place check-floorplan early route check-route route-equiv
 
 check-route: $(FLOW_OUT)/route/route.odb
-	python3 scripts/check_route.py --summary $(FLOW_OUT)/route/summary.rpt --pending signoff/pending
+	python3 scripts/check_route.py --summary $(FLOW_OUT)/route/summary.rpt --pending signoff/pending \
+	  $(if $(ROUTE_PENDING_PREFIX),--prefix $(ROUTE_PENDING_PREFIX))
 
 # every stage to the GDS, the whole sign-off in both modes at every corner, then the project's own checks and
 # the hand-off package with its checks, each also run on bad inputs; the configuration must be the committed
@@ -278,7 +304,7 @@ route-equiv-refute: $(FLOW_OUT)/route/route.odb
 	  || { echo "the equivalence check did not refute the inverted wgt_valid"; exit 1; }
 
 early: $(FLOW_OUT)/detail_place/detail_place.def
-	$(SIGNOFF) --early $(FLOW_OUT)/detail_place/detail_place.def --out build/signoff/early
+	$(SIGNOFF) --early $(FLOW_OUT)/detail_place/detail_place.def --out $(EARLY_OUT)
 
 # own checks: scan shift, reset from power-up, threshold voltage mix, clock tree and equivalence, each on
 # the latest layout stage that has what it reads

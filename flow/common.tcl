@@ -1,5 +1,10 @@
 source [file join [file dirname [info script]] settings.tcl]
 
+# a speed grade's settings over those of 1.2 GHz
+if {[info exists ::env(GRADE_SETTINGS)] && $::env(GRADE_SETTINGS) ne ""} {
+  source $::env(GRADE_SETTINGS)
+}
+
 set platform $::env(PLATFORM_DIR)
 set out $::env(FLOW_OUT)
 set sram_masters {fakeram7_256x32 fakeram7_128x64 fakeram_256x64}
@@ -9,9 +14,9 @@ set sram_masters {fakeram7_256x32 fakeram7_128x64 fakeram_256x64}
 set corner_process {slow SS typical TT fast FF}
 
 proc liberty_files {process} {
-  global platform sram_masters
+  global platform sram_masters layout_vts
   set files {}
-  foreach vt {LVT RVT} {
+  foreach vt $layout_vts {
     foreach group [list AO_${vt}_${process}_nldm_211120.lib.gz INVBUF_${vt}_${process}_nldm_220122.lib.gz \
                         OA_${vt}_${process}_nldm_211120.lib.gz SIMPLE_${vt}_${process}_nldm_211120.lib.gz \
                         SEQ_${vt}_${process}_nldm_220123.lib] {
@@ -26,10 +31,10 @@ proc liberty_files {process} {
 
 # the slow corner alone, or the named corners each with its own libraries
 proc read_libraries {{corners {}}} {
-  global platform sram_masters corner_process
+  global platform sram_masters corner_process layout_vts
   read_lef $platform/lef/asap7_tech_1x_201209.lef
-  foreach vt {L R} {
-    read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+  foreach vt $layout_vts {
+    read_lef $platform/lef/asap7sc7p5t_28_[string range $vt 0 end-2]_1x_220121a.lef
   }
   foreach master $sram_masters {
     read_lef $platform/lef/$master.lef
@@ -54,6 +59,36 @@ proc prepare_timing {} {
   read_sdc $::env(SDC)
   source $platform/setRC.tcl
   set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFLQ* DFFASR* SDFL* DHL* DLL*}
+  if {[llength [slvt_cells]]} {
+    set_dont_use [slvt_cells]
+  }
+}
+
+# SLVT cells, where the libraries have them, serve setup repair alone: placement, slew and hold repair and
+# the clock tree keep to LVT and RVT, so that the share follows the paths that need the speed
+proc slvt_cells {} {
+  if {"SLVT" ni $::layout_vts} {
+    return {}
+  }
+  set cells {}
+  foreach cell [get_lib_cells *_ASAP7_75t_SL] {
+    set name [get_name $cell]
+    if {![regexp {x1p|xp|^ICG|^DFFHQx4|^DFFLQ|^DFFASR|^SDFL|^DHL|^DLL} $name]} {
+      lappend cells $cell
+    }
+  }
+  return $cells
+}
+
+proc repair_setup {} {
+  set cells [slvt_cells]
+  if {[llength $cells]} {
+    unset_dont_use $cells
+  }
+  repair_timing -setup -setup_margin $::setup_margin
+  if {[llength $cells]} {
+    set_dont_use $cells
+  }
 }
 
 # The functional constraints give the scan ports no hold check, which the shift mode has (delays from 0

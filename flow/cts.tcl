@@ -119,7 +119,7 @@ add_scan_hold_checks
 unset_case_analysis [get_ports $scan_enable_port]
 
 estimate_parasitics -placement
-repair_timing -setup -setup_margin $setup_margin
+repair_setup
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose

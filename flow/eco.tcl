@@ -20,7 +20,7 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 unset_case_analysis [get_ports $scan_enable_port]
 repair_design
-repair_timing -setup -setup_margin $setup_margin
+repair_setup
 repair_timing -hold -hold_margin $hold_margin {*}[tool_options eco_hold]
 set_case_analysis 0 [get_ports $scan_enable_port]
 

@@ -38,10 +38,12 @@ $(HANDOFF_OUT)/$(TOP).gds $(HANDOFF_OUT)/$(TOP).spef: $(HANDOFF_OUT)/%: $(FINAL)
 	cp $< $@
 	$(call made,$@,cp $< $@)
 
+# a speed grade's copy takes its core period as the default
+SDC_COPY = $(if $(CORE_PERIOD_PS),sed -e 's/^set core_period 833$$$$/set core_period $(CORE_PERIOD_PS)/' $< > $@,cp $< $@)
 $(HANDOFF_OUT)/$(TOP)_func.sdc $(HANDOFF_OUT)/$(TOP)_shift.sdc: $(HANDOFF_OUT)/$(TOP)_%.sdc: sdc/%.sdc
 	@mkdir -p $(@D)
-	cp $< $@
-	$(call made,$@,cp $< $@)
+	$(SDC_COPY)
+	$(call made,$@,$(SDC_COPY))
 
 # views of the final layout, one corner a session; the abstract and the netlists come with the slow one
 $(HANDOFF_WORK)/view.sdc: $(SDC)

@@ -16,7 +16,7 @@ estimate_parasitics -global_routing
 unset_case_analysis [get_ports $scan_enable_port]
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin $setup_margin
+repair_setup
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose

@@ -1,3 +1,6 @@
+# threshold voltages of the cells that layout reads and repair may use
+set layout_vts {LVT RVT}
+
 # outline, fixed at RTL freeze (doc/floorplan.rst derives it)
 set die_width 225.72
 set die_height 173.61

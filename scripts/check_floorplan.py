@@ -192,13 +192,16 @@ def overlaps(first, second):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_file", required=True)
-    parser.add_argument("--settings", default="flow/settings.tcl")
+    parser.add_argument("--settings", action="append",
+                        help="settings files, later ones over earlier ones (default flow/settings.tcl)")
     parser.add_argument("--platform", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"),
                                                            "platforms", "asap7"))
     args = parser.parse_args()
     results = Results()
 
-    settings = read_settings(args.settings)
+    settings = {}
+    for path in args.settings or ["flow/settings.tcl"]:
+        settings.update(read_settings(path))
     lef_dir = os.path.join(args.platform, "lef")
     lefs = [os.path.join(lef_dir, "asap7_tech_1x_201209.lef")]
     lefs += [os.path.join(lef_dir, f"asap7sc7p5t_28_{vt}_1x_220121a.lef") for vt in ("L", "R", "SL")]

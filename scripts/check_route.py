@@ -1,7 +1,8 @@
 #!/usr/bin/env python3
 """Fail on router DRC violations or negative slack in the route stage's summary, unless signoff/pending lists them.
 
-Pending keys: route_drc (router violations), route_setup and route_hold (negative slack at any corner).
+Pending keys: route_drc (router violations), route_setup and route_hold (negative slack at any corner), each
+behind the prefix of a speed grade (g1300_route_setup).
 """
 
 import argparse
@@ -43,6 +44,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--summary", required=True)
     parser.add_argument("--pending", default="signoff/pending")
+    parser.add_argument("--prefix", default="", help="a speed grade's prefix of the pending keys")
     arguments = parser.parse_args()
 
     try:
@@ -61,6 +63,7 @@ def main():
     ]
     failed = 0
     for key, missed, detail in findings:
+        key = arguments.prefix + key
         if not missed:
             print(f"PASS  {key}: {detail}")
         elif key in pending:

@@ -1,7 +1,11 @@
 # times in ps, capacitances in fF, as in the kit's Liberty
 
-# core clock, 1.2 GHz
-create_clock -name clk_core -period 833 [get_ports clk_core]
+# core clock, 1.2 GHz, or a speed grade's period (CORE_PERIOD_PS)
+set core_period 833
+if {[info exists ::env(CORE_PERIOD_PS)] && $::env(CORE_PERIOD_PS) ne ""} {
+  set core_period $::env(CORE_PERIOD_PS)
+}
+create_clock -name clk_core -period $core_period [get_ports clk_core]
 set_clock_uncertainty -setup 25 [get_clocks clk_core]
 set_clock_uncertainty -hold 8 [get_clocks clk_core]
 
@@ -61,27 +65,27 @@ set_output_delay {*}$reg -min 0 [get_ports {reg_ack reg_rdata[*]}]
 # crossings between the asynchronous clocks
 # register requests reach the core through two-flop synchronizers, with address and data held until the
 # acknowledge, so the path only has to settle within one core period
-set_max_delay 833 -ignore_clock_latency -from [get_clocks clk_reg] -to [get_clocks clk_core]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_reg] -to [get_clocks clk_core]
 # no hold check from clk_reg into the core: the synchronizers and the held data take any arrival
 set_false_path -hold -from [get_clocks clk_reg] -to [get_clocks clk_core]
 # acknowledge, read data and the core's reset reach clk_reg through synchronizers or are held until
 # the acknowledge is seen, so one core period bounds them too
-set_max_delay 833 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_reg]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_reg]
 # no hold check from the core into clk_reg, for the same reason
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_reg]
 
 # asynchronous resets
 # rst_core_n and rst_reg_n have no clock and enter two-flop synchronizers, so they are bounded like a crossing
-set_max_delay 833 -ignore_clock_latency -from [get_ports {rst_core_n rst_reg_n}]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports {rst_core_n rst_reg_n}]
 # the reset synchronizers take any arrival, so the resets have no hold check
 set_false_path -hold -from [get_ports {rst_core_n rst_reg_n}]
 
 # scan ports, used by the tester only in the shift mode
 # scan_in has no clock in the functional mode, where no flop selects its scan input, so it is bounded like an asynchronous input
-set_max_delay 833 -ignore_clock_latency -from [get_ports {scan_in[*]}]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports {scan_in[*]}]
 # no hold check on scan_in in the functional mode, since no flop selects its scan input
 set_false_path -hold -from [get_ports {scan_in[*]}]
 # scan_out carries the last flop of each chain and is not read in the functional mode, so it is only bounded to one core period
-set_max_delay 833 -ignore_clock_latency -to [get_ports {scan_out[*]}]
+set_max_delay $core_period -ignore_clock_latency -to [get_ports {scan_out[*]}]
 # scan_out has no reader in the functional mode, so it has no hold check
 set_false_path -hold -to [get_ports {scan_out[*]}]

@@ -70,21 +70,27 @@ set_input_delay {*}$reg -min 0 [get_ports {reg_req reg_write reg_addr[*] reg_wda
 set_output_delay {*}$reg -max 3000 [get_ports {reg_ack reg_rdata[*]}]
 set_output_delay {*}$reg -min 0 [get_ports {reg_ack reg_rdata[*]}]
 
+# the functional core period of the grade (CORE_PERIOD_PS), which bounds the crossings
+set core_period 833
+if {[info exists ::env(CORE_PERIOD_PS)] && $::env(CORE_PERIOD_PS) ne ""} {
+  set core_period $::env(CORE_PERIOD_PS)
+}
+
 # crossings between the clocks, which the tester runs from one source at the same period in this mode
 # no chain crosses between the clocks; the functional crossings start at registers and still enter
 # synchronizers or are held under a synchronized request, so one core period bounds them as in the
 # functional mode; scan_en, the one port timed on both clocks, keeps the full shift period to either
-set_max_delay 833 -ignore_clock_latency -from [all_registers -clock clk_reg] -to [get_clocks clk_core]
+set_max_delay $core_period -ignore_clock_latency -from [all_registers -clock clk_reg] -to [get_clocks clk_core]
 # no hold check from clk_reg into the core: the synchronizers and the held data take any arrival
 set_false_path -hold -from [get_clocks clk_reg] -to [get_clocks clk_core]
 # the acknowledge, read data and core reset into clk_reg, bounded as in the functional mode
-set_max_delay 833 -ignore_clock_latency -from [all_registers -clock clk_core] -to [get_clocks clk_reg]
+set_max_delay $core_period -ignore_clock_latency -from [all_registers -clock clk_core] -to [get_clocks clk_reg]
 # no hold check from the core into clk_reg, for the same reason; scan_en's hold into each domain is
 # checked against that domain's own delay above
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_reg]
 
 # asynchronous resets
 # rst_core_n and rst_reg_n have no clock and enter two-flop synchronizers, so they are bounded like a crossing
-set_max_delay 833 -ignore_clock_latency -from [get_ports {rst_core_n rst_reg_n}]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports {rst_core_n rst_reg_n}]
 # the reset synchronizers take any arrival, so the resets have no hold check
 set_false_path -hold -from [get_ports {rst_core_n rst_reg_n}]
