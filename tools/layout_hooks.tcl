@@ -3,8 +3,13 @@
 proc tool_options {step} {
   switch -- $step {
     clock_tree {
-      # the tree builder trades skew for slack unless bounded
-      return [list -max_skew $::clock_max_skew -max_slew $::clock_max_slew]
+      # the tree builder trades skew for slack unless bounded; a grade's settings may let it spend some of
+      # that bound on the paths that gain by it
+      set options [list -max_skew $::clock_max_skew -max_slew $::clock_max_slew]
+      if {[info exists ::clock_useful_skew]} {
+        lappend options -useful_skew $::clock_useful_skew
+      }
+      return $options
     }
     eco_hold {
       # an ECO pads only the ends that miss the hold margin
