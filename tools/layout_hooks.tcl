@@ -9,6 +9,11 @@ proc tool_options {step} {
       if {[info exists ::clock_useful_skew]} {
         lappend options -useful_skew $::clock_useful_skew
       }
+
+      # copies of a branch buffer would go to other branches and undo the grouping
+      if {[info exists ::clock_branch_pattern]} {
+        lappend options -no_gate_clones
+      }
       return $options
     }
     eco_hold {
