@@ -30,8 +30,8 @@ proc liberty_files {process} {
 }
 
 # the slow corner alone, or the named corners each with its own libraries
-proc read_libraries {{corners {}}} {
-  global platform sram_masters corner_process layout_vts
+proc read_layouts {} {
+  global platform sram_masters layout_vts
   read_lef $platform/lef/asap7_tech_1x_201209.lef
   foreach vt $layout_vts {
     read_lef $platform/lef/asap7sc7p5t_28_[string range $vt 0 end-2]_1x_220121a.lef
@@ -39,6 +39,11 @@ proc read_libraries {{corners {}}} {
   foreach master $sram_masters {
     read_lef $platform/lef/$master.lef
   }
+}
+
+proc read_libraries {{corners {}}} {
+  global platform sram_masters corner_process
+  read_layouts
   if {![llength $corners]} {
     foreach file [liberty_files SS] {
       read_liberty $file
@@ -57,23 +62,31 @@ proc read_libraries {{corners {}}} {
 proc prepare_timing {} {
   global platform
   read_sdc $::env(SDC)
+
+  # the constraints take a grade's period from the environment, which a stage must not miss
+  set period [get_property [get_clocks clk_core] period]
+  if {abs($period - $::clock_core_period) > 0.01} {
+    error "the constraints give clk_core a period of $period ps, and the settings $::clock_core_period ps"
+  }
   source $platform/setRC.tcl
   set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFLQ* DFFASR* SDFL* DHL* DLL*}
-  if {[llength [slvt_cells]]} {
-    set_dont_use [slvt_cells]
+  if {"SLVT" in $::layout_vts} {
+    set_dont_use [get_lib_cells *_ASAP7_75t_SL]
   }
 }
 
 # SLVT cells, where the libraries have them, serve setup repair alone: placement, slew and hold repair and
-# the clock tree keep to LVT and RVT, so that the share follows the paths that need the speed
-proc slvt_cells {} {
+# the clock tree keep to LVT and RVT, so that the share follows the paths that need the speed. Flops stay
+# out of SLVT, since a faster clock-to-output and a longer hold time would move the hold padding onto the
+# paths that setup repair has just shortened
+proc slvt_setup_cells {} {
   if {"SLVT" ni $::layout_vts} {
     return {}
   }
   set cells {}
   foreach cell [get_lib_cells *_ASAP7_75t_SL] {
     set name [get_name $cell]
-    if {![regexp {x1p|xp|^ICG|^DFFHQx4|^DFFLQ|^DFFASR|^SDFL|^DHL|^DLL} $name]} {
+    if {![regexp {x1p|xp|^ICG|^DFF|^SDF|^DHL|^DLL} $name]} {
       lappend cells $cell
     }
   }
@@ -81,7 +94,7 @@ proc slvt_cells {} {
 }
 
 proc repair_setup {} {
-  set cells [slvt_cells]
+  set cells [slvt_setup_cells]
   if {[llength $cells]} {
     unset_dont_use $cells
   }

@@ -2,13 +2,7 @@ source [file join [file dirname [info script]] common.tcl]
 
 # the flow's layout tool draws no pictures, so the congestion map comes from openroad's own global
 # router on the same placement, layers and capacity adjustment
-read_lef $platform/lef/asap7_tech_1x_201209.lef
-foreach vt {L R} {
-  read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
-}
-foreach master $sram_masters {
-  read_lef $platform/lef/$master.lef
-}
+read_layouts
 read_def $out/$::env(STAGE)/$::env(STAGE).def
 
 set_routing_layers -signal $signal_layers -clock $clock_layers

@@ -18,8 +18,118 @@ foreach inst [$block getInsts] {
   }
 }
 
+# the group of a clock sink under clock_branch_pattern: a register's by its name, a clock gate's by the
+# registers it clocks
+proc branch_group {inst} {
+  if {[regexp $::clock_branch_pattern [$inst getName] -> group]} {
+    return $group
+  }
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    set gated [[$inst findITerm GCLK] getNet]
+    if {$gated ne "NULL"} {
+      foreach load [$gated getITerms] {
+        if {[regexp $::clock_branch_pattern [[$load getInst] getName] -> group]} {
+          return $group
+        }
+      }
+    }
+  }
+  return ""
+}
+
+# a grade may give each group of registers (each lane) a branch of its own: the group's clock gates and
+# ungated registers hang on one buffer at their centre, which the tree builder keeps and builds below, so
+# that the group's paths share the tree down to it and its derates cancel on the shared part
+set branches [dict create]
+set branch_buffers [dict create]
+if {[info exists clock_branch_pattern]} {
+  set root [$block findNet $clock_branch_net]
+  foreach iterm [$root getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set group [branch_group [$iterm getInst]]
+    if {$group ne ""} {
+      dict lappend branches $group $iterm
+    }
+  }
+  dict for {group iterms} $branches {
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $iterms {
+      lassign [[$iterm getInst] getLocation] x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+    set centre [list [um [expr {$sum_x / [llength $iterms]}]] [um [expr {$sum_y / [llength $iterms]}]]]
+    set pins [lmap iterm $iterms { string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName] }]
+    set buffer [insert_buffer -buffer_cell $clock_branch_buffer -load_pins [get_pins $pins] -location $centre \
+      -buffer_name clock_branch_$group -net_name clock_branch_$group]
+    dict set branch_buffers $group [get_full_name $buffer]
+  }
+  detailed_placement
+}
+
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -apply_ndr none \
   {*}[tool_options clock_tree]
+
+# the tree builder may split a branch buffer into copies, so each group is judged by the deepest tree cell
+# that all of its registers share: at the root buffer or the first level below it, the branch failed
+proc clock_drivers {iterm} {
+  set chain {}
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver [$candidate getInst]
+      }
+    }
+    if {$driver eq ""} break
+    set chain [linsert $chain 0 [$driver getName]]
+    set input ""
+    foreach candidate [$driver getITerms] {
+      if {[$candidate isInputSignal] && [[$candidate getMTerm] getName] in {A CLK}} {
+        set input $candidate
+      }
+    }
+    if {$input eq ""} break
+    set net [$input getNet]
+  }
+  return $chain
+}
+
+if {[dict size $branches]} {
+  set shared [dict create]
+  set counts [dict create]
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isSequential] || ![regexp $clock_branch_pattern [$inst getName] -> group]} continue
+    set chain [clock_drivers [$inst findITerm CLK]]
+    dict incr counts $group
+    if {![dict exists $shared $group]} {
+      dict set shared $group $chain
+      continue
+    }
+    set common {}
+    foreach mine $chain theirs [dict get $shared $group] {
+      if {$mine ne $theirs} break
+      lappend common $mine
+    }
+    dict set shared $group $common
+  }
+  set report [open $out/cts/clock_branches.rpt w]
+  set failed {}
+  foreach group [lsort [dict keys $shared]] {
+    set common [dict get $shared $group]
+    puts $report [format "group %-3s %5d registers share %d tree cells, down to %s" $group [dict get $counts $group] \
+      [llength $common] [lindex $common end]]
+    if {[llength $common] <= 2} {
+      lappend failed $group
+    }
+  }
+  close $report
+  if {[llength $failed]} {
+    error "cts: the registers of groups $failed share only the root of the tree"
+  }
+}
 
 # tree cells below a net, following buffers only: {buffer input_net} of each buffer that drives a register
 proc leaf_buffers {net} {

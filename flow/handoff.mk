@@ -81,7 +81,8 @@ $(HANDOFF_OUT)/update_cycles.tsv: scripts/handoff_manifest.py runs/signoff.csv $
 # checks of the views against the layout, the specification's pin edges and the port budgets; the
 # report is kept where the check fails
 CHECK_VIEWS = $(HANDOFF_PYTHON) scripts/check_views.py --package $(HANDOFF_OUT) --top $(TOP) --def $(FINAL)/$(TOP).def \
-  --doc $(PIN_ORDER_DOC) $(if $(HANDOFF_REFERENCE_DEF),--reference-def $(HANDOFF_REFERENCE_DEF))
+  --doc $(PIN_ORDER_DOC) $(if $(HANDOFF_REFERENCE_DEF),--reference-def $(HANDOFF_REFERENCE_DEF)) \
+  $(if $(CORE_PERIOD_PS),--core-period-ps $(CORE_PERIOD_PS))
 $(HANDOFF_OUT)/check_views.rpt: $(VIEW_FILES) $(COPIED_FILES) $(HANDOFF_OUT)/pin_order.rst $(FINAL)/$(TOP).def \
   $(PIN_ORDER_DOC) scripts/check_views.py scripts/pin_order.py $(HANDOFF_REFERENCE_DEF)
 	$(CHECK_VIEWS) > $(HANDOFF_WORK)/check_views.log 2>&1 || { cat $(HANDOFF_WORK)/check_views.log; exit 1; }
@@ -105,4 +106,5 @@ $(HANDOFF_OUT)/manifest.tsv: $(PACKAGE_FILES) scripts/handoff_manifest.py
 handoff-bad-inputs: $(HANDOFF_OUT)/manifest.tsv
 	$(HANDOFF_PYTHON) tests/handoff/run_bad_inputs.py --package $(HANDOFF_OUT) --def $(FINAL)/$(TOP).def \
 	  --doc $(PIN_ORDER_DOC) --report $(BENCH_REPORT) --layout '$(LAYOUT)' --python $(HANDOFF_PYTHON) \
-	  $(if $(HANDOFF_REFERENCE_DEF),--reference-def $(HANDOFF_REFERENCE_DEF)) --out $(HANDOFF_WORK)/bad_inputs
+	  $(if $(HANDOFF_REFERENCE_DEF),--reference-def $(HANDOFF_REFERENCE_DEF)) \
+	  $(if $(CORE_PERIOD_PS),--core-period-ps $(CORE_PERIOD_PS)) --out $(HANDOFF_WORK)/bad_inputs

@@ -1,6 +1,9 @@
 # threshold voltages of the cells that layout reads and repair may use
 set layout_vts {LVT RVT}
 
+# core clock period (ps) that the constraints must give
+set clock_core_period 833
+
 # outline, fixed at RTL freeze (doc/floorplan.rst derives it)
 set die_width 225.72
 set die_height 173.61

@@ -2,3 +2,11 @@
 
 # SLVT cells for setup repair
 set layout_vts {LVT RVT SLVT}
+
+# core clock period (ps) that the constraints must give
+set clock_core_period 769
+
+# clock tree: each lane's clock gates and registers on a branch of its own
+set clock_branch_net clk_core
+set clock_branch_pattern {^u_engine\.g_lane\\?\[(\d+)\\?\]\.}
+set clock_branch_buffer BUFx24_ASAP7_75t_L

@@ -41,6 +41,9 @@ foreach mode {func shift} {
   set text [read $source]
   close $source
   set count [regsub -all -line {^source /opt/signoff/sdc\.tcl\n} $text {} text]
+
+  # the grade's core period as the constraints' own, for a reader without the flow's environment
+  regsub -all -line {^set core_period [0-9]+$} $text "set core_period $clock_core_period" text
   dict for {clock pin} $references {
     incr count [regsub -all "\\\[at_mean_arrival $clock\\\]" $text \
       "\[list -clock $clock -reference_pin \[get_pins {$pin}\]\]" text]

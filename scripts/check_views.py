@@ -28,12 +28,13 @@ PORT_EDGES = [
 # distance from the south-west corner along the edge (um)
 CORNER_PINS = {"clk_core": 5.0, "rst_core_n": 10.0}
 
-# port budgets (ps): the external delay of each port against its clock's period; uncertainty as in the
-# constraints; ports are timed at this slew and at the loads of the functional constraints
+# port budgets (ps): the external delay of each port against its clock's period (None: the grade's core
+# period); uncertainty as in the constraints; ports are timed at this slew and at the loads of the
+# functional constraints
 BUDGETS = [
-    ("samples", ("smp_*",), "clk_core", 833.0, 375.0, "input"),
-    ("weight ready", ("wgt_ready",), "clk_core", 833.0, 330.0, "input"),
-    ("weights", ("wgt_valid", "wgt_data*", "wgt_last"), "clk_core", 833.0, 330.0, "output"),
+    ("samples", ("smp_*",), "clk_core", None, 375.0, "input"),
+    ("weight ready", ("wgt_ready",), "clk_core", None, 330.0, "input"),
+    ("weights", ("wgt_valid", "wgt_data*", "wgt_last"), "clk_core", None, 330.0, "output"),
     ("register requests", ("reg_req", "reg_write", "reg_addr*", "reg_wdata*"), "clk_reg", 4000.0, 2000.0, "input"),
     ("register replies", ("reg_ack", "reg_rdata*"), "clk_reg", 4000.0, 2000.0, "output"),
 ]
@@ -446,7 +447,7 @@ def check_edges(results, die, def_pins):
                        f"on the {edge} edge, {along:.3f} um from the corner, at most {limit}")
 
 
-def check_budgets(results, liberty, clocks, unread):
+def check_budgets(results, liberty, clocks, unread, core_period):
     """The budgets count from the reference register's clock arrival, as the constraints set them: data
     launched by the top at its late arrival and held from its early one, outputs captured at its early
     arrival for setup and its late one for hold."""
@@ -463,6 +464,7 @@ def check_budgets(results, liberty, clocks, unread):
     for corner in JUDGED_CORNERS:
         library, pins, _ = liberty[corner]
         for name, patterns, clock, period, delay, kind in BUDGETS:
+            period = core_period if period is None else period
             early, late = clocks[corner][clock]["early"], clocks[corner][clock]["late"]
             ports = sorted(port for port in pins if matches(port, patterns))
             if not ports:
@@ -608,6 +610,21 @@ def check_reference_pins(results, die, def_pins, lef, reference):
                    f"{len(earlier)} pins, {len(turned)} on another edge{sample(turned)}")
 
 
+def check_periods(results, package, top, core_period):
+    """the constraints of the package give the grade's core period, each as its own value"""
+    names = sorted(name for name in os.listdir(package)
+                   if name.startswith(f"{top}_") and name.endswith(".sdc"))
+    wrong = []
+    for name in names:
+        with open(os.path.join(package, name)) as handle:
+            values = re.findall(r"^set core_period (\S+)$", handle.read(), re.M)
+        if len(values) != 1 or values[0] != f"{core_period:g}":
+            wrong.append(f"{name} ({', '.join(values) or 'none'})")
+    results.report(bool(names) and not wrong, "constraints period",
+                   f"{len(names)} constraint files, core period {core_period:g} ps expected"
+                   + (f"; other in {', '.join(wrong)}" if wrong else ""))
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--package", required=True)
@@ -615,6 +632,7 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--doc", required=True, help="the pin order table of the integration notes")
     parser.add_argument("--reference-def", help="the final DEF of an earlier release, whose pins must be kept")
+    parser.add_argument("--core-period-ps", type=float, default=833.0, help="the grade's core clock period")
     args = parser.parse_args()
     results = Results()
 
@@ -645,9 +663,10 @@ def main():
     if reference:
         check_reference_pins(results, die, def_pins, lef, reference)
     try:
-        check_budgets(results, liberty, clocks, unread)
+        check_budgets(results, liberty, clocks, unread, args.core_period_ps)
     except (KeyError, ViewError) as error:
         results.report(False, "budgets", f"cannot be judged: {error!r}")
+    check_periods(results, args.package, args.top, args.core_period_ps)
     check_netlists(results, masters, timing_masters, lvs_masters)
     srams = {master for master in masters if master.startswith("fakeram")}
     check_gds(results, path(f"{args.top}.gds"), args.top, die, srams)

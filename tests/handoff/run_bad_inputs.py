@@ -251,6 +251,9 @@ def cases(args):
     views("clock arrival late", f"{TOP}_slow_clocks.txt", ["budget samples slow setup"], f"{TOP}_slow_clocks.txt",
           lambda text: re.sub(r"^(clk_core \S+ \S+ )(\S+)",
                               lambda match: f"{match.group(1)}{float(match.group(2)) + 200:.2f}", text, flags=re.M))
+    views("constraints at another period", f"{TOP}_func_slow.sdc", ["constraints period"], f"{TOP}_func_slow.sdc",
+          lambda text: re.sub(r"^set core_period \S+$", f"set core_period {args.core_period_ps + 64:g}", text,
+                              count=1, flags=re.M))
     views("def sample pin on the east edge", "final DEF", ["pin edge smp_*", "pin shapes LEF and DEF"],
           def_edit=lambda lines: def_pin_place(lines, "smp_data[0]", x=225720 - 42))
     views("def clock pin far from the corner", "final DEF", ["clk_core at the south-west corner"],
@@ -337,6 +340,7 @@ def run(case, args, folder):
                    "--def", options["def"], "--doc", options["doc"]]
         if options.get("reference"):
             command += ["--reference-def", options["reference"]]
+        command += ["--core-period-ps", f"{args.core_period_ps:g}"]
     elif case.tool == "pin_order":
         command = [sys.executable, os.path.join(ROOT, "scripts", "pin_order.py"), "--def", options["def"],
                    "--run", "a bad input", "--csv", os.path.join(folder, "pin_order.csv.new"),
@@ -382,6 +386,7 @@ def main():
     parser.add_argument("--layout", required=True, help="the layout tool's command, which runs flow/top_read.tcl")
     parser.add_argument("--python", default=sys.executable, help="a Python that has the klayout module")
     parser.add_argument("--reference-def", default="", help="the final DEF of the release whose pins are kept")
+    parser.add_argument("--core-period-ps", type=float, default=833.0, help="the grade's core clock period")
     parser.add_argument("--out", required=True)
     parser.add_argument("--jobs", type=int, default=4)
     args = parser.parse_args()
