@@ -219,3 +219,74 @@ and the test or run that covers it. Bench runs are named by their plusargs
      - ``slack`` of the ECO configuration (+28.7 ps, run release-1.1); the
        paths from the accumulators to registers of release 1.0 have 47.2 ps
        after the ECO (``runs/release-1.1.rst``, section Changed cone).
+   * - G1
+     - serious
+     - 1.3 GHz grade plan. Grouping each lane's clock gates on a branch of
+       its own adds a tree level, 28 to 77 ps a stage at the slow corner,
+       against 29.5 ps of insertion and 7.3 ps of skew left by release
+       1.1: insertion of about 384 to 412 ps if the tree is balanced again,
+       or a skew past 60 ps if it is not.
+     - The branch is one buffer per lane inserted before the tree, which
+       the tree builder keeps, builds below and balances at the same depth,
+       with copies of it barred. The stage fails when a lane shares only
+       the root or first-level buffer, and the clock check runs on the tree
+       stage's layout before routing.
+     - ``cts/clock_branches.rpt`` and ``make cts-clock-check`` in continuous
+       integration for the grade; ``make clock-check`` on the grade's final
+       layout (run release-2.0); the trial runs in
+       ``runs/grade-1300.rst``.
+   * - G2
+     - moderate
+     - 1.3 GHz grade plan. An SLVT flop shortens every path that it
+       launches and lengthens the hold time of every path that it
+       captures: on the endpoint with +18.4 ps of hold at the fast corner,
+       swapping its two RVT flops alone leaves -0.7 ps, and the scan links
+       shorten too.
+     - Every SLVT cell is barred in every step except setup repair, which
+       may use combinational SLVT cells only. Flops and clock gates stay
+       LVT or RVT. The first trial layouts took 579 SLVT flops from slew
+       repair after placement through a fault in the first bar, found on
+       the worst path and mended before the grade's tree was chosen.
+     - ``make vt-check`` and hold of sign-off in both modes at the fast
+       corner on the grade's layout (run release-2.0); the SLVT flop count
+       of each trial in ``runs/grade-1300.rst``.
+   * - G3
+     - moderate
+     - 1.3 GHz grade plan. The constraints fall back to 833 ps when the
+       grade's period is not set, so a grade run without it times
+       everything at 833 ps and passes, and the top would get 1.2 GHz
+       constraints.
+     - Every layout stage stops when the period of ``clk_core`` as read
+       differs from the period of its settings (seen to stop on a session
+       without the period). ``signoff run --early`` on the grade's placed
+       design holds the constraints to the grade's limits in continuous
+       integration. The hand-off constraints carry the grade's period as
+       their own value, and the view check fails on any other.
+     - The period check of each stage; ``signoff run --early`` of the grade
+       in continuous integration; ``constraints period`` of
+       ``check_views.py`` and its bad input ``constraints at another
+       period`` in ``make grade1300-handoff-bad-inputs``.
+   * - G4
+     - moderate
+     - 1.3 GHz grade plan. The worst group of release 1.1 at 769 ps, the
+       register file read (-42.0 ps on 15 endpoints), and the lane clip
+       detector (-30.7 ps) were left out of the budgets and risks.
+     - Both added to the budgets and risks. Synthesized again with the rest
+       of the netlist, the read multiplexer is placed with its registers
+       and repaired like any other path. A register stage on the read data
+       stays in reserve, since the data is held until the acknowledge
+       crosses.
+     - ``slack`` of the grade's sign-off at the slow corner (run
+       release-2.0).
+   * - G5
+     - minor
+     - 1.3 GHz grade plan. The limits keep 1.5 mW for each SRAM accessed
+       every cycle, a figure for 833 ps cycles: at the same energy per
+       access the 18 macros draw 29.3 mW at 769 ps, not 27.0 mW. Leakage
+       was estimated only at the typical corner.
+     - None to the limits, which keep the specification's figure. The plan
+       gives the difference (about 0.03% of IR drop), and the run record
+       gives the leakage of the grade's SLVT count at the slow and typical
+       corners.
+     - ``ir`` of the grade's sign-off (run release-2.0);
+       ``runs/grade-1300.rst``.

@@ -26,6 +26,21 @@ budgets, the clock-tree limits, the Vt mix, the IR drop limit and the shift
 mode. The top sees the same block,
 8% faster, with preambles at least 17,000 core cycles (13.1 us) apart.
 
+Constraints
+-----------
+
+The constraints of both modes are those of release 1.0. They take the core
+period, and with it the bound on the crossings, from the environment
+variable ``CORE_PERIOD_PS`` and fall back to 833 ps without it, so that the
+flow of release 1.0 is unchanged. The grade's make targets set it to 769,
+and its sign-off configuration sets it in each mode. A grade run that missed
+it would time everything at 833 ps and pass. Every layout stage therefore
+compares the period of ``clk_core`` as read with the period of its settings
+and stops where they differ. ``signoff run --early`` on the grade's placed
+design, in continuous integration, holds the constraints to the grade's
+limits (0.769 ns core period and crossing bound), and the constraints in the
+grade's hand-off package carry 769 ps as their own value.
+
 Figures and their source
 ------------------------
 
@@ -72,12 +87,12 @@ lie in cones that its ECO changed (the copied read multiplexer, and the
 lanes' rounding and accumulators, which the clip flags load).
 
 Much of the shortfall on the lane paths lies in the clock tree. On the worst
-path of release 1.0 (lane 2, ``product_3[3][0]`` to ``term_q_4[35]``) the two
-registers differ by 3.0 ps of insertion delay without derates (313.6 and
-310.6 ps). With the derates the launch clock arrives at 329.3 ps and the
-capture clock at 278.1 ps, 51.2 ps apart, and only 10.8 ps of that returns as
-reconvergence credit, because the two clock gates share only the root buffer
-and the first-level buffer. The path also carries a 31.6 ps hold buffer at
+path of release 1.0 (lane 2, ``product_3[3][0]`` to ``term_q_4[35]``) the
+launch clock arrives at 329.3 ps (late) and the capture clock at 278.1 ps
+(early), 51.2 ps apart. The two clock gates share only the root buffer and the
+first-level buffer, so the two paths run through different buffers with
+different loads below that, one of them a level deeper, and the derates act on
+all of it. Only 10.8 ps returns as reconvergence credit. The path also carries a 31.6 ps hold buffer at
 its capture pin. The worst first-stage path (lane 4, ``b_1[29]`` to
 ``high_2[2][25]``) has its clocks 60.1 ps apart with 22.0 ps of credit.
 
@@ -215,6 +230,16 @@ their endpoints have hold slack to spare. Of the endpoints that fail at
 is estimated to grow by tens of buffers. Hold repair runs again after every
 setup repair, with LVT and RVT cells only.
 
+That estimate holds only for the logic. An SLVT flop would shorten every path
+that it launches, not only the failing one, and lengthen the hold time of
+every path that it captures: at the fast corner an SDFHx1 takes 43.8 ps from
+clock to output in RVT and 30.1 ps in SLVT, and its hold time rises from 0.7
+to 6.1 ps (20 ps slews, 2 fF). On the endpoint with +18.4 ps above, swapping
+its two RVT flops alone would leave -0.7 ps, and the scan links from each
+output to the next scan input would shorten too. Flops and clock gates
+therefore stay out of SLVT, and setup repair swaps only combinational cells.
+Each layout stage's timing report gives the hold buffers that it added.
+
 Clock tree
 ----------
 
@@ -233,32 +258,40 @@ Skew inside one lane               27.1 to 39.9 ps   27.3 to 40.8 ps
 The latest sink is the clock pin of the pilot buffer ``g_stream[1].g_set[1]``
 in both. In release 1.1 the registers of every lane (1,384 each) share only
 the root buffer and the first-level buffer and spread over two or three
-third-level branches, and in release 1.0 all but lane 5 do the same. The derates act on the whole unshared part, which is why
-the worst lane path loses 40.4 ps to clock arrivals that are 3.0 ps apart
-without derates. The tree of release 2.0 is built to this plan:
+third-level branches, and in release 1.0 all but lane 5 do the same. The
+derates act on the whole unshared part of the two clock paths. The tree of
+release 2.0 is built to this plan:
 
 * **Lanes on branches of their own.** Before the tree is built, the
   clock-tree stage finds each lane's clock gates by query (every gate whose
-  clock reaches a register under ``u_engine.g_lane[n]``) and drives them and
-  the lane's ungated registers from one branch that serves no other lane
-  below the third level. It reports the deepest tree cell that all of a
-  lane's registers share and fails when that is the first-level buffer or
-  above. On the worst path of release 1.0, shared down to the fifth level the
-  credit would grow by about 14 ps, and down to one leaf buffer (289.4 ps late
-  against 246.0 ps early) by about 33 ps (estimates from that path's stage
-  delays).
+  clock reaches a register under ``u_engine.g_lane[n]``) and hangs them and
+  the lane's ungated registers on one buffer (BUFx24) at their centre. The
+  tree builder keeps that buffer and builds the lane's tree below it, with
+  copies of it barred, since copies went to other branches and undid the
+  grouping. The stage then reports the deepest tree cell that all of a
+  lane's registers share (``cts/clock_branches.rpt``) and fails when that is
+  the first-level buffer or the root. Each lane adds one cell to its clock
+  path, which the tree builder balances at the same depth, so the
+  insertion grows by the difference only.
+* **The tree judged before routing.** The clock check (insertion at most
+  380 ps, skew at most 60 ps with the SRAM clock pins, as the own checks
+  measure them) runs on the tree stage's layout as well as on the final
+  one, in continuous integration for the grade.
 * **Hold buffers off setup-critical paths.** Hold repair keeps the setup
-  margin of every path it touches at 769 ps, and puts a buffer on the branch
-  of the short path rather than at a capture pin that the long paths share.
-* **Useful skew inside the limit.** The repair may delay a capture clock or
-  advance a launch clock only while every sink, SRAM clock pins included,
-  stays within the 60 ps window. Release 1.1 leaves 7.3 ps of it, so the lane
-  paths gain mainly from shared branches, and useful skew is a last step.
+  slack of every path that it touches, sizes cells where a buffer would
+  take setup slack, and pads only ends below the hold margin (10 ps). The
+  run record counts the hold buffers on the worst setup paths of the
+  grade's layout.
+* **Useful skew inside the limit.** The tree builder trades skew for slack
+  only within its 40 ps bound, which leaves the 60 ps limit room for the
+  SRAM clock pins and routing. No further useful skew is set.
 * **SRAM clocks as in release 1.0**, each on a buffer of its own fed from
   the net above the nearest leaf buffer.
 
-The grouping may add a level to each lane's branch, with 29.5 ps left below
-the 380 ps insertion limit on release 1.1.
+Three trial layouts of the grade decided the tree (``runs/grade-1300.rst``):
+the flow of release 1.0 with SLVT for setup repair, the lane branches with
+copies allowed, and the lane branches with copies barred and flops kept out
+of SLVT. The last is the grade's tree.
 
 SLVT allowance
 --------------
@@ -298,11 +331,21 @@ Power density                   3.3 W/mm2         3.6 W/mm2
 Static IR drop, VDD / VSS       0.93% / 1.45%     1.01% / 1.57%
 =============================== ================= ==========================
 
+The limits keep the specification's 1.5 mW for each SRAM macro accessed every
+cycle. At the same energy per access, a macro accessed every 769 ps draws
+1.5 x 833 / 769 = 1.63 mW, 29.3 mW for the 18 macros instead of 27.0 mW.
+Sign-off's IR drop check uses the locked 1.5 mW, so its figure is low by
+about 2.3 mW of 140 mW, an estimated 0.03% of VDD on either rail, which the
+3% limit covers many times.
+
 An SLVT cell leaks about 10 times its LVT twin and 94 to 100 times its RVT
 twin (typical-corner Liberty of the six cells above), and the upper leakage
 figure takes the full 25% as SLVT. The IR figures scale the drops with the
 total power, which overstates them if sign-off keeps the SRAMs at the
-specification's fixed 1.5 mW. Leakage at 100 C was not estimated. Sign-off
+specification's fixed 1.5 mW. At the slow corner (0.63 V, 100 C) an SLVT BUFx2 leaks 41.0 nW and an SLVT
+SDFHx1 80.8 nW, against 6.8 and 13.2 nW at the typical corner, so 25% of the
+cells in SLVT would leak an estimated 1.0 to 2.0 mW at 100 C. The grade's run
+record gives the leakage of its own SLVT count at both corners. Sign-off
 compares the workload's clock period with the mode's, so the workload run of
 release 2.0 takes ``+period_ns=0.769``.
 
@@ -334,6 +377,8 @@ rsqrt bit step                   833    769    +28.8 / +28.8     -35.2 / -35.2
 Correlator accumulators          833    769    +30.6 / +30.6     -33.4 / -33.4
 Lane round and saturate          833    769    +51.2 / +29.7     -12.8 / -34.3
 Accumulate stage inputs          833    769    +58.8 / +52.3     -5.2 / -11.7
+Register file read (1.1)         833    769    none / +22.0      none / -42.0
+Lane clip detector (1.1)         833    769    none / +33.3      none / -30.7
 Accumulate loop                  833    769    +82.4 / +79.9     +18.4 / +15.9
 Crossbar, central select         833    769    +65.2 / +64.8     +1.2 / +0.8
 Crossbar, data stages            833    769    +180.0 / +179.7   +116.0 / +115.7
@@ -356,6 +401,14 @@ The worst first:
 #. **Lane multiplier stages**, 40.8 ps short over about 495 endpoints, more
    than half of those that fail. The schedule fixes the lane's six stages, so
    they must close through shared clock branches, SLVT and sizing.
+#. **Register file read of release 1.1**, 42.0 ps short on 15 endpoints, the
+   worst group of release 1.1. The ECO copied the read multiplexer's cone
+   next to the cells of release 1.0. Synthesized again as one netlist, the
+   multiplexer is placed with its registers, and setup repair takes it like
+   any other path. A register stage on the read data would also serve, since
+   the data is held until the acknowledge crosses to ``clk_reg``, but it
+   would change the RTL, which is kept unless a report shows the path
+   cannot close.
 #. **Recurrences outside the lanes**, the rsqrt bit step (35.2 ps short, at a
    fixed ``LAT_RSQRT`` of 18) and the correlator accumulators (33.4 ps short
    over 212 endpoints).
