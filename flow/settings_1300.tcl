@@ -10,3 +10,6 @@ set clock_core_period 769
 set clock_branch_net clk_core
 set clock_branch_pattern {^u_engine\.g_lane\\?\[(\d+)\\?\]\.}
 set clock_branch_buffer BUFx24_ASAP7_75t_L
+
+# fill: rows that hold SLVT cells take SLVT fillers too
+lappend fill_cells FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL

@@ -91,7 +91,7 @@ input_ns = [0.0, 3.0]
 output_ns = [0.0, 3.0]
 load_ff = 10.0
 
-# the outline fixed at RTL freeze: 56% utilization of the scan netlist on a 1.3:1 die
+# the outline of release 1.0, so that the grade takes its site in the floorplan of the top
 [[goal]]
 figure = "die_width_um"
 min = 225.71
