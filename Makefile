@@ -62,8 +62,8 @@ versions:
 # settings, and is rewritten only when these differ
 define stamp
 	@mkdir -p $(@D)
-	@{ sha256sum $(1); echo '$(2)'; } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@new=$@.new.$$$$; { sha256sum $(1); echo '$(2)'; } > $$new && \
+	  if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 endef
 
 $(SYNTH_OUT)/inputs.sha: FORCE
@@ -218,7 +218,8 @@ eco1-signoff: $(ECO1_FINAL)/$(TOP).v $(ECO1_FINAL)/$(TOP).gds $(ECO1_FINAL)/$(TO
 	  $(MAKE) eco1-own-checks || status=1; \
 	  cp runs/signoff.csv $(ECO1_OUT)/signoff.csv.recorded && git checkout -- runs/signoff.csv; \
 	  $(MAKE) eco1-handoff || status=1; \
-	  cp $(ECO1_OUT)/signoff.csv.recorded runs/signoff.csv; exit $$status
+	  cmp -s $(ECO1_OUT)/signoff.csv.recorded runs/signoff.csv || cp $(ECO1_OUT)/signoff.csv.recorded runs/signoff.csv; \
+	  exit $$status
 
 # hand-off package of the final layout: views, pin order, checks and manifest
 include flow/handoff.mk
@@ -258,13 +259,20 @@ check-route: $(FLOW_OUT)/route/route.odb
 # SIGNOFF_RECORD=--record writes the run's figures into runs/signoff.csv, after a change that moves them
 SIGNOFF_RECORD ?=
 SIGNOFF_CONFIG := signoff/$(TOP).toml signoff/$(TOP).limits.toml design.json sdc/func.sdc sdc/shift.sdc
-signoff: final
+# release 1.0, release 1.1 and the 1.3 GHz grade side by side; --record writes runs/signoff.csv, so a
+# recording run takes them one after another
+SIGNOFF_PARALLEL := $(if $(SIGNOFF_RECORD),1,3)
+.PHONY: signoff-main
+signoff:
+	$(MAKE) -j$(SIGNOFF_PARALLEL) --output-sync=recurse signoff-main eco1-signoff grade1300-signoff
+
+signoff-main: final
 	git diff --quiet HEAD -- $(SIGNOFF_CONFIG) || { echo "the sign-off configuration differs from the commit"; exit 1; }
 	@mkdir -p build/signoff
 	sha256sum $(SIGNOFF_CONFIG) > build/signoff/config.sha256
 	status=0; $(SIGNOFF) $(SIGNOFF_RECORD) || status=1; \
 	  sha256sum --check --quiet build/signoff/config.sha256 || { echo "the sign-off configuration changed during the run"; status=1; }; \
-	  $(MAKE) own-checks || status=1; $(MAKE) handoff-bad-inputs || status=1; $(MAKE) eco1-signoff || status=1; \
+	  $(MAKE) own-checks || status=1; $(MAKE) handoff-bad-inputs || status=1; \
 	  exit $$status
 
 # the layout's part of sign-off, between layouts

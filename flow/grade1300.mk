@@ -33,4 +33,5 @@ grade1300-signoff: $(ECO1_SRC)/applied $(FINAL)/$(TOP).def
 	  $(GRADE1300) own-checks || status=1; \
 	  cp runs/signoff.csv $(GRADE1300_OUT)/signoff.csv.recorded && git checkout -- runs/signoff.csv; \
 	  $(GRADE1300) handoff-bad-inputs || status=1; \
-	  cp $(GRADE1300_OUT)/signoff.csv.recorded runs/signoff.csv; exit $$status
+	  cmp -s $(GRADE1300_OUT)/signoff.csv.recorded runs/signoff.csv || cp $(GRADE1300_OUT)/signoff.csv.recorded runs/signoff.csv; \
+	  exit $$status

@@ -13,3 +13,6 @@ set clock_branch_buffer BUFx24_ASAP7_75t_L
 
 # fill: rows that hold SLVT cells take SLVT fillers too
 lappend fill_cells FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
+
+# floorplan: the outline of release 1.0 holds the larger netlist that synthesis gives at 769 ps
+set utilization_target 0.58

@@ -239,9 +239,10 @@ def main():
     results.report(frozen == DIE, "outline setting", f"die {frozen[0]} x {frozen[1]} um against {DIE[0]} x {DIE[1]}")
     results.report(all(abs(value - target) < 1e-3 for value, target in zip(size, DIE)), "outline",
                    f"die {size[0]:.3f} x {size[1]:.3f} um against {DIE[0]} x {DIE[1]}")
-    results.report(abs(utilization - UTILIZATION) <= UTILIZATION_TOLERANCE, "utilization",
+    target = settings.get("utilization_target", UTILIZATION)
+    results.report(abs(utilization - target) <= UTILIZATION_TOLERANCE, "utilization",
                    f"{100 * utilization:.2f}% (cells {cell_area:.0f} um2, macros {macro_area:.0f} um2, "
-                   f"core {core_area:.0f} um2), target {100 * UTILIZATION:.0f} +- {100 * UTILIZATION_TOLERANCE:.0f}")
+                   f"core {core_area:.0f} um2), target {100 * target:.0f} +- {100 * UTILIZATION_TOLERANCE:.0f}")
     die_aspect = (die[2] - die[0]) / (die[3] - die[1])
     core_aspect = (core[2] - core[0]) / (core[3] - core[1])
     results.report(abs(die_aspect - ASPECT) <= ASPECT_TOLERANCE and abs(core_aspect - ASPECT) <= ASPECT_TOLERANCE,
