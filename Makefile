@@ -247,7 +247,7 @@ ci-main:
 	  route-equiv-refute eco1-model-check eco1-bench
 
 ci-grade1300: $(ECO1_SRC)/applied
-	$(GRADE1300) -j1 place check-floorplan early cts-clock-check route check-route route-equiv
+	$(GRADE1300) -j1 place check-floorplan early route route-clock-check check-route route-equiv
 
 check-route: $(FLOW_OUT)/route/route.odb
 	python3 scripts/check_route.py --summary $(FLOW_OUT)/route/summary.rpt --pending signoff/pending \
@@ -349,10 +349,12 @@ reset-check:
 vt-check:
 	python3 scripts/vt_check.py $(CHECK_NETLIST) --limit-pct 25
 
-# the clock check on the tree stage's layout, on estimated wires, before routing
-.PHONY: cts-clock-check
-cts-clock-check: $(FLOW_OUT)/cts/cts.odb
-	$(MAKE) --no-print-directory clock-check CLOCK_DEF=$(FLOW_OUT)/cts/cts.def CLOCK_SPEF= CHECKS_OUT=$(CHECKS_OUT)/cts
+# the clock check on the routed layout with the route stage's extraction, ahead of fill and the timing
+# ECO; on the tree stage's estimated wires it reads some 30 ps more insertion than the routed tree has
+.PHONY: route-clock-check
+route-clock-check: $(FLOW_OUT)/route/route.odb
+	$(MAKE) --no-print-directory clock-check CLOCK_DEF=$(FLOW_OUT)/route/route.def \
+	  CLOCK_SPEF=$(FLOW_OUT)/route/route.spef CHECKS_OUT=$(CHECKS_OUT)/route
 
 clock-check:
 	python3 scripts/clock_check.py --def $(CLOCK_DEF) $(if $(CLOCK_SPEF),--spef '$(CLOCK_SPEF)') --sdc sdc/func.sdc \

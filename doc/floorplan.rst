@@ -121,6 +121,15 @@ nearest leaf buffer, so that the macros are clocked with the registers around
 them. ``clk_reg`` enters on the south edge and clocks only
 the register front end (121 flops).
 
+The 1.3 GHz grade (:doc:`grade_1300`) keeps this floorplan, its macro
+places and its pins, since no SRAM path fails at 769 ps. Its tree differs in
+one step: before the tree is built, each lane's clock gates and ungated
+registers hang on a buffer of their own at their centre, so that the
+lane's paths share the tree down to that buffer and the derates act only
+below it. The grade's netlist fills 58.4% of the same core, against 56% for
+the netlist of release 1.0, since synthesis at 769 ps gives about 4% more
+cells.
+
 Scan
 ----
 

@@ -273,10 +273,12 @@ release 2.0 is built to this plan:
   the first-level buffer or the root. Each lane adds one cell to its clock
   path, which the tree builder balances at the same depth, so the
   insertion grows by the difference only.
-* **The tree judged before routing.** The clock check (insertion at most
-  380 ps, skew at most 60 ps with the SRAM clock pins, as the own checks
-  measure them) runs on the tree stage's layout as well as on the final
-  one, in continuous integration for the grade.
+* **The tree judged on the routed layout.** The clock check (insertion at
+  most 380 ps, skew at most 60 ps with the SRAM clock pins, as the own checks
+  measure them) runs on the routed layout with the route stage's extraction,
+  in continuous integration for the grade, and again on the final layout.
+  On the tree stage's estimated wires it reads about 30 ps more insertion
+  than the routed tree has, so it does not judge the tree there.
 * **Hold buffers off setup-critical paths.** Hold repair keeps the setup
   slack of every path that it touches, sizes cells where a buffer would
   take setup slack, and pads only ends below the hold margin (10 ps). The
@@ -345,14 +347,21 @@ total power, which overstates them if sign-off keeps the SRAMs at the
 specification's fixed 1.5 mW. At the slow corner (0.63 V, 100 C) an SLVT BUFx2 leaks 41.0 nW and an SLVT
 SDFHx1 80.8 nW, against 6.8 and 13.2 nW at the typical corner, so 25% of the
 cells in SLVT would leak an estimated 1.0 to 2.0 mW at 100 C. The grade's run
-record gives the leakage of its own SLVT count at both corners. Sign-off
-compares the workload's clock period with the mode's, so the workload run of
-release 2.0 takes ``+period_ns=0.769``.
+record gives the leakage of its own SLVT count at both corners.
+
+The bench is that of release 1.1, locked for the grade: the same twelve runs
+and the lane clip bench. Sign-off gives every run ``+period_ns`` from the
+grade's design description, so ``clk_core`` runs at 0.769 ns against
+``clk_reg`` at 4.0 ns.
 
 What stays
 ----------
 
-* The outline, 225.72 x 173.61 um, with its core, rows and sites.
+* The outline, 225.72 x 173.61 um, with its core, rows and sites. Synthesis
+  at 769 ps gives about 4% more cells than at 833 ps (89,424 against 86,222
+  in its own count), so the scan netlist fills 58.4% of the core at the
+  floorplan against 56% for release 1.0, and the floorplan check holds the
+  grade to 58 +- 2%.
 * The macro placement of :doc:`floorplan`. No read or write path of an SRAM
   fails at 769 ps, so no macro moves.
 * The pins of release 1.0, on the same edges and layers at the same

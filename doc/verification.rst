@@ -745,3 +745,30 @@ Weaknesses and what is not covered in release 1.1:
   the old read multiplexer) stay in the layout, unused.
 * Bits 0 to 2 of STATUS are still not tested against a write in the cycle
   in which they set. Bit 3 is.
+
+Continuous integration
+----------------------
+
+``make ci`` is the test command, and ``.ci/run`` installs what it needs and
+calls it with eight threads. It runs two sequences side by side.
+
+The first is that of release 1.0 and 1.1: the reference model's self-checks
+and a comparison of the committed test cases with a fresh run of the
+generator, the unit tests, the engine testbench against the schedule model,
+``signoff run --only lock,design,bench,coverage,mutants``, the 1.2 GHz flow at
+full size through detailed routing, ``scripts/check_floorplan.py`` on the
+placed design, ``signoff run --early`` on the placed DEF, a check of the
+router's violations and slack against ``signoff/pending``, equivalence of
+the routed netlist with the RTL, the same check on a copy with ``wgt_valid``
+inverted, which must be refuted with a counterexample, and the patched model
+and bench of release 1.1 (``make eco1-model-check eco1-bench``).
+
+The second is the 1.3 GHz grade at six threads: synthesis of the patched RTL
+at 769 ps, its flow through detailed routing, the floorplan check with the
+grade's settings, ``signoff run --early`` on its placed DEF against the
+grade's limits, the clock check on the routed layout with the route stage's
+extraction (``route-clock-check``), the router and slack check with the grade's pending
+keys (``g1300_route_setup`` and the like), and equivalence of its routed
+netlist with the patched RTL. The ECO layout of release 1.1 and the grade's
+stages after routing are built and judged by ``make signoff``, not in CI.
+

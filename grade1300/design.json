@@ -64,18 +64,18 @@
   ],
   "seconds": 40,
   "plusargs": [
-   "+test=workload +cases=build/eco1/src/tree/tests/cases +period_ns=0.769",
-   "+test=backpressure +cases=build/eco1/src/tree/tests/cases +period_ns=0.769",
-   "+test=reset_core +cases=build/eco1/src/tree/tests/cases +period_ns=0.769",
-   "+test=reset_reg +cases=build/eco1/src/tree/tests/cases +period_ns=0.769",
-   "+test=regwrite +cases=build/eco1/src/tree/tests/cases +period_ns=0.769",
-   "+test=tapread +cases=build/eco1/src/tree/tests/cases +period_ns=0.769",
-   "+test=preamble +cases=build/eco1/src/tree/tests/cases +period_ns=0.769",
-   "+test=limits +cases=build/eco1/src/tree/tests/cases +period_ns=0.769",
-   "+test=small +cases=build/eco1/src/tree/tests/cases +period_ns=0.769",
-   "+test=reset_core +reg_phase_ns=0.523 +seed=2 +cases=build/eco1/src/tree/tests/cases +period_ns=0.769",
-   "+test=small +reg_phase_ns=3.911 +seed=3 +cases=build/eco1/src/tree/tests/cases +period_ns=0.769",
-   "+test=health +cases=build/eco1/src/tree/tests/cases +period_ns=0.769"
+   "+test=workload +cases=build/eco1/src/tree/tests/cases",
+   "+test=backpressure +cases=build/eco1/src/tree/tests/cases",
+   "+test=reset_core +cases=build/eco1/src/tree/tests/cases",
+   "+test=reset_reg +cases=build/eco1/src/tree/tests/cases",
+   "+test=regwrite +cases=build/eco1/src/tree/tests/cases",
+   "+test=tapread +cases=build/eco1/src/tree/tests/cases",
+   "+test=preamble +cases=build/eco1/src/tree/tests/cases",
+   "+test=limits +cases=build/eco1/src/tree/tests/cases",
+   "+test=small +cases=build/eco1/src/tree/tests/cases",
+   "+test=reset_core +reg_phase_ns=0.523 +seed=2 +cases=build/eco1/src/tree/tests/cases",
+   "+test=small +reg_phase_ns=3.911 +seed=3 +cases=build/eco1/src/tree/tests/cases",
+   "+test=health +cases=build/eco1/src/tree/tests/cases"
   ],
   "timescale": "1ns/1ps"
  },

@@ -33,6 +33,9 @@ if {$::env(SPEF) ne ""} {
   puts "PARASITICS spef"
 } else {
   source $platform/setRC.tcl
+
+  # before routing, clock wires are priced on M5, as the tree stage builds them
+  set_wire_rc -clock -layer M5
   estimate_parasitics -placement
   puts "PARASITICS placement"
 }
