@@ -185,7 +185,7 @@ eco1-model-check: $(ECO1_SRC)/applied
 include flow/eco1.mk
 
 ECO1_CONFIG := signoff/$(TOP)_eco1.toml
-ECO1_SIGNOFF = signoff run $(ECO1_CONFIG) -j $(THREADS)
+ECO1_SIGNOFF = signoff run $(ECO1_CONFIG) -j $(or $(SIGNOFF_JOBS),$(THREADS))
 ECO1_FINAL := $(ECO1_OUT)/final
 ECO1_CHECKS = CHECK_NETLIST=$(ECO1_FINAL)/$(TOP).v CLOCK_DEF=$(ECO1_FINAL)/$(TOP).def CLOCK_SPEF=$(ECO1_FINAL)/$(TOP).spef \
   FILELIST=$(ECO1_SRC)/files.f SYNTH_OUT=$(ECO1_SYNTH) CHECKS_OUT=$(ECO1_OUT)/checks
@@ -232,7 +232,9 @@ check-floorplan: $(FLOW_OUT)/detail_place/detail_place.odb
 	  $(if $(GRADE_SETTINGS),--settings $(GRADE_SETTINGS))
 
 # the project's own checks, the sign-off command and the flow through detailed routing
-SIGNOFF = signoff run $(SIGNOFF_TOML) -j $(THREADS)
+# parallel checks of one sign-off run; make signoff lowers it where three runs share the machine
+SIGNOFF_JOBS ?=
+SIGNOFF = signoff run $(SIGNOFF_TOML) -j $(or $(SIGNOFF_JOBS),$(THREADS))
 EARLY_OUT ?= build/signoff/early
 
 .PHONY: ci model-check unit-check engine-check bench early signoff signoff-backend own-checks route-equiv \
@@ -259,12 +261,14 @@ check-route: $(FLOW_OUT)/route/route.odb
 # SIGNOFF_RECORD=--record writes the run's figures into runs/signoff.csv, after a change that moves them
 SIGNOFF_RECORD ?=
 SIGNOFF_CONFIG := signoff/$(TOP).toml signoff/$(TOP).limits.toml design.json sdc/func.sdc sdc/shift.sdc
-# release 1.0, release 1.1 and the 1.3 GHz grade side by side; --record writes runs/signoff.csv, so a
-# recording run takes them one after another
+# release 1.0, release 1.1 and the 1.3 GHz grade side by side, each sign-off with four parallel checks,
+# which keeps the three within the machine's memory; --record writes runs/signoff.csv, so a recording run
+# takes them one after another
 SIGNOFF_PARALLEL := $(if $(SIGNOFF_RECORD),1,3)
 .PHONY: signoff-main
 signoff:
-	$(MAKE) -j$(SIGNOFF_PARALLEL) --output-sync=recurse signoff-main eco1-signoff grade1300-signoff
+	$(MAKE) -j$(SIGNOFF_PARALLEL) --output-sync=recurse signoff-main eco1-signoff grade1300-signoff \
+	  $(if $(SIGNOFF_RECORD),,SIGNOFF_JOBS=4)
 
 signoff-main: final
 	git diff --quiet HEAD -- $(SIGNOFF_CONFIG) || { echo "the sign-off configuration differs from the commit"; exit 1; }
@@ -348,6 +352,15 @@ reset-check:
 
 vt-check:
 	python3 scripts/vt_check.py $(CHECK_NETLIST) --limit-pct 25
+
+# cells whose outputs drive nothing, on the latest layout with a tree; a check of the grade, since
+# release 1.0 keeps nine clock gates that synthesis left without registers
+.PHONY: unloaded-check
+unloaded-check:
+	@mkdir -p $(CHECKS_OUT)
+	CHECK_DEF=$(CLOCK_DEF) openroad -no_splash -exit -threads 1 scripts/unloaded_cells.tcl > $(CHECKS_OUT)/unloaded.log 2>&1; \
+	  status=$$?; grep -v '^\[\|^read \|^OpenROAD\|^Features\|^This program\|license' $(CHECKS_OUT)/unloaded.log; \
+	  test $$status -eq 0 && tail -n 1 $(CHECKS_OUT)/unloaded.log | grep -q '^UNLOADED CHECK PASS$$'
 
 # the clock check on the routed layout with the route stage's extraction, ahead of fill and the timing
 # ECO; on the tree stage's estimated wires it reads some 30 ps more insertion than the routed tree has

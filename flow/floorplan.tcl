@@ -8,6 +8,47 @@ prepare_timing
 set db [ord::get_db]
 set block [ord::get_db_block]
 
+# a grade's settings may drop the cells that synthesis leaves without a load (clock gates whose registers
+# it removed, and the logic that only they read), until none is left
+if {[info exists remove_unloaded_cells] && $remove_unloaded_cells} {
+  set removed {}
+  while 1 {
+    set dead {}
+    foreach inst [$block getInsts] {
+      set outputs [lmap iterm [$inst getITerms] { expr {[$iterm isOutputSignal] ? $iterm : [continue]} }]
+      if {![llength $outputs] || [[$inst getMaster] isBlock]} continue
+      set loaded 0
+      foreach iterm $outputs {
+        set net [$iterm getNet]
+        if {$net eq "NULL"} continue
+        foreach other [$net getITerms] {
+          if {[$other isInputSignal]} {
+            set loaded 1
+          }
+        }
+        foreach port [$net getBTerms] {
+          if {[$port getIoType] in {OUTPUT INOUT}} {
+            set loaded 1
+          }
+        }
+      }
+      if {!$loaded} {
+        lappend dead $inst
+      }
+    }
+    if {![llength $dead]} break
+    foreach inst $dead {
+      lappend removed "[$inst getName] [[$inst getMaster] getName]"
+      odb::dbInst_destroy $inst
+    }
+  }
+  file mkdir $out/floorplan
+  set report [open $out/floorplan/removed_cells.rpt w]
+  puts $report [join $removed "\n"]
+  close $report
+  puts "floorplan: [llength $removed] cells without a load removed"
+}
+
 # area of the scan netlist: every flop counts at its scan twin's size
 set cell_area 0.0
 set macro_area 0.0

@@ -22,15 +22,17 @@ grade1300-handoff grade1300-handoff-bad-inputs: $(FINAL)/$(TOP).def
 # --record writes runs/signoff.csv, which is set aside while the package is made, as for release 1.1
 GRADE1300_CONFIG := $(GRADE1300_TOML) signoff/$(TOP)_1300.limits.toml grade1300/design.json sdc/func.sdc \
   sdc/shift.sdc flow/settings_1300.tcl
-.PHONY: grade1300-signoff
-grade1300-signoff: $(ECO1_SRC)/applied $(FINAL)/$(TOP).def
+.PHONY: grade1300-signoff grade1300-layout
+grade1300-layout: $(ECO1_SRC)/applied
 	$(GRADE1300) final
+
+grade1300-signoff: grade1300-layout $(FINAL)/$(TOP).def
 	git diff --quiet HEAD -- $(GRADE1300_CONFIG) || { echo "the grade's sign-off configuration differs from the commit"; exit 1; }
 	@mkdir -p build/signoff
 	sha256sum $(GRADE1300_CONFIG) > build/signoff/g1300_config.sha256
-	status=0; signoff run $(GRADE1300_TOML) -j $(GRADE1300_THREADS) $(SIGNOFF_RECORD) || status=1; \
+	status=0; signoff run $(GRADE1300_TOML) -j $(or $(SIGNOFF_JOBS),$(GRADE1300_THREADS)) $(SIGNOFF_RECORD) || status=1; \
 	  sha256sum --check --quiet build/signoff/g1300_config.sha256 || { echo "the grade's sign-off configuration changed during the run"; status=1; }; \
-	  $(GRADE1300) own-checks || status=1; \
+	  $(GRADE1300) own-checks || status=1; $(GRADE1300) unloaded-check || status=1; \
 	  cp runs/signoff.csv $(GRADE1300_OUT)/signoff.csv.recorded && git checkout -- runs/signoff.csv; \
 	  $(GRADE1300) handoff-bad-inputs || status=1; \
 	  cmp -s $(GRADE1300_OUT)/signoff.csv.recorded runs/signoff.csv || cp $(GRADE1300_OUT)/signoff.csv.recorded runs/signoff.csv; \
