@@ -363,7 +363,7 @@ unloaded-check:
 	  test $$status -eq 0 && tail -n 1 $(CHECKS_OUT)/unloaded.log | grep -q '^UNLOADED CHECK PASS$$'
 
 # the clock check on the routed layout with the route stage's extraction, ahead of fill and the timing
-# ECO; on the tree stage's estimated wires it reads some 30 ps more insertion than the routed tree has
+# ECO; on the tree stage's estimated wires it read 40 ps more insertion than the same tree once routed
 .PHONY: route-clock-check
 route-clock-check: $(FLOW_OUT)/route/route.odb
 	$(MAKE) --no-print-directory clock-check CLOCK_DEF=$(FLOW_OUT)/route/route.def \

@@ -231,8 +231,8 @@ and the test or run that covers it. Bench runs are named by their plusargs
        with copies of it barred. The stage fails when a lane shares only
        the root or first-level buffer, and the clock check runs on the
        routed layout before fill and the timing ECO. On the tree stage's
-       estimated wires it read 386.7 ps where the routed tree of the same
-       settings gave 353.6 ps, so it is not used there.
+       estimated wires it read 386.7 ps where the same tree gave 346.7 ps
+       once routed (run g1300-trial-4), so it is not used there.
      - ``cts/clock_branches.rpt`` and ``make route-clock-check`` in
        continuous integration for the grade; ``make clock-check`` on the grade's final
        layout (run release-2.0); the trial runs in

@@ -277,8 +277,9 @@ release 2.0 is built to this plan:
   most 380 ps, skew at most 60 ps with the SRAM clock pins, as the own checks
   measure them) runs on the routed layout with the route stage's extraction,
   in continuous integration for the grade, and again on the final layout.
-  On the tree stage's estimated wires it reads about 30 ps more insertion
-  than the routed tree has, so it does not judge the tree there.
+  On the tree stage's estimated wires it read 40 ps more insertion than the
+  same tree once routed (386.7 against 346.7 ps in run g1300-trial-4), so it
+  does not judge the tree there.
 * **Hold buffers off setup-critical paths.** Hold repair keeps the setup
   slack of every path that it touches, sizes cells where a buffer would
   take setup slack, and pads only ends below the hold margin (10 ps). The

@@ -81,10 +81,48 @@ Static IR drop, VDD / VSS       0.93% / 1.45%     0.93% / 1.45%
 Update cycles                   16,046            16,046
 =============================== ================= =================
 
+The package's figures of release 1.1 are in ``build/eco1/handoff`` after
+``make eco1-signoff``.
+
+Release 2.0, the 1.3 GHz grade
+------------------------------
+
+Release 2.0 is the function of release 1.1 with ``clk_core`` at 1.3 GHz
+(769 ps), implemented again from synthesis (:doc:`grade_1300`). For the top
+level it differs in this:
+
+* ``clk_core`` runs at 769 ps. The port budgets keep their values in
+  picoseconds (375 ps into the samples, 330 ps out of the weights and into
+  ``wgt_ready``, both counted from the block's mean clock arrival), so the
+  block's own share of the cycle is 64 ps shorter on each. The register port
+  is unchanged at 250 MHz, and its crossings are bounded by one core period,
+  769 ps.
+* An update takes the same 16,046 core cycles, 12.3 us at 1.3 GHz against
+  13.4 us at 1.2 GHz, and the bound of 17,000 cycles is 13.1 us. The pilot
+  spacing of the frame may shrink to match.
+* The outline, pins, layers and supply bumps are those of release 1.0: the
+  view check compares every pin with release 1.0's final DEF (@@PINS). A
+  top placed for release 1.0 or 1.1 takes release 2.0 in the same site.
+* The scan chains are balanced again, @@CHAINS. A tester pattern set of
+  release 1.0 or 1.1 must be regenerated.
+* ``make grade1300-handoff`` writes the package into
+  ``build/g1300/handoff/`` with the same files and checks as release 1.0.
+  Its Liberty models are timed at 769 ps, and its constraints carry 769 ps
+  as their own value, with the crossings bounded to match.
+
+Figures of release 2.0 from its run (release-2.0, commit @@COMMIT,
+``runs/release-2.0.rst``), against release 1.1's (release-1.1, commit
+fafde5e):
+
+=============================== ================= =================
+Figure                          Release 1.1       Release 2.0
+=============================== ================= =================
+@@TABLE
+=============================== ================= =================
+
 The port budgets, clocks, resets and scan protocol of the sections below hold
-for both releases, and their figures are release 1.0's. The package's
-figures of release 1.1 are in ``build/eco1/handoff`` after ``make
-eco1-signoff``.
+for every release; their figures are release 1.0's, and the package of each
+release gives its own.
 
 Pins
 ----

@@ -746,6 +746,65 @@ Weaknesses and what is not covered in release 1.1:
 * Bits 0 to 2 of STATUS are still not tested against a write in the cycle
   in which they set. Bit 3 is.
 
+Release 2.0, the 1.3 GHz grade
+------------------------------
+
+The grade is judged by the bench of release 1.1 as it stands (the patched
+``tb/chest_tb.sv``, cases and model, the twelve runs of ``eco/design.json``
+and the lane clip bench), on the grade's design description
+(``grade1300/design.json``), which differs from release 1.1's only in the
+period of ``clk_core``. Sign-off gives every run ``+period_ns=0.769``.
+
+At 0.769 ns ``test=backpressure`` fails its own set-up, not a check of the
+design. The run holds update 0 on the port, releases it, lowers
+``wgt_ready`` to 10% while it reads SCALE and UPDATES, then to 1%, and
+expects update 1 to stay on the port until update 2 has been solved. It
+counts on update 1's last beat waiting for the end of update 2's
+substitution, since the weight output reads the substitution bank only in
+cycles that the sequencer leaves free. The specification makes no such
+promise: beats may leave in any free cycle with ``wgt_ready`` high. At
+0.833 ns the last beat of update 1 is accepted 3 cycles before update 2's
+first beat is valid (a pass, since update 2 is solved by then); at 0.800 and
+0.740 ns the two fall in the same cycle. At 0.769 ns the two register reads
+take more core cycles than at 0.833 ns while ``wgt_ready`` is still at 10%,
+and update 1's last beat is accepted at cycle 54,292, 215 cycles before
+update 2's first beat is valid. Every beat, SCALE value and count of the run
+is still as the model gives. The bench is locked for the grade, so the run
+stays in and is listed in ``tb/pending``; the grade's sign-off verdict is
+therefore SIGNOFF OPEN, not PASS. The same bench passes at 0.833 ns on the
+patched RTL in continuous integration (``make eco1-bench``).
+
+Checks added for the grade, each seen to fail on a bad input:
+
+* Every layout stage compares the period of ``clk_core`` as read with the
+  grade's settings and stops where they differ. A session of the grade's
+  settings without ``CORE_PERIOD_PS`` stopped on it (833 against 769 ps).
+* The clock-tree stage stops when a lane's registers share only the root or
+  the first-level buffer of the tree (``cts/clock_branches.rpt``). It stopped
+  run g1300-trial-2, whose tree builder had copied the lane buffers onto
+  other branches (``runs/grade-1300.rst``).
+* ``scripts/check_views.py --core-period-ps`` holds the hand-off
+  constraints to the grade's period (``constraints period``). It failed on
+  the package of release 1.1, whose constraints predate the setting, and the
+  bad input ``constraints at another period`` of
+  ``tests/handoff/run_bad_inputs.py`` edits it for every grade.
+* ``scripts/check_route.py --prefix`` reads the grade's pending keys
+  (``g1300_route_setup`` and the like). A summary with negative setup slack
+  failed with the prefix and passed as open without it, where
+  ``route_setup`` was listed.
+* ``scripts/unloaded_cells.tcl`` (``make unloaded-check``) lists the cells
+  whose outputs drive nothing and fails on any. It runs on the grade's final
+  layout in ``make grade1300-signoff``. On release 1.1's ECO layout it
+  failed with 23 (9 clock gates that synthesis leaves without registers, as
+  in release 1.0, whose final layout gives 9, and 14 cells that only the
+  ECO left without a load, the last cells of the cones that it cut off). The grade's
+  floorplan stage drops such cells before placement (the 9 clock gates).
+* ``scripts/check_floorplan.py`` takes the grade's utilization target from
+  its settings (58 +- 2%). The grade's placed design failed against the
+  target of release 1.0 (58.39% against 56 +- 2).
+
+@@OWNCHECKS
+
 Continuous integration
 ----------------------
 

@@ -1,12 +1,13 @@
-Trial layouts of the 1.3 GHz grade (g1300-trial-1 to g1300-trial-4)
+Trial layouts of the 1.3 GHz grade (g1300-trial-1 to g1300-trial-5)
 ===================================================================
 
-Four layouts of the grade, from synthesis at 769 ps through detailed
+Five layouts of the grade, from synthesis at 769 ps through detailed
 routing, chose its clock tree and its use of SLVT (:doc:`../doc/grade_1300`).
 Each ran ``make grade1300-route`` at six threads from the work tree on top of
 commit 67ecdd6, with the grade's settings as they then stood. The settings
 of g1300-trial-4 are those of commit c2aa042, with the SLVT fillers of
-commit 1868357 added for the stages after routing. Slack is the flow's own,
+commit 1868357 added for the stages after routing; g1300-trial-5 ran
+``make grade1300-final`` with the settings of commit 8030097. Slack is the flow's own,
 at the slow corner for setup and the fast corner for hold, with 5% derates,
 25 ps setup and 8 ps hold uncertainty, on estimated wires up to global
 routing and on the flow's extraction after detailed routing.
@@ -63,6 +64,20 @@ routing from +18.2 to +16.7 ps, which the timing repair after routing and
 sign-off's own extraction take further. g1300-trial-4's tree and SLVT use
 are the grade's.
 
-Not run on the trials: the clock check on trial-1 and trial-4's routed
-layouts, the shift mode, sign-off. The figures of the grade's sign-off are in
+g1300-trial-5 followed a check of the cells that drive nothing. Synthesis
+leaves nine clock gates whose registers it removed (release 1.0 carries the
+same nine), and the grade's floorplan stage now drops them before placement.
+With the same tree and SLVT rules, setup after detailed routing came out at
++21.8 ps and hold at +9.6 ps (FF), and at +21.8 and +10.1 ps after the timing
+ECO and fill, with no router violation and no cell left without a load.
+
+The clock check on the routed layout of g1300-trial-4 (``make
+grade1300-route-clock-check``, as continuous integration runs it) read 346.7
+ps of insertion and 48.3 ps of skew with the SRAM clock pins (43.2 ps among
+the flops) at the slow corner. On the tree stage's estimated wires the same
+check had read 386.7 ps (455.3 ps before clock wires were priced on M5 as the
+tree stage prices them), so it judges the routed layout.
+
+Not run on the trials: the clock check on the routed layouts of trial-1 and
+trial-5, the shift mode, sign-off. The figures of the grade's sign-off are in
 the record of its run.
