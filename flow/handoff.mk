@@ -39,7 +39,7 @@ $(HANDOFF_OUT)/$(TOP).gds $(HANDOFF_OUT)/$(TOP).spef: $(HANDOFF_OUT)/%: $(FINAL)
 	$(call made,$@,cp $< $@)
 
 # a speed grade's copy takes its core period as the default
-SDC_COPY = $(if $(CORE_PERIOD_PS),sed -e 's/^set core_period 833$$$$/set core_period $(CORE_PERIOD_PS)/' $< > $@,cp $< $@)
+SDC_COPY = $(if $(CORE_PERIOD_PS),sed -e "s/^set core_period 833\$$/set core_period $(CORE_PERIOD_PS)/" $< > $@,cp $< $@)
 $(HANDOFF_OUT)/$(TOP)_func.sdc $(HANDOFF_OUT)/$(TOP)_shift.sdc: $(HANDOFF_OUT)/$(TOP)_%.sdc: sdc/%.sdc
 	@mkdir -p $(@D)
 	$(SDC_COPY)
