@@ -28,7 +28,8 @@ PICTURE = QT_QPA_PLATFORM=offscreen openroad -threads $(THREADS) -no_splash -exi
 
 RTL_WORDS := $(filter-out +% -%,$(shell sed -e 's@//.*@@' -e 's@\#.*@@' $(FILELIST) 2>/dev/null))
 RTL := $(foreach file,$(RTL_WORDS),$(if $(wildcard $(file)),$(file),$(dir $(FILELIST))$(file)))
-FLOW_COMMON := flow/common.tcl flow/settings.tcl $(GRADE_SETTINGS) tools/layout_hooks.tcl $(SDC)
+GRADE_INPUTS ?=
+FLOW_COMMON := flow/common.tcl flow/settings.tcl $(GRADE_SETTINGS) $(GRADE_INPUTS) tools/layout_hooks.tcl $(SDC)
 FINAL := $(FLOW_OUT)/final
 
 # the GDS: the routed DEF with the kit's cell layouts, by KLayout; the kit ships no layout for the SRAMs

@@ -208,7 +208,25 @@ set_io_pin_constraint -pin_names [concat $register_ports $scan_ports] -region bo
 set_io_pin_constraint -pin_names $register_ports -group -order
 set_io_pin_constraint -pin_names $scan_ports -group -order
 
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
+# a grade takes every pin from the table of release 1.0, so that each keeps that release's layer and
+# rectangle whatever its own netlist would draw
+if {[info exists pin_reference]} {
+  set table [open $pin_reference]
+  set placed 0
+  foreach line [split [read $table] "\n"] {
+    if {$line eq "" || [string index $line 0] eq "#"} continue
+    lassign [split $line "\t"] name layer x0 y0 x1 y1
+    place_pin -pin_name $name -layer $layer -location [list [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]] \
+      -pin_size [list [expr {$x1 - $x0}] [expr {$y1 - $y0}]]
+    incr placed
+  }
+  close $table
+  if {$placed != [llength [ports_matching *]]} {
+    error "floorplan: $pin_reference places $placed pins, the netlist has [llength [ports_matching *]]"
+  }
+} else {
+  place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
+}
 
 file mkdir $out/floorplan
 set report [open $out/floorplan/floorplan.rpt w]

@@ -6,6 +6,7 @@ GRADE1300_OUT ?= build/g1300
 GRADE1300_THREADS ?= 6
 GRADE1300_TOML := signoff/$(TOP)_1300.toml
 GRADE1300_VARS = FLOW_OUT=$(GRADE1300_OUT)/flow SYNTH_OUT=$(GRADE1300_OUT)/synth CHECKS_OUT=$(GRADE1300_OUT)/checks \
+  GRADE_INPUTS=$(PIN_REFERENCE) HANDOFF_LAYOUT=$(GRADE1300_OUT)/flow/eco/eco \
   FILELIST=$(ECO1_SRC)/files.f CORE_PERIOD_PS=769 GRADE_SETTINGS=flow/settings_1300.tcl KIT_VT="L R SL" \
   SIGNOFF_TOML=$(GRADE1300_TOML) EARLY_OUT=build/signoff/g1300-early THREADS=$(GRADE1300_THREADS) \
   HANDOFF_OUT=$(GRADE1300_OUT)/handoff HANDOFF_NAME=$(TOP)_1300 HANDOFF_REFERENCE_DEF=$(FINAL)/$(TOP).def \
@@ -37,3 +38,12 @@ grade1300-signoff: grade1300-layout $(FINAL)/$(TOP).def
 	  $(GRADE1300) handoff-bad-inputs || status=1; \
 	  cmp -s $(GRADE1300_OUT)/signoff.csv.recorded runs/signoff.csv || cp $(GRADE1300_OUT)/signoff.csv.recorded runs/signoff.csv; \
 	  exit $$status
+
+# the pin table of release 1.0, which the grade's floorplan places its pins from; generated from the final
+# DEF of release 1.0 and committed, and the grade's hand-off checks every pin against that DEF again
+PIN_REFERENCE := flow/pins_release_1.0.tsv
+.PHONY: pin-reference
+pin-reference: $(FINAL)/$(TOP).def
+	python3 scripts/pin_reference.py --def $< --out $(PIN_REFERENCE) \
+	  --source "the final DEF of release 1.0 (make final; closure-2, commit 2757405)"
+

@@ -6,6 +6,9 @@ set layout_vts {LVT RVT SLVT}
 # core clock period (ps) that the constraints must give
 set clock_core_period 769
 
+# pins: every pin where release 1.0 has it (generated from its final DEF by scripts/pin_reference.py)
+set pin_reference flow/pins_release_1.0.tsv
+
 # clock tree: each lane's clock gates and registers on a branch of its own
 set clock_branch_net clk_core
 set clock_branch_pattern {^u_engine\.g_lane\\?\[(\d+)\\?\]\.}
