@@ -367,6 +367,12 @@ What stays
   fails at 769 ps, so no macro moves.
 * The pins of release 1.0, on the same edges and layers at the same
   positions, so that a top placed for release 1.0 or 1.1 takes release 2.0.
+  The pin placer spreads each interface over its edge by the netlist, which
+  put 261 of the grade's 363 pins elsewhere in its first sign-off run, so the
+  grade's floorplan places every signal pin from a table of release 1.0's
+  final DEF (``flow/pins_release_1.0.tsv``, written by
+  ``scripts/pin_reference.py``), and its hand-off compares every pin with
+  that DEF again.
 * Full scan in 16 chains, stitched by location after placement and balanced
   again to within one flop, 15 on ``clk_core`` and one on ``clk_reg``.
 * Clock gating as in release 1.0, each gate forced open in reset and its test
