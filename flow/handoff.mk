@@ -72,7 +72,7 @@ pin-order-doc: $(HANDOFF_OUT)/pin_order.rst
 
 # measured update cycles, from the last whole sign-off run, else from the recorded figures
 UPDATE_CYCLES = python3 scripts/handoff_manifest.py cycles --report $(BENCH_REPORT) --recorded runs/signoff.csv \
-  --name $(HANDOFF_NAME) --out $(HANDOFF_OUT)/update_cycles.tsv
+  --name $(HANDOFF_NAME) --period-ps $(or $(CORE_PERIOD_PS),833) --out $(HANDOFF_OUT)/update_cycles.tsv
 $(HANDOFF_OUT)/update_cycles.tsv: scripts/handoff_manifest.py runs/signoff.csv $(wildcard $(BENCH_REPORT))
 	@mkdir -p $(@D)
 	$(UPDATE_CYCLES)

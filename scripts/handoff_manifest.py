@@ -64,7 +64,13 @@ def write_cycles(args):
     if lanes <= 0:
         raise ManifestError(f"bench_lanes is {lanes}")
     rows = [(name, f"{figures[name]:.0f}", source) for name in CYCLE_FIGURES]
-    rows.append(("update_cycles_limit", f"{3000 + 84000 / lanes:.0f}", f"3,000 + 84,000 / {lanes:.0f} lanes"))
+    limit = 3000 + 84000 / lanes
+    rows.append(("update_cycles_limit", f"{limit:.0f}", f"3,000 + 84,000 / {lanes:.0f} lanes"))
+    if args.period_ps:
+        period = f"clk_core at {args.period_ps:g} ps"
+        rows.append(("update_time_us", f"{figures['bench_update_cycles'] * args.period_ps / 1e6:.2f}",
+                     f"bench_update_cycles, {period}"))
+        rows.append(("update_time_limit_us", f"{limit * args.period_ps / 1e6:.2f}", f"update_cycles_limit, {period}"))
     with open(args.out, "w") as handle:
         handle.write("figure\tvalue\tsource\n")
         for row in rows:
@@ -226,6 +232,7 @@ def main():
     cycles.add_argument("--recorded", required=True, help="runs/signoff.csv, read where the report does not exist")
     cycles.add_argument("--name", required=True)
     cycles.add_argument("--out", required=True)
+    cycles.add_argument("--period-ps", type=float, default=0.0, help="the core clock period, for the update time")
     manifest = commands.add_parser("manifest")
     manifest.add_argument("--package", required=True)
     manifest.add_argument("--top", required=True)
