@@ -262,14 +262,14 @@ check-route: $(FLOW_OUT)/route/route.odb
 # SIGNOFF_RECORD=--record writes the run's figures into runs/signoff.csv, after a change that moves them
 SIGNOFF_RECORD ?=
 SIGNOFF_CONFIG := signoff/$(TOP).toml signoff/$(TOP).limits.toml design.json sdc/func.sdc sdc/shift.sdc
-# release 1.0, release 1.1 and the 1.3 GHz grade side by side, each sign-off with four parallel checks,
-# which keeps the three within the machine's memory; --record writes runs/signoff.csv, so a recording run
-# takes them one after another
-SIGNOFF_PARALLEL := $(if $(SIGNOFF_RECORD),1,3)
+# the 1.3 GHz grade and release 1.0 side by side, then release 1.1, each sign-off with three parallel
+# checks: three at once ran the machine's 48 GB out in run release-2.0, two peaked at 37 GB; --record
+# writes runs/signoff.csv, so a recording run takes them one after another
+SIGNOFF_PARALLEL := $(if $(SIGNOFF_RECORD),1,2)
 .PHONY: signoff-main
 signoff:
-	$(MAKE) -j$(SIGNOFF_PARALLEL) --output-sync=recurse signoff-main eco1-signoff grade1300-signoff \
-	  $(if $(SIGNOFF_RECORD),,SIGNOFF_JOBS=4)
+	$(MAKE) -j$(SIGNOFF_PARALLEL) --output-sync=recurse grade1300-signoff signoff-main eco1-signoff \
+	  $(if $(SIGNOFF_RECORD),,SIGNOFF_JOBS=3)
 
 signoff-main: final
 	git diff --quiet HEAD -- $(SIGNOFF_CONFIG) || { echo "the sign-off configuration differs from the commit"; exit 1; }

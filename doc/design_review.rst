@@ -2,7 +2,8 @@ Design review
 =============
 
 The plan was reviewed against the requirements before design work began, and a
-second time later. Each row gives the failing case that was shown, its
+second time later. The ECO plan of release 1.1 (rows E) and the plan of the
+1.3 GHz grade (rows G, :doc:`grade_1300`) had reviews of their own. Each row gives the failing case that was shown, its
 severity, the fix that the specification now carries (or the reason for none)
 and the test or run that covers it. Bench runs are named by their plusargs
 (``test=...``, see :doc:`verification`).

@@ -101,23 +101,36 @@ level it differs in this:
   13.4 us at 1.2 GHz, and the bound of 17,000 cycles is 13.1 us. The pilot
   spacing of the frame may shrink to match.
 * The outline, pins, layers and supply bumps are those of release 1.0: the
-  view check compares every pin with release 1.0's final DEF (@@PINS). A
+  view check compares every pin with release 1.0's final DEF (all 363
+  equal in the DEF and in the LEF, run release-2.0). A
   top placed for release 1.0 or 1.1 takes release 2.0 in the same site.
-* The scan chains are balanced again, @@CHAINS. A tester pattern set of
+* The scan chains are balanced again, 1,207 to 1,208 flops on each of the 15
+  chains of ``clk_core`` and 121 on ``clk_reg``. A tester pattern set of
   release 1.0 or 1.1 must be regenerated.
 * ``make grade1300-handoff`` writes the package into
   ``build/g1300/handoff/`` with the same files and checks as release 1.0.
   Its Liberty models are timed at 769 ps, and its constraints carry 769 ps
   as their own value, with the crossings bounded to match.
 
-Figures of release 2.0 from its run (release-2.0, commit @@COMMIT,
+Figures of release 2.0 from its run (release-2.0, commit 88bd242,
 ``runs/release-2.0.rst``), against release 1.1's (release-1.1, commit
 fafde5e):
 
 =============================== ================= =================
 Figure                          Release 1.1       Release 2.0
 =============================== ================= =================
-@@TABLE
+Core clock period                833 ps            769 ps
+Setup slack, SS                 +28.7 ps          +21.1 ps
+Hold slack, FF                  +8.7 ps           +9.5 ps
+``clk_core`` insertion, SS      350.5 ps          348.5 ps
+Skew, SS, SRAM pins in          52.7 ps           46.3 ps
+Samples hold at FF, top read    7.1 ps            4.1 ps
+SLVT share                      0%                6.68%
+Power, workload                 128.8 mW          138.7 mW (g1300-signoff-1)
+Static IR drop, VDD / VSS       0.93% / 1.45%     1.00% / 1.53%
+Update cycles                   16,046            16,046
+Update time                     13.37 us          12.34 us
+Synthesized cells               86,204            89,406
 =============================== ================= =================
 
 The port budgets, clocks, resets and scan protocol of the sections below hold

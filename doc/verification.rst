@@ -803,7 +803,16 @@ Checks added for the grade, each seen to fail on a bad input:
   its settings (58 +- 2%). The grade's placed design failed against the
   target of release 1.0 (58.39% against 56 +- 2).
 
-@@OWNCHECKS
+The own checks ran on the grade's final layout in the release run
+(release-2.0, commit 88bd242, ``make grade1300-own-checks`` and ``make
+grade1300-unloaded-check``), with the grade's netlist, DEF and SPEF, the
+patched RTL and its synthesis at 769 ps. All passed: 16 chains of 121 to
+1,208 flops shift correctly (18,227 flops, the 15 chains on ``clk_core``
+within one flop of each other), the four-state reset check, an SLVT share of
+6.68%, a ``clk_core`` insertion delay of 348.5 ps and a skew of 46.3 ps with
+the SRAM clock pins (38.3 ps among the flops) at SS, the netlist proved
+equal to the patched RTL, and none of 103,393 cells with outputs drives
+nothing.
 
 Continuous integration
 ----------------------

@@ -96,4 +96,141 @@ registers in the grade's netlist, as in release 1.0's. The floorplan stage
 of the grade now drops them (commit 8030097, g1300-trial-5), and
 ``make unloaded-check`` holds the final layout to none.
 
-@@RELEASE
+The release run (release-2.0)
+-----------------------------
+
+``make signoff THREADS=8`` in a clean checkout of commit 88bd242, with
+``build/`` an empty link and the checkout beside the locked limits, started
+at 02:11 UTC. Its first part built every layout:
+
+* release 1.0's flow to its final layout: DEF, netlist and SPEF byte-identical
+  to those of closure-2 (sha256 ``cfe79113``, ``dc4c8ddf``, ``c95054b1``), so
+  release 1.0 still rebuilds;
+* the ECO of release 1.1 on it: DEF, netlist and SPEF byte-identical to those
+  of release-1.1 (``8d4f7525``, ``799c8e59``, ``8b1ba3da``), so release 1.1
+  still rebuilds;
+* the grade's layout at 769 ps: nine dead clock gates dropped at the
+  floorplan, every lane sharing its tree down to its own branch buffer (four
+  or five tree cells), 0 overflow at global routing, setup +14.9 ps and hold
+  +10.3 ps (FF) after detailed routing and after the timing ECO, no router
+  violation.
+
+It then started the three sign-offs side by side, four parallel checks each.
+Twenty minutes in, the machine's 48 GB ran out::
+
+    Out of memory: Killed process 1110 (python3) total-vm:13422128kB, anon-rss:9622880kB
+
+The kernel killed the grade's sign-off process, and the ECO's sign-off was
+stopped by hand to save release 1.0's. The pattern that stopped it also
+matched the grade's make, which ended the grade's own checks. What followed,
+in the same checkout and build folder:
+
+* release 1.0's sign-off ran on beside the grade's until 03:14, when it was
+  stopped to give the grade's the machine; it had passed design, placement
+  and crossings. Its own checks and its hand-off package with bad inputs then
+  ran by their make targets (``make own-checks handoff-bad-inputs``) and
+  passed, 32 of 32 bad inputs caught;
+* release 1.1's own checks and hand-off (``make eco1-own-checks
+  eco1-handoff``) ran too and passed, 33 of 33 bad inputs caught;
+* the grade's sign-off ran again alone beside it with three parallel checks
+  (``signoff run signoff/anglesite_chest_1300.toml -j 3``, from 02:35 UTC),
+  at most 37 GB in use while both ran;
+* the grade's own checks, the unloaded check and its hand-off package with
+  its bad inputs ran by their make targets (``make grade1300-own-checks
+  grade1300-unloaded-check grade1300-handoff-bad-inputs``), and all passed;
+* the sign-offs of releases 1.0 and 1.1 were not run to their end. Their
+  layouts are byte-identical to those of closure-2 and release-1.1, signed
+  off at 2757405 and fafde5e.
+
+``make signoff`` therefore did not complete as one run. It now takes the
+grade and release 1.0 side by side with three parallel checks each, and
+release 1.1 after them.
+
+The grade's sign-off ran from 02:35 UTC in the checkout of 88bd242
+(``signoff run signoff/anglesite_chest_1300.toml -j 3``, with the grade's
+layout of this run)::
+
+    PASS  lock, size, structure, design, crossings, equiv, lvs, grid,
+          placement, electrical, parasitics, slack, corners, power, ir,
+          macros, rtl, exceptions, constrained, clocks, sdc, routing
+    OPEN  coverage (1 of 2 items), bench (15 of 16), mutants (0 of 1)
+    N/A   frozen, rebuilt, antenna
+    (drc, gatesim, goals, record and the verdict had not reported at 04:28 UTC)
+
+When this record was written (04:28 UTC) the run was still in its
+gate-level simulations and DRC, so its verdict is not recorded here. In
+g1300-signoff-1 the same checks gave drc PASS, goals PASS and gatesim failing
+only on the backpressure run, which ``tb/pending`` lists; the expected
+verdict is SIGNOFF OPEN, not PASS, and no run of the grade has given it.
+
+The open items are the four rows of ``tb/pending``: the backpressure run of
+the locked bench, which misses its own set-up at 769 ps exactly as in
+g1300-signoff-1, and the gate-level, coverage and mutant items that it fails
+or leaves unjudged. Setup +21.1 ps (func, SS; lane 1, ``b_1[3]`` to
+``low_2[3][21]``), shift +441.3 ps; hold +9.5 ps (FF, both modes) and +24.7
+ps at SS; IR drop 1.00% on VDD and 1.53% on VSS.
+
+Own checks and hand-off of the grade
+------------------------------------
+
+All passed on the grade's final layout:
+
+=============================== ===========================================
+Check                           Result
+=============================== ===========================================
+Scan shift                      16 chains, 18,227 flops, 121 to 1,208 a
+                                chain (1,207 to 1,208 on each ``clk_core``
+                                chain)
+Reset, four-state               pass
+SLVT share                      6.68% of the standard cells
+Clock, slow corner              insertion 348.5 ps, skew 46.3 ps with the
+                                SRAM clock pins, 38.3 ps among the flops
+Equivalence                     routed netlist equal to the patched RTL
+Cells that drive nothing        0 of 103,393 with outputs
+Floorplan and scan targets      utilization 58.44% (target 58 +- 2), chains
+                                balanced (``check_floorplan.py`` on the
+                                placed design of this run)
+=============================== ===========================================
+
+The hand-off package (``build/g1300/handoff``): 62 view checks pass, among
+them every one of the 363 pins equal to release 1.0's final DEF in layer and
+rectangle, in the DEF and in the LEF, and the constraints at 769 ps. The top
+read at the slow and fast corners passes, with the samples' hold at 9.4 ps
+(slow) and 4.1 ps (fast) and their setup at 138.0 ps (slow) the tightest port
+margins. The update takes 16,046 cycles, 12.34 us at 769 ps against a limit
+of 13.07 us. All 33 bad inputs are caught, and all 25 files of the manifest
+name commit 88bd242, unmodified.
+
+Which fault the worst path of release 1.0 was
+---------------------------------------------
+
+Release 1.0's worst setup path (lane 2, ``product_3[3][0]`` to
+``term_q_4[35]``, +22.7 ps by the layout tool's timer on closure-2's final
+layout) carried a 31.6 ps hold buffer at its capture pin, and its launch
+clock arrived 51.2 ps after its capture clock (late against early), of which
+10.8 ps came back as reconvergence credit: the two clock gates shared only
+the root and the first-level buffer. Its logic, 687 ps without the hold
+buffer, would have met 769 ps on one clock with 30 ps to spare. It was a
+clock-tree and a hold-fix fault, not one of logic depth. Among release 1.0's
+200 worst register-to-register paths it was the only one with a hold buffer.
+
+On the grade's layout none of the 200 worst register-to-register paths
+carries a hold buffer. The worst (lane 1, ``b_1[3]`` to ``low_2[3][21]``,
++14.9 ps by the same timer) launches at 340.2 ps and captures at 280.6 ps,
+and its registers share the tree down to the lane's branch buffer, so
+23.3 ps come back as credit. Below that buffer the two registers still part
+through different gates and leaf buffers, and the clock costs that path a
+net 36.3 ps against 40.4 ps in release 1.0. The mean launch-to-capture gap of
+the 200 worst paths fell from 55.7 to 52.7 ps. The clock tree therefore
+remains the largest loss at 769 ps, and SLVT on the lanes' logic (6.68% of
+the cells) closes the rest.
+
+Leakage of the SLVT cells
+-------------------------
+
+The standard cells of the grade's final layout leak 0.77 mW at the slow
+corner and 0.09 mW at the typical corner (the layout tool's power report,
+without activity), against 0.47 and 0.04 mW for release 1.1's, so the SLVT
+share costs about 0.30 mW at 100 C and 0.05 mW at the typical corner, against
+2.32 mW of leakage in the 18 SRAM models. Sign-off's power figure, at the
+typical corner on the workload, includes it.

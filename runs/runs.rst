@@ -21,6 +21,13 @@ flow-3                  02f0c3b ECO, GDS     +17.4   0.0     +10.1  2 (0)    0  
 closure-1               79a40a5 sign-off     +30.8   0.0     +9.0   7 (0)    0     15,761
 closure-2               2757405 sign-off     +28.4   0.0     +9.7   2 (0)    0     15,705
 release-1.1             fafde5e ECO sign-off +28.7   0.0     +8.7   0 (0)    0     15,881
+g1300-trial-1           67ecdd6 detail route +24.3   0.0     +8.8   3 (0)    0     16,487
+g1300-trial-2           67ecdd6 clock tree   stopped n/a     n/a    n/a      n/a   n/a
+g1300-trial-3           67ecdd6 detail route +18.2   0.0     +9.6   6 (0)    0     16,501
+g1300-trial-4           c2aa042 detail route +16.7   0.0     +9.1   5 (0)    0     16,414
+g1300-trial-5           8030097 ECO, GDS     +21.8   0.0     +10.1  9 (0)    0     16,411
+g1300-signoff-1         1868357 sign-off     +12.9   0.0     +9.9   5 (0)    0     16,256
+release-2.0             88bd242 sign-off     +21.1   0.0     +9.5   5 (0)    n/r   16,415
 ======================= ======= ============ ======= ======= ====== ======== ===== ============
 
 From the clock tree on, slack is from both corners in one session: WNS and TNS
@@ -29,7 +36,10 @@ fast one here), on estimated wires until global routing and on extracted ones
 after detailed routing. Overflow counts the global route's gcell edges over
 their adjusted capacity, with those over their full track count in brackets.
 Up to flow-3 the commit is that of the checkout, with the back-end scripts of
-the work tree on top of it, so those runs cannot be rebuilt from a commit.
+the work tree on top of it, so those runs cannot be rebuilt from a commit; so
+are the grade's trials, whose settings landed in the commits that
+``grade-1300.rst`` names. Their area leaves out the macros (6,762 um2), as
+sign-off's does.
 From closure-1 on, every run is ``make signoff`` (or the make target named in
 its record, ``make eco1-signoff`` for release-1.1, whose overflow is that of
 the ECO stage's incremental global route) in a clean checkout of the named commit, with ``build/`` empty,
@@ -53,3 +63,8 @@ Records:
 * ``release-1.1.rst``: the signed-off run of release 1.1, the ECO on the
   final layout of release 1.0 (``make eco1-signoff``), its frozen figures,
   the changed cone and its hand-off package.
+* ``grade-1300.rst``: the trial layouts of the 1.3 GHz grade, which chose its
+  clock tree and its use of SLVT (g1300-trial-1 to g1300-trial-5).
+* ``release-2.0.rst``: the first sign-off of the grade (g1300-signoff-1) and
+  the release run of ``make signoff`` over releases 1.0, 1.1 and 2.0
+  (release-2.0), with the grade's own checks and hand-off package.
