@@ -185,6 +185,24 @@ eco1-model-check: $(ECO1_SRC)/applied
 # the layout stage of the ECO, from the final layout of release 1.0
 include flow/eco1.mk
 
+# test=backpressure of the bench over core periods and register clock phases, on the sources of release
+# 1.0 and on those of release 1.1 and the grade, each with the set-up that lets update 1 leave early,
+# which must fail. It runs in the simulator and in Verilator, which sign-off runs the bench in, since the
+# two draw different ready patterns
+BACKPRESSURE_PERIODS := 0.700,0.769,0.833,0.900
+BACKPRESSURE_PHASES := 0.287,0.611,1.049,1.733,2.381,2.903,3.217,3.911
+.PHONY: backpressure-margin
+backpressure-margin: $(ECO1_SRC)/applied
+	for builder in simulator verilator; do \
+	  command=$$(test $$builder = simulator && echo '$(BENCH_BUILD)' || echo verilator); \
+	  for design in design.json grade1300/design.json; do \
+	    name=$$(dirname $$design | sed -e 's@^\.$$@release_1.0@')_$$builder; \
+	    python3 scripts/backpressure_margin.py --builder "$$command" --label $$builder --design $$design \
+	      --out build/backpressure/$$name --periods $(BACKPRESSURE_PERIODS) --phases $(BACKPRESSURE_PHASES) \
+	      --seeds 1,2,3 --jobs $(THREADS) --bad --report build/backpressure/$$name.txt || exit 1; \
+	  done; \
+	done
+
 ECO1_CONFIG := signoff/$(TOP)_eco1.toml
 ECO1_SIGNOFF = signoff run $(ECO1_CONFIG) -j $(or $(SIGNOFF_JOBS),$(THREADS))
 ECO1_FINAL := $(ECO1_OUT)/final
@@ -247,10 +265,10 @@ ci:
 
 ci-main:
 	$(MAKE) -j1 model-check unit-check engine-check bench place check-floorplan early route check-route route-equiv \
-	  route-equiv-refute eco1-model-check eco1-bench
+	  route-equiv-refute eco1-model-check eco1-bench backpressure-margin
 
 ci-grade1300: $(ECO1_SRC)/applied
-	$(GRADE1300) -j1 place check-floorplan early route route-clock-check check-route route-equiv
+	$(GRADE1300) -j1 grade1300-bench place check-floorplan early route route-clock-check check-route route-equiv
 
 check-route: $(FLOW_OUT)/route/route.odb
 	python3 scripts/check_route.py --summary $(FLOW_OUT)/route/summary.rpt --pending signoff/pending \

@@ -2,8 +2,10 @@ Design review
 =============
 
 The plan was reviewed against the requirements before design work began, and a
-second time later. The ECO plan of release 1.1 (rows E) and the plan of the
-1.3 GHz grade (rows G, :doc:`grade_1300`) had reviews of their own. Each row gives the failing case that was shown, its
+second time later. The ECO plan of release 1.1 (rows E), the plan of the
+1.3 GHz grade (rows G, :doc:`grade_1300`) and the new set-up of the bench's
+``test=backpressure`` in release 2.0 (rows B, :doc:`verification`) had
+reviews of their own. Each row gives the failing case that was shown, its
 severity, the fix that the specification now carries (or the reason for none)
 and the test or run that covers it. Bench runs are named by their plusargs
 (``test=...``, see :doc:`verification`).
@@ -293,3 +295,47 @@ and the test or run that covers it. Bench runs are named by their plusargs
        corners.
      - ``ir`` of the grade's sign-off (run release-2.0);
        ``runs/grade-1300.rst``.
+   * - B1
+     - serious
+     - New set-up of ``test=backpressure``. The printed margin ran from the
+       STATUS read that reported update 2 solved to update 1's last beat,
+       which the run itself released after four more register reads and a
+       drain at 10%, so it could never be negative and moved with the
+       register clock. With a ready rate of 100% the hold on beat 31 carried
+       the scenario for about 1,580 cycles and the run printed a margin of
+       151 cycles and passed.
+     - Update 1 now drains at the low rate after the reads, and the margin
+       runs to its last beat, or to the cycle in which its held beat was
+       accepted where the hold engaged (negative when the hold alone kept it
+       on the port). The run prints whether and since when update 1 was
+       held. ``make backpressure-margin`` fails on a margin that is not
+       positive, so the low rate alone must reach the scenario and the hold
+       only guards it: 248 to 2,581 cycles over 192 runs in Verilator and
+       1,487 to 1,874 in the simulator, never held (run release-2.0-2).
+     - ``make backpressure-margin`` (continuous integration and run
+       release-2.0-2); ``runs/backpressure.rst``.
+   * - B2
+     - moderate
+     - New set-up of ``test=backpressure``. With the hold on beat 31 its
+       own check ``update 1 left the port before update 2 was solved``
+       cannot fire, and the comment named a high rate alone as the bad input,
+       which passes. Where update 1 had left, the run still printed
+       ``update 2 reported solved``.
+     - The bad input is a rate of 100% with no held beat
+       (``+backpressure_permille=1000 +backpressure_hold_beat=0``), which
+       fails on the run's own check. The line on the solve is printed only
+       when update 1 is still on the port.
+     - The bad input in ``make backpressure-margin`` at 0.700 ns for every
+       source and simulator (run release-2.0-2).
+   * - B3
+     - moderate
+     - New set-up of ``test=backpressure``. The run takes STATUS bit 8
+       falling as update 2 solved, and newly requires it high while update 2
+       waits for update 0's last beat, which the register table did not
+       define.
+     - Bits 8 and 11 are defined in :doc:`interface` (section Registers):
+       bit 8 stays high from the engine taking an update until its last
+       weight is handed to the weight output, waits for the bank included.
+       The RTL sets it for every phase but idle.
+     - ``test=backpressure`` (STATUS read 2,000 cycles before update 0's
+       release, and the poll for update 2); ``make backpressure-margin``.

@@ -131,6 +131,13 @@ Address  Name           Type  Contents
 Reset values: the seeds are 0x000001, 0x000002, 0x000003 and 0x000004, the
 load is 0x0100, the delay is 2, and the rest are 0.
 
+STATUS bit 8 (engine busy) is high from the cycle in which the engine takes
+an update until the cycle in which its last weight is in the substitution
+bank and handed to the weight output. An update that waits for its half of
+the bank, because the weights of the update two before it are still on the
+port, keeps the bit high. Bit 11 (weights pending) is high while any solved
+update has a beat that the port has not yet accepted.
+
 HEALTH and STATUS bit 3 (release 1.1)
 -------------------------------------
 

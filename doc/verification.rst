@@ -93,11 +93,18 @@ the table in :doc:`design_review`.
      - limits 0, 2 and 5
      - ``wgt_ready`` low from beat 5 of update 0 until update 2's
        substitution must wait for update 0 (three update bounds after its
-       preamble end), then random at 10%, so update 1 leaves during update
-       2's substitution. All beats, held beats stable, STATUS weights
-       pending, UPDATES, and SCALE of the held update and of each update on
-       the port. The three updates differ in SCALE in most bits, and the
-       second has zero weights, so a beat of the wrong update shows.
+       preamble end), then random at 10%. From update 1's first beat it is
+       random at 1%, and low once beat 31 has been accepted, until STATUS
+       reports the engine idle, so update 2 is solved while update 1 is on
+       the port at any ratio of the two clocks. The run fails when update 1
+       has left by then, and when update 2's first beat is valid more than
+       16 cycles after update 1's last. It prints its margin, the cycles from
+       the STATUS read that reported update 2 solved to update 1's last beat.
+       All beats, held beats stable, STATUS busy and weights pending,
+       UPDATES, and SCALE of the held update and of each update on the port,
+       each read while the run holds that update there. The three updates
+       differ in SCALE in most bits, and the second has zero weights, so a
+       beat of the wrong update shows.
      - R3, R15
    * - ``test=reset_core``
      - small
@@ -753,26 +760,57 @@ The grade is judged by the bench of release 1.1 as it stands (the patched
 ``tb/chest_tb.sv``, cases and model, the twelve runs of ``eco/design.json``
 and the lane clip bench), on the grade's design description
 (``grade1300/design.json``), which differs from release 1.1's only in the
-period of ``clk_core``. Sign-off gives every run ``+period_ns=0.769``.
+period of ``clk_core``. Sign-off gives every run ``+period_ns=0.769``. The
+set-up of ``test=backpressure`` changed in release 2.0 for every release, as
+below.
 
-At 0.769 ns ``test=backpressure`` fails its own set-up, not a check of the
-design. The run holds update 0 on the port, releases it, lowers
-``wgt_ready`` to 10% while it reads SCALE and UPDATES, then to 1%, and
-expects update 1 to stay on the port until update 2 has been solved. It
-counts on update 1's last beat waiting for the end of update 2's
-substitution, since the weight output reads the substitution bank only in
-cycles that the sequencer leaves free. The specification makes no such
-promise: beats may leave in any free cycle with ``wgt_ready`` high. At
-0.833 ns the last beat of update 1 is accepted 3 cycles before update 2's
-first beat is valid (a pass, since update 2 is solved by then); at 0.800 and
-0.740 ns the two fall in the same cycle. At 0.769 ns the two register reads
-take more core cycles than at 0.833 ns while ``wgt_ready`` is still at 10%,
-and update 1's last beat is accepted at cycle 54,292, 215 cycles before
-update 2's first beat is valid. Every beat, SCALE value and count of the run
-is still as the model gives. The bench is locked for the grade, so the run
-stays in and is listed in ``tb/pending``; the grade's sign-off verdict is
-therefore SIGNOFF OPEN, not PASS. The same bench passes at 0.833 ns on the
-patched RTL in continuous integration (``make eco1-bench``).
+The set-up of ``test=backpressure``
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Until release 2.0 the run reached its scenario by chance. After update 0 was
+released it kept ``wgt_ready`` at 10% while it read SCALE and UPDATES (and,
+from release 1.1, HEALTH and STATUS), and only then lowered it to 1% and
+checked that update 1 was still on the port when STATUS reported update 2
+solved. The reads take a fixed time on the 250 MHz register clock, so the
+faster the core clock, the more of update 1 drained at 10% before the low
+rate began. The runs that showed it:
+
+* g1300-signoff-1 (commit 1868357) and release-2.0 (commit 88bd242) at
+  0.769 ns: update 1's last beat was accepted at cycle 54,292, 215 cycles
+  before update 2's first beat was valid, and the run failed on its own
+  check ``update 1 left the port before update 2 was solved``. Every beat,
+  SCALE value and count was as the model gives.
+* The same binary at 0.833 ns (g1300-signoff-1): the two fell 3 cycles
+  apart, a pass. At 0.800 and 0.740 ns they fell in the same cycle.
+
+So in the sign-off of releases 1.0 and 1.1 the run passed with 3 cycles to
+spare. It was a weakness of the bench, not of the design, whose weight
+output may use any cycle that the sequencer leaves free.
+
+From release 2.0 the run brings its scenario about by core-side events. The
+weight monitor sets ``wgt_ready`` to 1% once update 1's first beat is
+accepted, before any register read, and holds it low once beat 31 has been
+accepted, until STATUS reports the engine idle. Update 2 is then solved with
+update 1 on the port at any ratio of the clocks. The run still fails when
+update 1 has left by then, and every SCALE (and HEALTH) check now fails when
+the update it expects has left the port before the read, where it was
+skipped before. It also fails when update 2's first beat is valid more than
+16 cycles after update 1's last, which would mean that update 2 was not
+solved in advance, and it prints its margin, the cycles from the STATUS read
+that reported update 2 solved to update 1's last beat. No other run, check
+or case changed (``runs/backpressure.rst`` has the diff of both bench files
+against release 1.1).
+
+``make backpressure-margin`` runs the changed test at core periods of 0.700,
+0.769, 0.833 and 0.900 ns, at eight register clock phases and three seeds,
+on the sources of release 1.0 and on those of release 1.1 and the grade, and
+fails on any run that fails or prints no positive margin. It also runs the
+set-up that lets update 1 leave early (``+backpressure_permille=1000
++backpressure_hold_beat=0``), which must fail on the run's own check, and
+did. The grade's configuration plants a fault that the test guards
+(``tests/faults/scale_follows_solve.patch``, SCALE and HEALTH taking a newer
+solve into half 0 of the substitution bank while an update is on the port),
+and the ``faults`` check of sign-off must see the bench fail on it.
 
 Checks added for the grade, each seen to fail on a bad input:
 
@@ -828,11 +866,15 @@ full size through detailed routing, ``scripts/check_floorplan.py`` on the
 placed design, ``signoff run --early`` on the placed DEF, a check of the
 router's violations and slack against ``signoff/pending``, equivalence of
 the routed netlist with the RTL, the same check on a copy with ``wgt_valid``
-inverted, which must be refuted with a counterexample, and the patched model
-and bench of release 1.1 (``make eco1-model-check eco1-bench``).
+inverted, which must be refuted with a counterexample, the patched model
+and bench of release 1.1 (``make eco1-model-check eco1-bench``), and the
+margin of ``test=backpressure`` over periods and phases with its bad input
+(``make backpressure-margin``).
 
-The second is the 1.3 GHz grade at six threads: synthesis of the patched RTL
-at 769 ps, its flow through detailed routing, the floorplan check with the
+The second is the 1.3 GHz grade at six threads: the grade's bench at 769 ps
+(``make grade1300-bench``, ``signoff run --only design,bench`` of the grade's
+configuration, which includes ``test=backpressure``), synthesis of the
+patched RTL at 769 ps, its flow through detailed routing, the floorplan check with the
 grade's settings, ``signoff run --early`` on its placed DEF against the
 grade's limits, the clock check on the routed layout with the route stage's
 extraction (``route-clock-check``), the router and slack check with the grade's pending

@@ -447,7 +447,7 @@ index 0000000..cf24718
 +
 +endmodule
 diff --git a/tb/chest_tb.sv b/tb/chest_tb.sv
-index f707bb5..6ce7c96 100644
+index c9b02d3..d042c20 100644
 --- a/tb/chest_tb.sv
 +++ b/tb/chest_tb.sv
 @@ -9,6 +9,7 @@ module chest_tb;
@@ -484,7 +484,7 @@ index f707bb5..6ce7c96 100644
    logic [31:0]  reg_mem [MAX_UPDATES*6];
    logic [31:0]  meta_mem [1];
    int loaded_updates = 0;
-@@ -152,6 +157,8 @@ module chest_tb;
+@@ -156,6 +161,8 @@ module chest_tb;
    real host_ack_time = 0.0;
    real host_end_time = -100.0;
    longint host_ack_edge = 0;
@@ -493,7 +493,7 @@ index f707bb5..6ce7c96 100644
    logic [31:0] last_tap_seq = '0;
    logic [2:0] last_tap_delay = '0;
    logic [63:0] tap_read [128];
-@@ -186,6 +193,18 @@ module chest_tb;
+@@ -190,6 +197,18 @@ module chest_tb;
    longint max_update_cycles = 0;
    longint max_output_cycles = 0;
  
@@ -512,7 +512,7 @@ index f707bb5..6ce7c96 100644
    // errors
  
    function automatic void fail(string message);
-@@ -252,12 +271,13 @@ module chest_tb;
+@@ -256,12 +275,13 @@ module chest_tb;
      string folder;
      int base;
      int count;
@@ -528,7 +528,7 @@ index f707bb5..6ce7c96 100644
        fail($sformatf("case %s: a file is missing under %s", name, folder));
        return -1;
      end
-@@ -272,6 +292,13 @@ module chest_tb;
+@@ -276,6 +296,13 @@ module chest_tb;
      $readmemh({folder, "taps.hex"}, tap_mem, base * 128);
      $readmemh({folder, "weights.hex"}, beat_mem, base * 32);
      $readmemh({folder, "scale.hex"}, scale_mem, base);
@@ -542,7 +542,7 @@ index f707bb5..6ce7c96 100644
      loaded_updates = base + count;
      $display("case %s: %0d updates, entries %0d to %0d", name, count, base, base + count - 1);
      return base;
-@@ -410,7 +437,10 @@ module chest_tb;
+@@ -414,7 +441,10 @@ module chest_tb;
            fail($sformatf("wgt_valid with no update expected (data %s)", beat_text(wgt_data)));
        end else begin
          seq = expect_queue[0];
@@ -554,7 +554,7 @@ index f707bb5..6ce7c96 100644
        end
      end
  
-@@ -436,6 +466,43 @@ module chest_tb;
+@@ -444,6 +474,43 @@ module chest_tb;
      end
    end
  
@@ -598,7 +598,7 @@ index f707bb5..6ce7c96 100644
    // register host: one process performs the queued accesses in order
  
    function automatic int reg_push(bit write, logic [11:0] addr, logic [31:0] wdata, bit now = 1'b0);
-@@ -462,6 +529,7 @@ module chest_tb;
+@@ -470,6 +537,7 @@ module chest_tb;
      reg_wdata = command.wdata;
      reg_req = 1'b1;
      host_req_time = $realtime;
@@ -606,7 +606,7 @@ index f707bb5..6ce7c96 100644
      acked = 1'b0;
      rdata = '0;
      waited = 0;
-@@ -473,6 +541,7 @@ module chest_tb;
+@@ -481,6 +549,7 @@ module chest_tb;
          rdata = reg_rdata;
          host_ack_time = $realtime - REG_PERIOD / 2.0;
          host_ack_edge = reg_cycle;
@@ -614,7 +614,7 @@ index f707bb5..6ce7c96 100644
          break;
        end
        waited++;
-@@ -500,6 +569,13 @@ module chest_tb;
+@@ -508,6 +577,13 @@ module chest_tb;
        wait (reg_pushed > id);
        command = reg_commands.pop_front();
        reg_transfer(command, data, acked);
@@ -628,7 +628,7 @@ index f707bb5..6ce7c96 100644
        reg_result[id % RESULTS] = data;
        reg_result_acked[id % RESULTS] = acked;
        id++;
-@@ -758,6 +834,8 @@ module chest_tb;
+@@ -766,6 +842,8 @@ module chest_tb;
        rst_core_n = 1'b0;
        core_fall_cycle = core_cycle + 1;
        core_fall_reg_edge = reg_cycle;
@@ -637,7 +637,7 @@ index f707bb5..6ce7c96 100644
        core_rise_time = -1.0;
        core_rise_cycle = longint'(1) << 40;
        core_zone = 1'b1;
-@@ -807,8 +885,8 @@ module chest_tb;
+@@ -815,8 +893,8 @@ module chest_tb;
      // common sequences
  
      static task automatic check_id(logic [31:0] id);
@@ -648,7 +648,7 @@ index f707bb5..6ce7c96 100644
        if (id[3:0] < 3 || id[3:0] > 8)
          fail($sformatf("ID gives %0d lanes, outside 3 to 8", id[3:0]));
        if (lanes != 0 && lanes != int'(id[3:0]))
-@@ -823,6 +901,7 @@ module chest_tb;
+@@ -831,6 +909,7 @@ module chest_tb;
        reg_check(ADDR_STATUS, 32'h0, "STATUS after reset");
        reg_check(ADDR_UPDATES, 32'h0, "UPDATES after reset");
        reg_check(ADDR_SCALE, 32'h0, "SCALE after reset");
@@ -656,7 +656,7 @@ index f707bb5..6ce7c96 100644
        reg_check(ADDR_TAP_SEQ, 32'h0, "TAP_SEQ after reset");
        reg_check(ADDR_UPDATE_CYCLES, 32'h0, "UPDATE_CYCLES after reset");
        for (int p = 0; p < 2; p++) begin
-@@ -884,14 +963,25 @@ module chest_tb;
+@@ -892,14 +971,25 @@ module chest_tb;
        reg_rd(ADDR_STATUS, status);
        if (status[2:0] !== expected)
          fail($sformatf("STATUS 0x%08h after %s: expected flags %03b", status, what, expected));
@@ -683,19 +683,20 @@ index f707bb5..6ce7c96 100644
      static task automatic report_updates(int first_seq, int count, bit measure);
        longint cycles;
        longint output_cycles;
-@@ -986,6 +1076,11 @@ module chest_tb;
-       if (updates_done == seq && value !== scale_mem[update])
-         fail($sformatf("SCALE with update %0d on the port: expected 0x%04h, got 0x%04h", seq, scale_mem[update],
-                        value));
+@@ -1000,6 +1090,12 @@ module chest_tb;
+         fail($sformatf("%s: update %0d left the port before SCALE was read", what, seq));
+       else if (value !== scale_mem[update])
+         fail($sformatf("SCALE %s: expected 0x%04h, got 0x%04h", what, scale_mem[update], value));
 +      reg_rd(ADDR_HEALTH, value);
-+      if (updates_done == seq && value !== health_mem[update])
-+        fail($sformatf("HEALTH with update %0d on the port: expected 0x%04h, got 0x%04h", seq, health_mem[update],
-+                       value));
++      if (updates_done != seq)
++        fail($sformatf("%s: update %0d left the port before HEALTH was read", what, seq));
++      else if (value !== health_mem[update])
++        fail($sformatf("HEALTH %s: expected 0x%04h, got 0x%04h", what, health_mem[update], value));
 +      reg_rd(ADDR_STATUS, value);
      endtask
  
      static task automatic test_backpressure();
-@@ -1026,6 +1121,7 @@ module chest_tb;
+@@ -1051,6 +1147,7 @@ module chest_tb;
        wait_first_valid(0);
        while (seq_beats[0] < 5) @(posedge clk_core);
        reg_check(ADDR_SCALE, scale_mem[update[0]], "SCALE with update 0 on the port");
@@ -703,15 +704,15 @@ index f707bb5..6ce7c96 100644
        release_cycle = seq_end_cycle[0] + 3 * update_bound();
        $display("wgt_ready low from beat 5 of update 0 at cycle %0d until cycle %0d", core_cycle, release_cycle);
        wait_until_cycle(release_cycle - 2000);
-@@ -1033,6 +1129,7 @@ module chest_tb;
-       if (!status[WEIGHTS_PENDING])
-         fail($sformatf("STATUS 0x%08h: weights pending not set while a beat waits", status));
+@@ -1060,6 +1157,7 @@ module chest_tb;
+       if (!status[BUSY_ENGINE])
+         fail($sformatf("STATUS 0x%08h: engine busy not set while update 2 waits for its substitution", status));
        reg_check(ADDR_SCALE, scale_mem[update[0]], "SCALE with update 0 held and update 1 solved");
 +      reg_check(ADDR_HEALTH, health_mem[update[0]], "HEALTH with update 0 held and update 1 solved");
        reg_check(ADDR_UPDATES, 32'd0, "UPDATES while update 0 is held");
        if (seq_beats[0] != 5) fail($sformatf("%0d beats of update 0 accepted while wgt_ready was low", seq_beats[0]));
-       wait_until_cycle(release_cycle);
-@@ -1063,6 +1160,7 @@ module chest_tb;
+       // from update 1's first beat wgt_ready is at the low rate, and low once
+@@ -1126,6 +1224,7 @@ module chest_tb;
          fail($sformatf("STATUS 0x%08h after the last beat: engine busy or weights pending", status));
        reg_check(ADDR_UPDATES, 32'd3, "UPDATES after three updates");
        reg_check(ADDR_SCALE, scale_mem[update[2]], "SCALE after the last update");
@@ -719,7 +720,7 @@ index f707bb5..6ce7c96 100644
        report_updates(0, 3, 1'b0);
      endtask
  
-@@ -1204,6 +1302,7 @@ module chest_tb;
+@@ -1267,6 +1366,7 @@ module chest_tb;
        start_tap_checker(base + 1, 1, 32'd2);
        wait_checkers();
        reg_check(ADDR_SCALE, scale_mem[base + 1], "SCALE after the update that follows the resets");
@@ -727,7 +728,7 @@ index f707bb5..6ce7c96 100644
        reg_check(ADDR_UPDATES, 32'd1, "UPDATES after the update that follows the resets");
        report_updates(first_seq, 1, 1'b0);
      endtask
-@@ -1603,7 +1702,7 @@ module chest_tb;
+@@ -1666,7 +1766,7 @@ module chest_tb;
  
        wait_updates(4);
        reg_check(ADDR_UPDATES, 32'd4, "UPDATES after four good preambles");
@@ -736,7 +737,7 @@ index f707bb5..6ce7c96 100644
        report_updates(0, 4, 1'b0);
      endtask
  
-@@ -1611,7 +1710,7 @@ module chest_tb;
+@@ -1674,7 +1774,7 @@ module chest_tb;
        int base;
        int pid;
        logic [31:0] value;
@@ -745,7 +746,7 @@ index f707bb5..6ce7c96 100644
                                       12'h0ff, 12'h200, 12'h804, 12'hfff};
        base = load_case("small");
        if (base < 0) return;
-@@ -1640,6 +1739,7 @@ module chest_tb;
+@@ -1703,6 +1803,7 @@ module chest_tb;
        check_id(value);
        reg_wr(ADDR_UPDATES, 32'hffff_ffff);
        reg_wr(ADDR_SCALE, 32'hffff_ffff);
@@ -753,7 +754,7 @@ index f707bb5..6ce7c96 100644
        reg_wr(ADDR_TAP_SEQ, 32'hffff_ffff);
        reg_wr(ADDR_UPDATE_CYCLES, 32'hffff_ffff);
        reg_wr(shadow_seed_addr(0, 0), 32'hffff_ffff);
-@@ -1647,6 +1747,7 @@ module chest_tb;
+@@ -1710,6 +1811,7 @@ module chest_tb;
        reg_wr(shadow_delay_addr(0), 32'hffff_ffff);
        reg_check(ADDR_UPDATES, 32'h0, "UPDATES after a write");
        reg_check(ADDR_SCALE, 32'h0, "SCALE after a write");
@@ -761,7 +762,7 @@ index f707bb5..6ce7c96 100644
        reg_check(ADDR_TAP_SEQ, 32'h0, "TAP_SEQ after a write");
        reg_check(ADDR_UPDATE_CYCLES, 32'h0, "UPDATE_CYCLES after a write");
        reg_check(shadow_seed_addr(0, 0), 32'h0, "SHADOW_SEED after a write");
-@@ -1666,10 +1767,301 @@ module chest_tb;
+@@ -1729,10 +1831,301 @@ module chest_tb;
        wait_updates(2);
        wait_checkers();
        ready_mode = READY_HIGH;
@@ -1064,7 +1065,7 @@ index f707bb5..6ce7c96 100644
    endclass
  
    // reads the taps of each update of a stream once TAP_SEQ shows them complete
-@@ -1717,7 +2109,7 @@ module chest_tb;
+@@ -1780,7 +2173,7 @@ module chest_tb;
      end
    end
  
@@ -1073,7 +1074,7 @@ index f707bb5..6ce7c96 100644
    initial begin : result_checker
      logic [31:0] value;
      int seq;
-@@ -1733,6 +2125,11 @@ module chest_tb;
+@@ -1796,6 +2189,11 @@ module chest_tb;
          if (seq_first_valid[seq + 1] < 0 && value !== scale_mem[update])
            fail($sformatf("SCALE after the last beat of update %0d: expected 0x%04h, got 0x%04h", seq,
                           scale_mem[update], value));
@@ -1085,7 +1086,7 @@ index f707bb5..6ce7c96 100644
          steps::reg_rd(ADDR_UPDATES, value);
          if (updates_done == seq + 1 && value !== 32'(result_job_updates_before + k + 1))
            fail($sformatf("UPDATES after update %0d: expected %0d, got %0d", seq, result_job_updates_before + k + 1,
-@@ -1823,6 +2220,14 @@ module chest_tb;
+@@ -1886,6 +2284,14 @@ module chest_tb;
      end
    end
  
@@ -1100,7 +1101,7 @@ index f707bb5..6ce7c96 100644
    // watchdog
  
    initial begin : watchdog
-@@ -1861,16 +2266,18 @@ module chest_tb;
+@@ -1924,16 +2330,18 @@ module chest_tb;
        "tapread": reg_phase_ns = 2.381;
        "preamble": reg_phase_ns = 0.287;
        "limits": reg_phase_ns = 3.659;

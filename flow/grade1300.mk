@@ -19,6 +19,12 @@ grade1300-%: $(ECO1_SRC)/applied
 # the grade's hand-off package compares its pins with those of release 1.0
 grade1300-handoff grade1300-handoff-bad-inputs: $(FINAL)/$(TOP).def
 
+# the grade's bench alone at its core period, as continuous integration runs it
+.PHONY: grade1300-bench
+grade1300-bench: $(ECO1_SRC)/applied
+	signoff run $(GRADE1300_TOML) -j $(or $(SIGNOFF_JOBS),$(GRADE1300_THREADS)) --only design,bench \
+	  --out build/signoff/g1300-bench
+
 # the whole sign-off of the grade, then its own checks and its hand-off package with its bad inputs;
 # --record writes runs/signoff.csv, which is set aside while the package is made, as for release 1.1
 GRADE1300_CONFIG := $(GRADE1300_TOML) signoff/$(TOP)_1300.limits.toml grade1300/design.json sdc/func.sdc \

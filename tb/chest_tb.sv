@@ -130,6 +130,10 @@ module chest_tb;
   int ready_permille = 500;
   int hold_seq = -1;
   int hold_beat = -1;
+  longint hold_cycle = -1;
+  // test=backpressure: ready_permille takes slow_permille once update slow_seq's first beat is accepted
+  int slow_seq = -1;
+  int slow_permille = 10;
   bit stall_pending = 1'b0;
   logic [143:0] stall_data = '0;
   logic stall_last = 1'b0;
@@ -425,7 +429,11 @@ module chest_tb;
       beat_index++;
       beats_accepted++;
       seq_beats[seq] = beat_index;
-      if (seq == hold_seq && beat_index == hold_beat) ready_mode = READY_LOW;
+      if (seq == slow_seq && beat_index == 1) ready_permille = slow_permille;
+      if (seq == hold_seq && beat_index == hold_beat) begin
+        ready_mode = READY_LOW;
+        hold_cycle = core_cycle;
+      end
       if (beat_index == 32) begin
         seq_done_cycle[seq] = core_cycle + 1;
         void'(expect_queue.pop_front());
@@ -979,23 +987,40 @@ module chest_tb;
     endtask
 
     // wgt_ready low from beat 5 of update 0 until update 2 waits at its
-    // substitution, then random while update 1 leaves during that substitution
-    static task automatic check_scale_on_port(int seq, int update);
+    // substitution. Update 1 then leaves at 1% from its first beat, and its
+    // last beat waits until STATUS reports update 2 solved, so that the run
+    // reaches its scenario at any ratio of the two clocks: update 2 solved
+    // while update 1 is on the port, SCALE of the update on the port, update
+    // 2's beats after update 1's last. The margin is counted at 1% alone, up
+    // to the held beat where the hold was needed
+    static task automatic check_scale_on_port(int seq, int update, string what);
       logic [31:0] value;
       reg_rd(ADDR_SCALE, value);
-      if (updates_done == seq && value !== scale_mem[update])
-        fail($sformatf("SCALE with update %0d on the port: expected 0x%04h, got 0x%04h", seq, scale_mem[update],
-                       value));
+      if (updates_done != seq)
+        fail($sformatf("%s: update %0d left the port before SCALE was read", what, seq));
+      else if (value !== scale_mem[update])
+        fail($sformatf("SCALE %s: expected 0x%04h, got 0x%04h", what, scale_mem[update], value));
     endtask
 
     static task automatic test_backpressure();
       int limits;
       int update [3];
       int pid;
+      int low_permille;
+      int held_beat;
       logic [31:0] status;
       longint release_cycle;
+      longint solved_cycle;
+      longint update1_hold;
+      longint margin;
+      string counted;
       limits = load_case("limits");
       if (limits < 0) return;
+      // the rate and the held beat of update 1. A rate of 100% with no held
+      // beat (0) lets update 1 leave early, the bad input of the run's own
+      // check
+      if (!$value$plusargs("backpressure_permille=%d", low_permille)) low_permille = 10;
+      if (!$value$plusargs("backpressure_hold_beat=%d", held_beat)) held_beat = 31;
       // e_A 31, 0 and 30, e_b 20, 0 and 17, so each SCALE differs from the
       // next in most bits; update 1 has zero weights, the others not
       update[0] = limits;
@@ -1032,30 +1057,68 @@ module chest_tb;
       reg_rd(ADDR_STATUS, status);
       if (!status[WEIGHTS_PENDING])
         fail($sformatf("STATUS 0x%08h: weights pending not set while a beat waits", status));
+      if (!status[BUSY_ENGINE])
+        fail($sformatf("STATUS 0x%08h: engine busy not set while update 2 waits for its substitution", status));
       reg_check(ADDR_SCALE, scale_mem[update[0]], "SCALE with update 0 held and update 1 solved");
       reg_check(ADDR_UPDATES, 32'd0, "UPDATES while update 0 is held");
       if (seq_beats[0] != 5) fail($sformatf("%0d beats of update 0 accepted while wgt_ready was low", seq_beats[0]));
+      // from update 1's first beat wgt_ready is at the low rate, and low once
+      // the held beat has been accepted, until update 2 has been solved
+      slow_permille = low_permille;
+      slow_seq = 1;
+      hold_cycle = -1;
+      hold_seq = 1;
+      hold_beat = held_beat;
       wait_until_cycle(release_cycle);
       ready_permille = 100;
       ready_mode = READY_RANDOM;
 
       // SCALE follows the update whose beats are on the port
       wait_first_valid(1);
-      check_scale_on_port(1, update[1]);
+      check_scale_on_port(1, update[1], "with update 1 on the port");
       reg_check(ADDR_UPDATES, 32'd1, "UPDATES with update 1 on the port");
 
-      // update 1 stays on the port until update 2 has been solved
-      ready_permille = 10;
+      // update 2 is solved while update 1 is still on the port: the engine
+      // idle and a beat pending
       forever begin
         reg_rd(ADDR_STATUS, status);
         if (!status[BUSY_ENGINE] || updates_done > 1) break;
         wait_cycles(50);
       end
+      solved_cycle = core_cycle;
       if (updates_done > 1) fail("update 1 left the port before update 2 was solved");
-      check_scale_on_port(1, update[1]);
+      else $display("update 2 reported solved at cycle %0d, %0d cycles after update 0's last beat, %0d beats of update 1 accepted, %s",
+                    solved_cycle, solved_cycle - seq_done_cycle[0], seq_beats[1],
+                    hold_cycle >= 0 ? $sformatf("held since cycle %0d", hold_cycle) : "not held");
+      if (!status[WEIGHTS_PENDING])
+        fail($sformatf("STATUS 0x%08h: weights pending not set while update 1 waits", status));
+      check_scale_on_port(1, update[1], "with update 1 held and update 2 solved");
+      reg_check(ADDR_UPDATES, 32'd1, "UPDATES with update 1 held and update 2 solved");
+
+      // update 1 leaves at the low rate, update 2 follows at 10% and waits
+      // before its held beat until its SCALE has been read
+      update1_hold = hold_cycle;
+      hold_cycle = -1;
+      hold_seq = 2;
+      ready_mode = READY_RANDOM;
+      wait_updates(2);
       ready_permille = 100;
       wait_first_valid(2);
-      check_scale_on_port(2, update[2]);
+      if (update1_hold >= 0) begin
+        margin = update1_hold - solved_cycle;
+        counted = $sformatf("to update 1's held beat at cycle %0d", update1_hold);
+      end else begin
+        margin = seq_done_cycle[1] - solved_cycle;
+        counted = "to update 1's last beat at the low rate";
+      end
+      $display("backpressure margin %0d cycles %s: update 2 reported solved at cycle %0d, update 1's last beat accepted at cycle %0d, update 2's first beat valid %0d cycles after it",
+               margin, counted, solved_cycle, seq_done_cycle[1], seq_first_valid[2] - seq_done_cycle[1]);
+      if (seq_first_valid[2] - seq_done_cycle[1] > 16)
+        fail($sformatf("update 2's first beat valid %0d cycles after update 1's last: not solved before it",
+                       seq_first_valid[2] - seq_done_cycle[1]));
+      check_scale_on_port(2, update[2], "with update 2 on the port");
+      hold_seq = -1;
+      ready_mode = READY_RANDOM;
       wait_updates(3);
       ready_mode = READY_HIGH;
       reg_rd(ADDR_STATUS, status);
