@@ -280,14 +280,20 @@ check-route: $(FLOW_OUT)/route/route.odb
 # SIGNOFF_RECORD=--record writes the run's figures into runs/signoff.csv, after a change that moves them
 SIGNOFF_RECORD ?=
 SIGNOFF_CONFIG := signoff/$(TOP).toml signoff/$(TOP).limits.toml design.json sdc/func.sdc sdc/shift.sdc
-# the 1.3 GHz grade and release 1.0 side by side, then release 1.1, each sign-off with three parallel
-# checks: three at once ran the machine's 48 GB out in run release-2.0, two peaked at 37 GB; --record
-# writes runs/signoff.csv, so a recording run takes them one after another
-SIGNOFF_PARALLEL := $(if $(SIGNOFF_RECORD),1,2)
-.PHONY: signoff-main
+# one sign-off at a time with eight parallel checks: one took 27 GB at six (g1300-signoff-1), and three side
+# by side ran the machine's 48 GB out (release-2.0). Releases 1.0 and 1.1 go first, while the grade's layout
+# is built beside them, then the grade
+SIGNOFF_JOBS_RELEASE ?= 8
+.PHONY: signoff-main signoff-releases
 signoff:
-	$(MAKE) -j$(SIGNOFF_PARALLEL) --output-sync=recurse grade1300-signoff signoff-main eco1-signoff \
-	  $(if $(SIGNOFF_RECORD),,SIGNOFF_JOBS=3)
+	status=0; \
+	  $(MAKE) -k -j2 --output-sync=recurse signoff-releases grade1300-layout SIGNOFF_JOBS=$(SIGNOFF_JOBS_RELEASE) \
+	    || status=1; \
+	  $(MAKE) grade1300-signoff SIGNOFF_JOBS=$(SIGNOFF_JOBS_RELEASE) || status=1; \
+	  exit $$status
+
+signoff-releases:
+	status=0; $(MAKE) signoff-main || status=1; $(MAKE) eco1-signoff || status=1; exit $$status
 
 signoff-main: final
 	git diff --quiet HEAD -- $(SIGNOFF_CONFIG) || { echo "the sign-off configuration differs from the commit"; exit 1; }
