@@ -18,6 +18,12 @@ files = ["build/eco1/src/tree/tb/chest_lane_clip_tb.sv"]
 plusargs = ["+seed=1", "+seed=2"]
 timescale = "1ns/1ps"
 
+# SCALE and HEALTH taking a newer solve while an earlier update is on the weight port, which the bench's
+# test=backpressure must catch at the grade's period: it holds update 1 on the port until update 2 is solved
+[[fault]]
+patch = "tests/faults/scale_follows_solve.patch"
+fails = "bench"
+
 # both modes read the grade's core period, which also bounds the crossings
 [[mode]]
 name = "func"
