@@ -265,6 +265,36 @@ pin instead of the mean arrival, the slow clock-to-output of ``wgt_data``
 uncertainty leave, which is why the top must deliver the clock early by the
 block's insertion, as above.
 
+Launch clock of ``wgt_ready``
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``wgt_ready`` is the load enable of the weight output registers, so it
+reaches the whole port without a register of its own. Its minimum input
+delay is 0 at the mean clock arrival, and the layout pads the path from the
+pin with hold buffers until it holds against the latest of those registers.
+The block therefore assumes that the equalizer launches ``wgt_ready`` from
+``clk_core`` arriving at its register no earlier than the block's mean
+register arrival, with a clock-to-output and route of 0 or more. Counted from
+the block's ``clk_core`` pin, ``wgt_ready`` must then stay stable for:
+
+=============== ============= ============= ============ ====================
+Release         Hold after    Hold after    Margin,      Run
+                the pin, SS   the pin, FF   SS / FF
+=============== ============= ============= ============ ====================
+1.0             194.2 ps      138.3 ps      66.1 / 20.4  release-2.0, 88bd242
+1.1             191.2 ps      136.9 ps      69.4 / 21.7  release-2.0, 88bd242
+2.0 (769 ps)    176.9 ps      126.1 ps      88.7 / 36.9  release-2.0, 88bd242
+=============== ============= ============= ============ ====================
+
+The margin is what remains when the equalizer launches at the block's
+earliest register arrival with no delay. A top that launches ``wgt_ready``
+earlier than that, for example from a register near the spine with a short
+tree, must add the difference on its own side. The hold buffers cost setup
+on the same input: in the grade's first sign-off (g1300-signoff-1, commit
+1868357) four of them, about 136 ps, made ``wgt_ready`` its worst setup
+path at +12.9 ps, while the layout of release-2.0 has one hold buffer and an
+input buffer on it.
+
 The package was also read into a session of its own with a one-module top,
 the kit's technology LEF, the block's LEF and one corner's model, at the slow
 and at the fast corner (``top_read_*.rpt``). Every pin had access points on
