@@ -19,20 +19,20 @@ anglesite_chest,wire_length_um,655675
 anglesite_chest_1300,bench_lanes,6
 anglesite_chest_1300,bench_output_cycles,125
 anglesite_chest_1300,bench_update_cycles,16046
-anglesite_chest_1300,cell_area_um2,16255.8
+anglesite_chest_1300,cell_area_um2,16256.9
 anglesite_chest_1300,core_area_um2,37480.8
 anglesite_chest_1300,die_area_um2,39187.2
-anglesite_chest_1300,excepted_endpoints,21361
+anglesite_chest_1300,excepted_endpoints,21352
 anglesite_chest_1300,exceptions,17
-anglesite_chest_1300,hold_slack_ns,0.009915
+anglesite_chest_1300,hold_slack_ns,0.009498
 anglesite_chest_1300,max_delays_ns,0.769
 anglesite_chest_1300,period_ns,0.769
-anglesite_chest_1300,power_mw,138.655
-anglesite_chest_1300,setup_slack_ns,0.012858
+anglesite_chest_1300,power_mw,139.735
+anglesite_chest_1300,setup_slack_ns,0.021129
 anglesite_chest_1300,synth_cells,89406
-anglesite_chest_1300,timed_endpoints,101809
+anglesite_chest_1300,timed_endpoints,101782
 anglesite_chest_1300,update_cycles_margin,954
-anglesite_chest_1300,wire_length_um,686009
+anglesite_chest_1300,wire_length_um,697220
 anglesite_chest_eco1,bench_lanes,6
 anglesite_chest_eco1,bench_output_cycles,125
 anglesite_chest_eco1,bench_update_cycles,16046
