@@ -311,9 +311,9 @@ and the test or run that covers it. Bench runs are named by their plusargs
        held. ``make backpressure-margin`` fails on a margin that is not
        positive, so the low rate alone must reach the scenario and the hold
        only guards it: 248 to 2,581 cycles over 192 runs in Verilator and
-       1,487 to 1,874 in the simulator, never held (run release-2.0-2).
+       1,487 to 1,874 in the simulator, never held (run backpressure-1).
      - ``make backpressure-margin`` (continuous integration and run
-       release-2.0-2); ``runs/backpressure.rst``.
+       backpressure-1); ``runs/backpressure.rst``.
    * - B2
      - moderate
      - New set-up of ``test=backpressure``. With the hold on beat 31 its
@@ -326,7 +326,7 @@ and the test or run that covers it. Bench runs are named by their plusargs
        fails on the run's own check. The line on the solve is printed only
        when update 1 is still on the port.
      - The bad input in ``make backpressure-margin`` at 0.700 ns for every
-       source and simulator (run release-2.0-2).
+       source and simulator (run backpressure-1).
    * - B3
      - moderate
      - New set-up of ``test=backpressure``. The run takes STATUS bit 8

@@ -404,6 +404,10 @@ Not covered
   register but is run on one build.
 * Wait cycles of a tap read against the engine's preload reads are not
   measured; only the values read are checked.
+* The bench's ``+seed`` sets the ready pattern of the weight monitor in
+  Verilator, which sign-off runs it in, but not in the simulator's build of
+  the same bench, which follows ``+verilator+seed`` (``runs/backpressure.rst``).
+  Sign-off varies the pattern by seed only in its gate-level runs.
 * ``clk_reg`` starts at one phase in each run, eleven in all. The core reset
   run has eight pulse widths at each of its two phases, one long core reset
   and one during the output, and the register reset run five resets.
