@@ -407,7 +407,9 @@ Not covered
 * The bench's ``+seed`` sets the ready pattern of the weight monitor in
   Verilator, which sign-off runs it in, but not in the simulator's build of
   the same bench, which follows ``+verilator+seed`` (``runs/backpressure.rst``).
-  Sign-off varies the pattern by seed only in its gate-level runs.
+  Sign-off's gate-level runs change the start state of the netlist, not
+  the pattern, so the eight gate-level runs of ``test=backpressure`` gave
+  one margin (backpressure-gl).
 * ``clk_reg`` starts at one phase in each run, eleven in all. The core reset
   run has eight pulse widths at each of its two phases, one long core reset
   and one during the output, and the register reset run five resets.
