@@ -112,9 +112,9 @@ level it differs in this:
   Its Liberty models are timed at 769 ps, and its constraints carry 769 ps
   as their own value, with the crossings bounded to match.
 
-Figures of release 2.0 from its run (release-2.0, commit 88bd242,
-``runs/release-2.0.rst``), against release 1.1's (release-1.1, commit
-fafde5e):
+Figures of release 2.0 from its sign-off run (release-2.0-2, commit e9cc1fc,
+``runs/release-2.0-2.rst``, whose layout is byte-identical to that of run
+release-2.0), against release 1.1's (release-1.1, commit fafde5e):
 
 =============================== ================= =================
 Figure                          Release 1.1       Release 2.0
@@ -126,7 +126,7 @@ Hold slack, FF                  +8.7 ps           +9.5 ps
 Skew, SS, SRAM pins in          52.7 ps           46.3 ps
 Samples hold at FF, top read    7.1 ps            4.1 ps
 SLVT share                      0%                6.68%
-Power, workload                 128.8 mW          138.7 mW (g1300-signoff-1)
+Power, workload                 128.8 mW          139.7 mW
 Static IR drop, VDD / VSS       0.93% / 1.45%     1.00% / 1.53%
 Update cycles                   16,046            16,046
 Update time                     13.37 us          12.34 us
@@ -277,14 +277,14 @@ The block therefore assumes that the equalizer launches ``wgt_ready`` from
 register arrival, with a clock-to-output and route of 0 or more. Counted from
 the block's ``clk_core`` pin, ``wgt_ready`` must then stay stable for:
 
-=============== ============= ============= ============ ====================
+=============== ============= ============= ============ =====================
 Release         Hold after    Hold after    Margin,      Run
                 the pin, SS   the pin, FF   SS / FF
-=============== ============= ============= ============ ====================
-1.0             194.2 ps      138.3 ps      66.1 / 20.4  release-2.0, 88bd242
-1.1             191.2 ps      136.9 ps      69.4 / 21.7  release-2.0, 88bd242
-2.0 (769 ps)    176.9 ps      126.1 ps      88.7 / 36.9  release-2.0, 88bd242
-=============== ============= ============= ============ ====================
+=============== ============= ============= ============ =====================
+1.0             194.2 ps      138.3 ps      66.1 / 20.4  release-2.0-2, e9cc1fc
+1.1             191.2 ps      136.9 ps      69.4 / 21.7  release-2.0-2, e9cc1fc
+2.0 (769 ps)    176.9 ps      126.1 ps      88.7 / 36.9  release-2.0-2, e9cc1fc
+=============== ============= ============= ============ =====================
 
 The margin is what remains when the equalizer launches at the block's
 earliest register arrival with no delay. A top that launches ``wgt_ready``

@@ -847,6 +847,11 @@ Checks added for the grade, each seen to fail on a bad input:
   its settings (58 +- 2%). The grade's placed design failed against the
   target of release 1.0 (58.39% against 56 +- 2).
 
+In the signed-off run (release-2.0-2, commit e9cc1fc) the grade's bench
+passed at 0.769 ns with coverage of 99.4% of lines and 98.3% of branches and
+27 of 30 and 18 of 20 mutants caught, the same as release 1.1's at 0.833 ns,
+and the faults check saw the bench catch the planted fault.
+
 The own checks ran on the grade's final layout in the release run
 (release-2.0, commit 88bd242, ``make grade1300-own-checks`` and ``make
 grade1300-unloaded-check``), with the grade's netlist, DEF and SPEF, the
@@ -857,6 +862,8 @@ within one flop of each other), the four-state reset check, an SLVT share of
 the SRAM clock pins (38.3 ps among the flops) at SS, the netlist proved
 equal to the patched RTL, and none of 103,393 cells with outputs drives
 nothing.
+Run release-2.0-2 (commit e9cc1fc) rebuilt the same layout byte for byte and
+gave the same figures in every one of these checks.
 
 Continuous integration
 ----------------------

@@ -28,6 +28,7 @@ g1300-trial-4           c2aa042 detail route +16.7   0.0     +9.1   5 (0)    0  
 g1300-trial-5           8030097 ECO, GDS     +21.8   0.0     +10.1  9 (0)    0     16,411
 g1300-signoff-1         1868357 sign-off     +12.9   0.0     +9.9   5 (0)    0     16,256
 release-2.0             88bd242 sign-off     +21.1   0.0     +9.5   5 (0)    n/r   16,415
+release-2.0-2           e9cc1fc sign-off     +21.1   0.0     +9.5   5 (0)    0     16,257
 ======================= ======= ============ ======= ======= ====== ======== ===== ============
 
 From the clock tree on, slack is from both corners in one session: WNS and TNS
@@ -68,3 +69,9 @@ Records:
 * ``release-2.0.rst``: the first sign-off of the grade (g1300-signoff-1) and
   the release run of ``make signoff`` over releases 1.0, 1.1 and 2.0
   (release-2.0), with the grade's own checks and hand-off package.
+* ``backpressure.rst``: the new set-up of the bench's ``test=backpressure``,
+  its margin over periods and phases (backpressure-1), its gate-level runs
+  and the fault planted for it.
+* ``release-2.0-2.rst``: the signed-off run of ``make signoff`` over releases
+  1.0, 1.1 and 2.0, one sign-off at a time, with every own check and
+  hand-off package.
