@@ -131,3 +131,12 @@ sampled every 20 seconds, peaked at 30.6 GB at 09:03, in the grade's
 sign-off; release 1.0's peaked at 28.4 GB. Nothing else ran on the machine
 during the run but a short margin run of the bench at its start
 (``runs/backpressure.rst``). The largest single process held 15.8 GB.
+
+Continuous integration
+----------------------
+
+``.ci/run`` with an empty ``HOME`` in a clean checkout of commit 287ac5d
+(ci-local), on the machine alone after the release run, passed in 2,135
+seconds (35.6 minutes). It now also runs ``make backpressure-margin`` and the
+grade's bench at 769 ps (``make grade1300-bench``). The landing's own CI
+time is reported with the landing and was not known when this was written.
