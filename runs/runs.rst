@@ -75,3 +75,5 @@ Records:
 * ``release-2.0-2.rst``: the signed-off run of ``make signoff`` over releases
   1.0, 1.1 and 2.0, one sign-off at a time, with every own check and
   hand-off package.
+* ``power-2.0.rst``: the workload power of release 2.0 by kind and by unit,
+  from the files of release-2.0-2's power check.
