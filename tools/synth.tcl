@@ -56,10 +56,25 @@ foreach line [split [read $channel] \n] {
 close $channel
 read_rtl -top $::env(TOP) -parameter LANES=$::env(LANES) {*}$includes {*}$sources
 
-set_clock_gating -cells ICGx1_ASAP7_75t_R -min_bits 4
+# clock gates: ICGx1 by default; a build may name a larger gate and the most flops behind one
+set gate_options {-cells ICGx1_ASAP7_75t_R -min_bits 4}
+if {[info exists ::env(SYNTH_CLOCK_GATE)] && $::env(SYNTH_CLOCK_GATE) ne ""} {
+  unset_dont_use $::env(SYNTH_CLOCK_GATE)
+  set gate_options [list -cells $::env(SYNTH_CLOCK_GATE) -min_bits 4]
+}
+if {[info exists ::env(SYNTH_GATE_MAX_BITS)] && $::env(SYNTH_GATE_MAX_BITS) ne ""} {
+  lappend gate_options -max_bits $::env(SYNTH_GATE_MAX_BITS)
+}
+set_clock_gating {*}$gate_options
 read_sdc -read_dir /opt/signoff $::env(SDC)
 
-synthesize -effort $::env(SYNTH_EFFORT)
+# a weight on power, with the activity of the block's ports on the workload
+set synth_options [list -effort $::env(SYNTH_EFFORT)]
+if {[info exists ::env(SYNTH_POWER_WEIGHT)] && $::env(SYNTH_POWER_WEIGHT) ne ""} {
+  read_activity -scope $::env(SYNTH_ACTIVITY_SCOPE) -clock clk_core $::env(SYNTH_ACTIVITY)
+  lappend synth_options -power $::env(SYNTH_POWER_WEIGHT)
+}
+synthesize {*}$synth_options
 
 report_results > $reports/synth_results.txt
 report_cell_usage > $reports/synth_cells.txt
