@@ -67,9 +67,20 @@ define stamp
 	  if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 endef
 
-$(SYNTH_OUT)/inputs.sha: FORCE
-	$(call stamp,tools/synth.tcl sdc/func.sdc $(FILELIST) $(RTL),LANES=$(LANES) VT=$(SYNTH_VT) EFFORT=$(SYNTH_EFFORT)$(if \
-	  $(GRADE_STAMP), $(GRADE_STAMP)))
+# a build may set its clock gate, the most flops behind one, and a weight on power with the ports' activity
+SYNTH_CLOCK_GATE ?=
+SYNTH_GATE_MAX_BITS ?=
+SYNTH_POWER_WEIGHT ?=
+SYNTH_ACTIVITY ?=
+SYNTH_ACTIVITY_SCOPE ?=
+export SYNTH_CLOCK_GATE SYNTH_GATE_MAX_BITS SYNTH_POWER_WEIGHT SYNTH_ACTIVITY SYNTH_ACTIVITY_SCOPE
+SYNTH_POWER_STAMP := $(strip $(if $(SYNTH_CLOCK_GATE),GATE=$(SYNTH_CLOCK_GATE)) $(if \
+  $(SYNTH_GATE_MAX_BITS),MAX_BITS=$(SYNTH_GATE_MAX_BITS)) $(if $(SYNTH_POWER_WEIGHT),POWER=$(SYNTH_POWER_WEIGHT) \
+  SCOPE=$(SYNTH_ACTIVITY_SCOPE)))
+
+$(SYNTH_OUT)/inputs.sha: FORCE $(SYNTH_ACTIVITY)
+	$(call stamp,tools/synth.tcl sdc/func.sdc $(FILELIST) $(RTL) $(SYNTH_ACTIVITY),LANES=$(LANES) VT=$(SYNTH_VT) \
+	  EFFORT=$(SYNTH_EFFORT)$(if $(GRADE_STAMP), $(GRADE_STAMP))$(if $(SYNTH_POWER_STAMP), $(SYNTH_POWER_STAMP)))
 
 $(SYNTH_OUT)/$(TOP).v: $(SYNTH_OUT)/inputs.sha
 	@test -n "$(LANES)" || { echo "LANES is not set and rtl/$(TOP).sv gives no default"; exit 1; }
@@ -246,6 +257,9 @@ include flow/handoff.mk
 # release 2.0, the 1.3 GHz grade
 include flow/grade1300.mk
 
+# release 2.1, the 1.3 GHz grade at lower workload power
+include flow/grade1300lp.mk
+
 check-floorplan: $(FLOW_OUT)/detail_place/detail_place.odb
 	python3 scripts/check_floorplan.py --def $(FLOW_OUT)/detail_place/detail_place.def --settings flow/settings.tcl \
 	  $(if $(GRADE_SETTINGS),--settings $(GRADE_SETTINGS))
@@ -346,6 +360,7 @@ early: $(FLOW_OUT)/detail_place/detail_place.def
 # own checks: scan shift, reset from power-up, threshold voltage mix, clock tree and equivalence, each on
 # the latest layout stage that has what it reads
 include tools/checks.mk
+include flow/power_estimate.mk
 
 CHECKS_OUT ?= build/checks
 CHECK_THREADS ?= 4

@@ -10,9 +10,21 @@ set_wire_rc -clock -layer $clock_wire_layer
 # the SRAMs come off the tree builder's macro tree, which would clock them apart from their registers;
 # they are hung on the register tree once it is built
 set srams {}
+set gated_srams {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
     set pin [$inst findITerm clk]
+    # an SRAM with a clock gate of its own stays on it, and the gate is clocked as a register is
+    set gated 0
+    foreach driver [[$pin getNet] getITerms] {
+      if {[$driver isOutputSignal] && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
+        set gated 1
+      }
+    }
+    if {$gated} {
+      lappend gated_srams [$inst getName]
+      continue
+    }
     lappend srams [list $inst [[$pin getNet] getName]]
     $pin disconnect
   }
@@ -240,6 +252,9 @@ file mkdir $out/cts
 set report [open $out/cts/sram_clocks.rpt w]
 foreach entry $hung {
   puts $report [format "%-40s on %-30s beside %-30s %6.1f um" {*}$entry]
+}
+if {[llength $gated_srams]} {
+  puts $report "SRAMs on clock gates of their own: [llength $gated_srams]"
 }
 puts $report "upper clock nets with $clock_ndr: $ruled"
 close $report
