@@ -3,9 +3,10 @@ Design review
 
 The plan was reviewed against the requirements before design work began, and a
 second time later. The ECO plan of release 1.1 (rows E), the plan of the
-1.3 GHz grade (rows G, :doc:`grade_1300`) and the new set-up of the bench's
-``test=backpressure`` in release 2.0 (rows B, :doc:`verification`) had
-reviews of their own. Each row gives the failing case that was shown, its
+1.3 GHz grade (rows G, :doc:`grade_1300`) the new set-up of the bench's
+``test=backpressure`` in release 2.0 (rows B, :doc:`verification`) and the
+power plan of release 2.1 (rows P, :doc:`grade_1300lp`) had reviews of
+their own. Each row gives the failing case that was shown, its
 severity, the fix that the specification now carries (or the reason for none)
 and the test or run that covers it. Bench runs are named by their plusargs
 (``test=...``, see :doc:`verification`).
@@ -339,3 +340,42 @@ and the test or run that covers it. Bench runs are named by their plusargs
        The RTL sets it for every phase but idle.
      - ``test=backpressure`` (STATUS read 2,000 cycles before update 0's
        release, and the poll for update 2); ``make backpressure-margin``.
+   * - P1
+     - serious
+     - Release 2.1 power plan. A clock gate in front of each macro lowers
+       ``power_mw`` by 52.2 mW because the macros' Liberty charges
+       1.345 pJ on every clock edge whatever ``ce_in`` does (3.50 mW a
+       macro, more than the specification's 1.5 mW for a macro accessed in
+       every cycle). A memory saves at most what it draws, so the saving is
+       the model's, and without it the plan's measures gave about 1.4 mW
+       against the 14.0 mW asked.
+     - The plan counts the macro gates toward ``power_mw`` only. A second
+       goal holds the standard cells (``power_mw - macro_power_mw``) to
+       33.32 mW, 14.0 mW below release 2.0's 47.35 mW, and the plan adds
+       measures on the clock gates, the tree and synthesis (M4 to M6). It
+       expects that goal to stay open after three attempts, each recorded
+       with both figures.
+     - Goal ``power_mw - macro_power_mw`` in
+       ``signoff/anglesite_chest_1300lp.toml``; the attempts' records in
+       ``runs/grade-1300lp.rst``.
+   * - P2
+     - moderate
+     - Release 2.1 power plan. The macro models drive unknown read data
+       after every idle clock edge, which the workload's simulation turns
+       into new values, so in release 2.0 the read multiplexers and bank
+       read registers toggled where a production memory holds its word.
+       With the macros gated that toggling stops, and part of the standard
+       cells' drop would be the model's.
+     - The first attempt's record gives the power of the macros' read-data
+       nets and their loads before and after, and that change is not
+       counted as a saving.
+     - ``runs/grade-1300lp.rst``, attempt 1.
+   * - P3
+     - moderate
+     - Release 2.1 power plan. A clock gate (``ICGx1``) takes the place of
+       the buffer beside each macro's clock pin (25 fF), and the macros'
+       input hold was met by the registers' own delay in release 2.0.
+     - The gates stay beside their macros, and the first attempt's record
+       gives the macros' clock slew and hold at the fast corner.
+     - ``runs/grade-1300lp.rst``, attempt 1; ``slack`` and ``electrical``
+       of the sign-off of release 2.1.

@@ -106,7 +106,8 @@ def main():
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--macro-mw", type=float, required=True, help="the limits' fixed figure for each macro")
-    parser.add_argument("--clock", default="clk_core")
+    parser.add_argument("--clock", default="clk_core", help="the clock whose cycles the shares count")
+    parser.add_argument("--clock-ports", nargs="+", default=["clk_core", "clk_reg"])
     parser.add_argument("--registers", type=int, default=0, help="list this many register groups by power")
     parser.add_argument("--json")
     args = parser.parse_args()
@@ -152,7 +153,7 @@ def main():
 
     # clock network: everything driven from the clock port through buffers and gates
     clock_cells = set()
-    frontier = [args.clock]
+    frontier = list(args.clock_ports)
     seen = set()
     while frontier:
         net = frontier.pop()
@@ -331,6 +332,18 @@ def main():
     result["clock_tree"] = {"gates": tree_count["gates"], "gates_mw": tree_kind["gates"],
                             "buffers": tree_count["buffers"], "buffers_mw": tree_kind["buffers"],
                             "by_unit_mw": dict(tree)}
+    behind = collections.Counter()
+    buffered = 0
+    gates = [name for name in clock_cells if kind_of_cell(instances[name][0]) == "clock gate"]
+    for name in gates:
+        count = sum(sinks(name).values())
+        behind[count] += 1
+        gated_net = instances[name][1]["GCLK"]
+        if any(sink in clock_cells for sink, _ in loads.get(gated_net, [])):
+            buffered += 1
+    print(f"clock gates: {len(gates)}, flops and macros behind one: " + ", ".join(
+        f"{count} x{number}" for count, number in sorted(behind.items())) +
+        f"; {buffered} with clock buffers behind them")
     print(f"sum with the macros' fixed figure: {grand['total'] + args.macro_mw * len(access):.2f} mW "
           f"(check: {figures['power_mw']:.2f} mW)")
     print()

@@ -1,0 +1,213 @@
+The 1.3 GHz grade at lower power
+================================
+
+Release 2.1 is release 2.0 drawing less power on the workload. Its function
+is that of release 2.0, bit for bit and cycle for cycle at every port, at
+the same 769 ps core period, in the outline of release 1.0 with every pin
+where release 1.0 has it. The target is a workload power of at most
+125.7 mW by the sign-off power check (10% below release 2.0's 139.7 mW),
+with the update no slower than 16,046 cycles. Every limit of the grade
+(``signoff/anglesite_chest_1300.limits.toml``) holds, and the configuration
+``signoff/anglesite_chest_1300lp.toml`` adds the two goals.
+
+The RTL is that of release 2.0 with one patch, ``grade1300lp/rtl.patch``,
+which make applies to a copy of release 1.1's patched sources
+(``build/g1300lp/src/tree``). The ID register reads as in release 2.0. The
+flow is the grade's, with ``flow/settings_1300lp.tcl`` over its settings,
+from synthesis in ``build/g1300lp``, and the make targets are
+``grade1300lp-*``. The RTL, patches and flows of releases 1.0, 1.1 and 2.0
+are unchanged, so that they rebuild byte-identical.
+
+Where the power goes
+--------------------
+
+Release 2.0's 139.7 mW (run power-2.0 on the files of release-2.0-2, commit
+e9cc1fc; ``runs/power-2.0.rst``):
+
+============================================ ========
+Part                                         mW
+============================================ ========
+Macros, fixed by the limits (18 x 1.5)       27.00
+Macros, clock pins by their Liberty          62.97
+Macros, leakage and other pins               2.41
+Clock tree (2,765 gates, 3,983 buffers)      18.15
+Flops                                        14.55
+Logic                                        14.65
+**Total**                                    139.74
+============================================ ========
+
+The macros' Liberty charges 1.345 pJ on each clock edge with no condition
+on ``ce_in``, so each macro clocked in every cycle draws 3.50 mW by it, more
+than twice the 1.5 mW that the specification takes for a macro accessed in
+every cycle. The macros are accessed in 1.1% (a covariance bank) to 33.9%
+(a pilot buffer) of the workload's cycles. The standard cells draw 47.35 mW
+in all, so a cut of 14.0 mW taken from them is 30% of them. Of the standard
+cells, the lanes take 21.4 mW with 10.3 mW of clock tree above them, and
+their operand, pipeline and accumulator registers already load only when a
+product, preload or write is issued. The clock gates are many and small:
+of 2,765 ``ICGx1`` gates, 2,435 have 6 flops behind them and only the
+snapshot's and the correlator's gates more than 6, and 1,724 have clock
+buffers between the gate and its flops.
+
+What counts toward the target
+-----------------------------
+
+Two goals stand in the configuration. The first is the figure that the
+target names, ``power_mw`` at most 125.7 mW. The second holds the standard
+cells (``power_mw - macro_power_mw``, 47.35 mW in release 2.0) to at most
+33.32 mW, so that the 14.0 mW come out of the design and not out of the
+macros' model. A clock gate in front of a macro (M1) lowers the first
+figure by far more than a production memory would save, because the model
+charges a whole access to every clock edge. Its real saving is not known
+from the kit, and the plan does not count it toward the target.
+
+Measures
+--------
+
+Each measure names the line of the breakdown that it acts on and its
+saving estimated from that breakdown. The sums are judged again at each
+trial by the power estimate with the workload's activity (``make
+grade1300lp-power-estimate``) before detailed routing, with the figure given
+both ways.
+
+====== ============================================ ============ ========== ==========
+Name   Acts on                                      Figure (mW)  Saving,    Saving,
+                                                                 power_mw   cells
+====== ============================================ ============ ========== ==========
+M1     Macros' clock pins, and their buffers         62.97, 0.38  52.6       0.4
+M2     Crossbar first stage, flops and leaves        0.79 + tree  0.9        0.9
+M3     Solver control, registers loaded each cycle   1.78 + tree  0.3        0.3
+M4     Clock gates: fewer, larger, beside flops      2.75 + 2.97  3          3
+M5     Synthesis weighted for power, by activity     14.65 logic  2          2
+M6     Clock tree buffers and sizing recovery        15.36 tree   1.5        1.5
+**Sum**                                                           60         8
+====== ============================================ ============ ========== ==========
+
+The sums leave an estimate of about 80 mW for ``power_mw``, well below
+125.7 mW, and about 39 mW for the standard cells, some 6 mW above their
+33.32 mW. The plan therefore expects the second goal to stay open after
+its three attempts, and each attempt is kept as a run record with both
+figures:
+
+- Attempt 1: M1 to M3, the RTL patch, with the flow of release 2.0.
+- Attempt 2: attempt 1 with M4 in synthesis and the clock tree.
+- Attempt 3: attempt 2 with M5 and M6.
+
+M1, a clock gate for each SRAM
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each SRAM wrapper puts a clock gate (``chest_clock_gate``) in front of its
+macro's clock pin, enabled by the wrapper's own access (``ce``, the OR of
+its requests) and by the core reset, with ``scan_en`` as its test enable.
+The chip enable stays as it was. A macro is then clocked only in the cycles
+in which it is accessed. By the macros' Liberty that saves 3.50 mW times
+the share of cycles without an access: 18.5 mW on the pilot buffers, 27.1
+on the covariance banks, 3.4 on the taps and 3.2 on the substitution bank,
+52.2 mW in all. The tree's SRAM buffers (0.38 mW) give way to the gates.
+
+The saving is the one that the kit's model prices, and it is counted
+toward ``power_mw`` only. A memory whose enable is
+low on a clock edge spends less than on an access, and the kit's model does
+not say how much less, so the share of this saving that a production memory
+would show is not known here. The clock pin's load and the buffer beside it
+are saved in any case.
+
+With the gate closed the macro's read data stops changing. In release 2.0
+the model drives unknown read data after every idle edge, which the
+workload's simulation turns into new values, so the read multiplexers and
+the bank read registers' inputs toggled where a production memory would
+hold its word. The first trial lists the power of these read-data nets and
+their loads before and after, and that change is not counted as a saving.
+
+Function. A macro acts only on a clock edge with ``ce_in`` high, and every
+such edge still reaches it. On an edge without an access the model sets
+``rd_out`` to unknown; with the gate closed ``rd_out`` keeps the last word
+read instead. Every reader of ``rd_out`` takes it in the cycle after its
+read, so no reader sees the difference.
+
+- Core reset alone: the gate is open while the core reset is asserted, as
+  every gate of the design is, so the macros are clocked as in release 2.0
+  while their requests are held low.
+- Register reset alone: no macro request comes from the register domain
+  without crossing into the core first, and the gates do not see
+  ``rst_reg``.
+- Scan shift: ``scan_en`` opens every new gate, so the macros see every
+  shift clock as in release 2.0.
+- The register port's crossing: a register access reaches a bank only as a
+  core-domain request after the synchronizer, and that request opens the
+  bank's gate in the cycle of the access.
+- ``wgt_ready`` low with a beat held: the beat is held in the weight
+  output's registers. The substitution bank is read only when the weight
+  output takes the next word, and that read opens its gate.
+- A preamble arriving mid-update: capture writes its buffer set through
+  the set's own wrappers, each opened by its own write requests, while the
+  correlator and the snapshot read the other set through theirs.
+
+M2, the crossbar's first stage
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``first_a`` (384 bits) and ``first_b`` (108 bits) load in every cycle and
+are zero unless a bank read is picked. They load now when a read of their
+group is picked, in the cycle after one (to return to zero), and during the
+core reset (they have no reset, and release 2.0 clears them then because no
+read is picked). In every other cycle they would load zero while holding
+zero. Saving: their flops' clock power in the 98% of cycles without a read,
+about 0.7 mW, and the leaves of the tree above them, less the new gates.
+
+M3, registers of the solver control
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Registers of ``chest_seq`` that load in every cycle and rarely change get
+an enable only where the enable is an existing signal, or that signal one
+cycle late, and the value provably stays that of release 2.0 in every
+cycle. The table of the patch's notes lists each with its proof.
+
+M4, fewer and larger clock gates
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Synthesis may use the kit's larger clock gates and puts up to a set number
+of flops behind one gate, so registers with one enable share a gate and the
+tree reaches fewer gates. The gates that synthesis infers take ``scan_en``
+as their test enable in the scan swap, as in release 2.0. It acts on the
+2,765 gates (2.75 mW), the buffers behind them (2.97 mW) and the part of
+the tree above them that runs in every cycle.
+
+M5, synthesis weighted for power
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Synthesis is given a weight on power and the activity of the block's ports
+on the workload (a dump of the locked bench's ``test=workload`` at the
+block's ports), so that it sizes and gates by what moves. It acts on the
+logic (14.65 mW) and the flops. It is kept only if the layout still meets
+the clock at 769 ps.
+
+M6, clock buffers and sizing recovery
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Smaller leaf buffers where the tree's slew and skew limits allow, and cells
+on paths with slack sized down after the clock tree. Each is kept only where
+hold, setup and the tree's insertion and skew stay within the limits.
+
+Judged and not taken
+~~~~~~~~~~~~~~~~~~~~
+
+- Operand isolation in the lanes: the operands load only when a product is
+  issued, so an idle multiplier already sees no new input.
+- Gating the macros' chip enables: the figure does not change with
+  ``ce_in``, and the chip enables already follow the requests.
+- A gate at the root of each lane's branch: the lanes issue in 74% of the
+  cycles, so at most 26% of their 10.3 mW of tree could be saved, with a
+  new clock structure. Left unless a trial needs it.
+- The snapshot line and the capture registers shift real samples.
+
+Checks of the function
+----------------------
+
+The locked bench runs on the changed RTL at 769 ps, on its synthesized
+netlist and on its routed netlist (sign-off's bench and gate-level runs),
+with coverage and mutants. The configuration plants a fault in a new
+gate's enable (``tests/faults/lp_gate_early.patch``) which the bench must
+catch. The routed netlist is proven equal to the changed RTL, and the own
+checks (scan shift through every chain, four-state reset, SLVT share, clock
+insertion and skew, unloaded cells, pins equal to release 1.0) run on the
+release 2.1 layout.
