@@ -83,6 +83,34 @@ if {[info exists clock_branch_pattern]} {
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -apply_ndr none \
   {*}[tool_options clock_tree]
 
+# the tree builder starts the tree behind every clock gate with the root buffer; a grade may put a smaller
+# one there, since behind a gate it drives a few leaves or buffers and not the trunk
+if {[info exists clock_gated_root_buffers]} {
+  lassign $clock_gated_root_buffers leaf_buffer inner_buffer
+  set resized [dict create]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $clock_root_buffer} continue
+    set gated 0
+    foreach iterm [[[$inst findITerm A] getNet] getITerms] {
+      if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+        set gated 1
+      }
+    }
+    if {!$gated} continue
+    set leaf 1
+    foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+      if {[$iterm isInputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+        set leaf 0
+      }
+    }
+    set master [expr {$leaf ? $leaf_buffer : $inner_buffer}]
+    $inst swapMaster [[ord::get_db] findMaster $master]
+    dict incr resized $master
+  }
+  detailed_placement
+  puts "gated tree roots resized: $resized"
+}
+
 # the tree builder may split a branch buffer into copies, so each group is judged by the deepest tree cell
 # that all of its registers share: at the root buffer or the first level below it, the branch failed
 proc clock_drivers {iterm} {

@@ -9,6 +9,8 @@ file mkdir $out/route
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment $signal_layers $routing_adjustment
 
+# the router writes a congestion report only where an edge is over its capacity, so each report starts empty
+close [open $out/route/congestion_first.rpt w]
 global_route -allow_congestion -verbose -congestion_report_file $out/route/congestion_first.rpt
 
 # repair on the global routes, with scan_en free for the shift paths' hold
@@ -20,6 +22,7 @@ repair_setup
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose
+close [open $out/route/congestion.rpt w]
 global_route -end_incremental -congestion_report_file $out/route/congestion.rpt
 set_case_analysis 0 [get_ports $scan_enable_port]
 
