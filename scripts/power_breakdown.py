@@ -80,8 +80,13 @@ def read_netlist(path):
         if cell in ("module", "input", "output", "wire", "assign"):
             continue
         pins = {}
-        for pin, net in re.findall(r"\.(\w+)\s*\(\s*(\\\S+\s|[^()\s]+)\s*\)", body):
+        for pin, net in re.findall(r"\.(\w+)\s*\(\s*(\\\S+\s|[^(){}\s]+)\s*\)", body):
             pins[pin] = net.strip().replace("\\", "")
+        # a bus as a concatenation, most significant bit first
+        for pin, bits in re.findall(r"\.(\w+)\s*\(\s*\{(.*?)\}\s*\)", body, re.S):
+            nets = [bit.strip().replace("\\", "") for bit in bits.split(",")]
+            for index, net in enumerate(reversed(nets)):
+                pins[f"{pin}[{index}]"] = net
         instances[name.replace("\\", "")] = (cell, pins)
     return instances, ports
 
@@ -351,6 +356,20 @@ def main():
     for name, row in result["macros"].items():
         print(f"{name:45s} {row['cell']:16s} {row['enable_share']:7.3f} {row['clocked_share']:8.3f} "
               f"{row['liberty_mw']:10.3f}")
+    # the macros' read data: the switching of their output nets, which their drivers carry, and the power of
+    # the first cells that read them
+    read_nets = set()
+    read_switching = 0.0
+    for name in access:
+        cell, pins = instances[name]
+        read_switching += power[name][2]
+        read_nets.update(net for pin, net in pins.items() if directions[(cell, pin)] == "OUTPUT")
+    readers = {sink for net in read_nets for sink, _ in loads.get(net, [])}
+    reader_power = sum(power[name][4] for name in readers if name in power)
+    print(f"macros' read data: switching {read_switching:.3f} mW on {len(read_nets)} nets, "
+          f"{len(readers)} cells reading them {reader_power:.3f} mW")
+    result["read_data"] = {"nets": len(read_nets), "switching_mw": read_switching, "readers": len(readers),
+                           "readers_mw": reader_power}
     if args.registers:
         groups = collections.defaultdict(lambda: [0, 0.0, 0.0, 0.0])
         for name, (cell, pins) in instances.items():
