@@ -272,10 +272,12 @@ EARLY_OUT ?= build/signoff/early
 
 .PHONY: ci model-check unit-check engine-check bench early signoff signoff-backend own-checks route-equiv \
   route-equiv-refute
-# the flows of release 1.0 and of the 1.3 GHz grade side by side, each with its own checks in order
-.PHONY: ci-main ci-grade1300
+# the flows of release 1.0, of the 1.3 GHz grade and of release 2.1 side by side, each with its own checks in
+# order and five threads
+.PHONY: ci-main ci-grade1300 ci-grade1300lp
 ci:
-	$(MAKE) -j2 --output-sync=recurse ci-main ci-grade1300
+	$(MAKE) -j3 --output-sync=recurse ci-main ci-grade1300 ci-grade1300lp THREADS=5 GRADE1300_THREADS=5 \
+	  G1300LP_THREADS=5
 
 ci-main:
 	$(MAKE) -j1 model-check unit-check engine-check bench place check-floorplan early route check-route route-equiv \
@@ -283,6 +285,9 @@ ci-main:
 
 ci-grade1300: $(ECO1_SRC)/applied
 	$(GRADE1300) -j1 grade1300-bench place check-floorplan early route route-clock-check check-route route-equiv
+
+ci-grade1300lp: $(G1300LP_SRC)/applied
+	$(G1300LP) -j1 grade1300lp-bench place check-floorplan early route route-clock-check check-route route-equiv
 
 check-route: $(FLOW_OUT)/route/route.odb
 	python3 scripts/check_route.py --summary $(FLOW_OUT)/route/summary.rpt --pending signoff/pending \
@@ -295,15 +300,16 @@ check-route: $(FLOW_OUT)/route/route.odb
 SIGNOFF_RECORD ?=
 SIGNOFF_CONFIG := signoff/$(TOP).toml signoff/$(TOP).limits.toml design.json sdc/func.sdc sdc/shift.sdc
 # one sign-off at a time with eight parallel checks: one took 27 GB at six (g1300-signoff-1), and three side
-# by side ran the machine's 48 GB out (release-2.0). Releases 1.0 and 1.1 go first, while the grade's layout
-# is built beside them, then the grade
+# by side ran the machine's 48 GB out (release-2.0). Releases 1.0 and 1.1 go first, while the layouts of the
+# grade and of release 2.1 are built beside them, then the grade, then release 2.1
 SIGNOFF_JOBS_RELEASE ?= 8
 .PHONY: signoff-main signoff-releases
 signoff:
 	status=0; \
-	  $(MAKE) -k -j2 --output-sync=recurse signoff-releases grade1300-layout SIGNOFF_JOBS=$(SIGNOFF_JOBS_RELEASE) \
-	    || status=1; \
+	  $(MAKE) -k -j3 --output-sync=recurse signoff-releases grade1300-layout grade1300lp-layout \
+	    SIGNOFF_JOBS=$(SIGNOFF_JOBS_RELEASE) || status=1; \
 	  $(MAKE) grade1300-signoff SIGNOFF_JOBS=$(SIGNOFF_JOBS_RELEASE) || status=1; \
+	  $(MAKE) grade1300lp-signoff SIGNOFF_JOBS=$(SIGNOFF_JOBS_RELEASE) || status=1; \
 	  exit $$status
 
 signoff-releases:
