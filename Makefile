@@ -286,7 +286,7 @@ ci-main:
 ci-grade1300: $(ECO1_SRC)/applied
 	$(GRADE1300) -j1 grade1300-bench place check-floorplan early route route-clock-check check-route route-equiv
 
-ci-grade1300lp: $(G1300LP_SRC)/applied
+ci-grade1300lp: $(G1300LP_SRC)/applied $(G1300LP_ACTIVITY)
 	$(G1300LP) -j1 grade1300lp-bench place check-floorplan early route route-clock-check check-route route-equiv
 
 check-route: $(FLOW_OUT)/route/route.odb

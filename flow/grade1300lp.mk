@@ -17,7 +17,17 @@ $(G1300LP_SRC)/applied: $(G1300LP_SRC)/inputs.sha
 	sed -e 's@^rtl/@$(G1300LP_SRC)/tree/rtl/@' $(G1300LP_SRC)/tree/rtl/files.f > $(G1300LP_SRC)/files.f
 	touch $@
 
-G1300LP_VARS = FLOW_OUT=$(G1300LP_OUT)/flow SYNTH_OUT=$(G1300LP_OUT)/synth CHECKS_OUT=$(G1300LP_OUT)/checks \
+# synthesis: ICGx4 gates with at most 24 flops behind each (M4), and a weight on power with the activity of the
+# block's signals on the bench's workload (M5)
+G1300LP_ACTIVITY := $(G1300LP_OUT)/activity/ports.vcd
+$(G1300LP_ACTIVITY): $(G1300LP_SRC)/applied scripts/port_activity.py scripts/port_activity_dump.sv grade1300lp/design.json
+	python3 scripts/port_activity.py --design grade1300lp/design.json --builder '$(BENCH_BUILD)' \
+	  --jobs $(G1300LP_THREADS) --out $(G1300LP_OUT)/activity
+
+G1300LP_SYNTH = SYNTH_CLOCK_GATE=ICGx4_ASAP7_75t_R SYNTH_GATE_MAX_BITS=24 SYNTH_POWER_WEIGHT=1 \
+  SYNTH_ACTIVITY=$(G1300LP_ACTIVITY) SYNTH_ACTIVITY_SCOPE=chest_tb/dut
+
+G1300LP_VARS = $(G1300LP_SYNTH) FLOW_OUT=$(G1300LP_OUT)/flow SYNTH_OUT=$(G1300LP_OUT)/synth CHECKS_OUT=$(G1300LP_OUT)/checks \
   GRADE_INPUTS="$(PIN_REFERENCE) flow/settings_1300.tcl" HANDOFF_LAYOUT=$(G1300LP_OUT)/flow/eco/eco \
   FILELIST=$(G1300LP_SRC)/files.f CORE_PERIOD_PS=769 GRADE_SETTINGS=flow/settings_1300lp.tcl KIT_VT="L R SL" \
   SIGNOFF_TOML=$(G1300LP_TOML) EARLY_OUT=build/signoff/g1300lp-early THREADS=$(G1300LP_THREADS) \
@@ -28,7 +38,7 @@ G1300LP = $(MAKE) --no-print-directory $(G1300LP_VARS)
 .PHONY: grade1300lp-src grade1300lp-bench grade1300lp-layout grade1300lp-signoff
 grade1300lp-src: $(G1300LP_SRC)/applied
 
-grade1300lp-%: $(G1300LP_SRC)/applied
+grade1300lp-%: $(G1300LP_SRC)/applied $(G1300LP_ACTIVITY)
 	$(G1300LP) $*
 
 grade1300lp-handoff grade1300lp-handoff-bad-inputs: $(FINAL)/$(TOP).def
@@ -41,7 +51,7 @@ grade1300lp-bench: $(G1300LP_SRC)/applied
 # the whole sign-off, then the own checks and the hand-off package with its bad inputs, as for release 2.0
 G1300LP_CONFIG := $(G1300LP_TOML) signoff/$(TOP)_1300.limits.toml grade1300lp/design.json $(G1300LP_PATCH) \
   sdc/func.sdc sdc/shift.sdc flow/settings_1300.tcl flow/settings_1300lp.tcl
-grade1300lp-layout: $(G1300LP_SRC)/applied
+grade1300lp-layout: $(G1300LP_SRC)/applied $(G1300LP_ACTIVITY)
 	$(G1300LP) final
 
 grade1300lp-signoff: grade1300lp-layout $(FINAL)/$(TOP).def
