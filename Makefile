@@ -366,7 +366,6 @@ early: $(FLOW_OUT)/detail_place/detail_place.def
 # own checks: scan shift, reset from power-up, threshold voltage mix, clock tree and equivalence, each on
 # the latest layout stage that has what it reads
 include tools/checks.mk
-include flow/power_estimate.mk
 
 CHECKS_OUT ?= build/checks
 CHECK_THREADS ?= 4
