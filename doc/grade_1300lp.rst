@@ -65,10 +65,11 @@ Measures
 --------
 
 Each measure names the line of the breakdown that it acts on and its
-saving estimated from that breakdown. The sums are judged again at each
-trial by the power estimate with the workload's activity (``make
-grade1300lp-power-estimate``) before detailed routing, with the figure given
-both ways.
+saving estimated from that breakdown. Each trial is judged by the
+sign-off's power check with the workload's activity on its routed layout,
+with both figures; an estimate at placement from a dump of the gate-level
+workload was tried and took longer than routing and the check together
+(``runs/grade-1300lp.rst``).
 
 ====== ============================================ ============ ========== ==========
 Name   Acts on                                      Figure (mW)  Saving,    Saving,
@@ -80,7 +81,8 @@ M3     Solver control, registers loaded each cycle   1.78 + tree  0.3        0.3
 M4     Clock gates: fewer, larger, beside flops      2.75 + 2.97  3          3
 M5     Synthesis weighted for power, by activity     14.65 logic  2          2
 M6     Clock tree buffers and sizing recovery        15.36 tree   1.5        1.5
-**Sum**                                                           60         8
+M7     Flops without a clock gate that rarely change 2.65 seq     1.7        1.7
+**Sum**                                                           62         10
 ====== ============================================ ============ ========== ==========
 
 The sums leave an estimate of about 80 mW for ``power_mw``, well below
@@ -92,6 +94,11 @@ figures:
 - Attempt 1: M1 to M3, the RTL patch, with the flow of release 2.0.
 - Attempt 2: attempt 1 with M4 in synthesis and the clock tree.
 - Attempt 3: attempt 2 with M5 and M6.
+- Attempt 4: attempt 3 with M7, added after attempt 3 left the standard
+  cells 1.67 mW above their goal. M7 came after the plan's review and was
+  not part of it; its checks are those of the other RTL measures, and a
+  cycle-by-cycle comparison of every port against release 2.0's RTL on the
+  bench's tests.
 
 M1, a clock gate for each SRAM
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -160,7 +167,10 @@ M3, registers of the solver control
 Registers of ``chest_seq`` that load in every cycle and rarely change get
 an enable only where the enable is an existing signal, or that signal one
 cycle late, and the value provably stays that of release 2.0 in every
-cycle. The table of the patch's notes lists each with its proof.
+cycle. Only ``this_elem`` qualified: it follows ``cov_e``, which moves only
+at the end of a covariance pass, so it loads in the cycle after a pass end
+and during the core reset. The patch's comment gives the reason. M7 takes
+the rest.
 
 M4, fewer and larger clock gates
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -186,7 +196,43 @@ M6, clock buffers and sizing recovery
 
 Smaller leaf buffers where the tree's slew and skew limits allow, and cells
 on paths with slack sized down after the clock tree. Each is kept only where
-hold, setup and the tree's insertion and skew stay within the limits.
+hold, setup and the tree's insertion and skew stay within the limits. Only
+the first part was built: the tree builder's root buffer behind each clock
+gate (a ``BUFx24``) is swapped for a ``BUFx8`` where it drives flops and a
+``BUFx12`` where it drives buffers (``clock_gated_root_buffers`` in
+``flow/settings_1300lp.tcl``). Sizing recovery was not tried.
+
+M7, flops that load only a new value
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+After attempt 3, 1,553 flops still had no clock gate, and their clock pins
+drew 2.65 mW of the 13.83 mW of flops. Most are control registers that load
+in every cycle and rarely change: in release 2.0 the solver control's
+registers change in 1.0% of the cycles (1,091 flops without a gate), the
+crossbar's in 2.9% (552), and the lanes' control pipeline holds a mode
+that stays ``NOP`` between issues (234). M7 gives 771 bits in 39 registers
+of the solver control, the crossbar's read and channel pipeline and the
+lanes' mode pipeline an enable that is their new value differing from the
+held one, or the core reset where the register loads during reset in
+release 2.0 (``if (rst || new != q)``). Synthesis then puts them behind
+clock gates. A register that takes the value it holds is unchanged by
+skipping the load, so every register holds release 2.0's value in every
+cycle. Left out: the solver's ``eq_*`` registers (on the critical paths),
+the weight output's ``now`` and the reset delay.
+
+Function. The enable compares the register's own next value with its
+output, so the register's value in each cycle is that of release 2.0 in
+every mode and ordering. Core reset alone: registers with a reset value
+still take it; registers that load during reset in release 2.0 still do
+(``rst`` is in their enable), and those that do not are not changed by it.
+Register reset alone, the register port's crossing, ``wgt_ready`` low and a
+preamble mid-update change only the registers' inputs, which the enable
+follows. Scan shift: the gates that synthesis puts in take ``scan_en`` as
+their test enable, as in M4. One weakness: in a four-state simulation a
+register without reset that starts unknown keeps the unknown until an
+input is known and differs, where release 2.0 would load the input; the
+bench and the four-state reset check pass on the changed RTL, and the
+synthesized and routed netlists are proven equal to it.
 
 Judged and not taken
 ~~~~~~~~~~~~~~~~~~~~
