@@ -19,6 +19,11 @@ unset_case_analysis [get_ports $scan_enable_port]
 global_route -start_incremental
 repair_design
 repair_setup
+# power recovery where a grade's settings ask for it: cells on paths with slack are sized down on the
+# global routes, keeping the set setup slack in hand for detailed routing, before hold is repaired
+if {[info exists power_recovery_margin]} {
+  repair_timing -recover_power 100 -setup_margin $power_recovery_margin
+}
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose
