@@ -10,7 +10,7 @@ import sys
 
 LIBERTY_GROUPS = ['AO_{vt}_SS_nldm_211120.lib.gz', 'INVBUF_{vt}_SS_nldm_220122.lib.gz', 'OA_{vt}_SS_nldm_211120.lib.gz',
                   'SIMPLE_{vt}_SS_nldm_211120.lib.gz', 'SEQ_{vt}_SS_nldm_220123.lib']
-SYNTHESIZE = 'synthesize -effort $::env(SYNTH_EFFORT)'
+SYNTHESIZE = 'synthesize {*}$synth_options'
 
 
 class CheckError(Exception):
