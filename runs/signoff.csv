@@ -33,6 +33,24 @@ anglesite_chest_1300,synth_cells,89406
 anglesite_chest_1300,timed_endpoints,101782
 anglesite_chest_1300,update_cycles_margin,954
 anglesite_chest_1300,wire_length_um,697220
+anglesite_chest_1300lp,bench_lanes,6
+anglesite_chest_1300lp,bench_output_cycles,125
+anglesite_chest_1300lp,bench_update_cycles,16046
+anglesite_chest_1300lp,cell_area_um2,15645
+anglesite_chest_1300lp,core_area_um2,37480.8
+anglesite_chest_1300lp,die_area_um2,39187.2
+anglesite_chest_1300lp,excepted_endpoints,19614
+anglesite_chest_1300lp,exceptions,17
+anglesite_chest_1300lp,hold_slack_ns,0.009424
+anglesite_chest_1300lp,max_delays_ns,0.769
+anglesite_chest_1300lp,period_ns,0.769
+anglesite_chest_1300lp,power_mw,73.4098
+anglesite_chest_1300lp,setup_slack_ns,0.025021
+anglesite_chest_1300lp,standard_cell_power_mw,33.2125
+anglesite_chest_1300lp,synth_cells,90828
+anglesite_chest_1300lp,timed_endpoints,96870
+anglesite_chest_1300lp,update_cycles_margin,954
+anglesite_chest_1300lp,wire_length_um,656809
 anglesite_chest_eco1,bench_lanes,6
 anglesite_chest_eco1,bench_output_cycles,125
 anglesite_chest_eco1,bench_update_cycles,16046

@@ -1,0 +1,18 @@
+module ICGx4_ASAP7_75t_R (
+  input  logic CLK,
+  input  logic ENA,
+  input  logic SE,
+  output logic GCLK
+);
+
+  logic latched;
+
+  always_latch begin
+    if (!CLK) begin
+      latched = ENA | SE;
+    end
+  end
+
+  assign GCLK = CLK & latched;
+
+endmodule
