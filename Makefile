@@ -301,7 +301,9 @@ SIGNOFF_RECORD ?=
 SIGNOFF_CONFIG := signoff/$(TOP).toml signoff/$(TOP).limits.toml design.json sdc/func.sdc sdc/shift.sdc
 # one sign-off at a time with eight parallel checks: one took 27 GB at six (g1300-signoff-1), and three side
 # by side ran the machine's 48 GB out (release-2.0). Releases 1.0 and 1.1 go first, while the layouts of the
-# grade and of release 2.1 are built beside them, then the grade, then release 2.1
+# grade and of release 2.1 are built beside them, then the grade, then release 2.1. Planned time: 4 h 3 min for
+# the first three (release-2.0-2) and 47 min for release 2.1's sign-off with its own checks and package at
+# eight checks (lp-signoff-1, at most 27.2 GB on the machine), about 4 h 50 min in all
 SIGNOFF_JOBS_RELEASE ?= 8
 .PHONY: signoff-main signoff-releases
 signoff:

@@ -352,12 +352,12 @@ and the test or run that covers it. Bench runs are named by their plusargs
      - The plan counts the macro gates toward ``power_mw`` only. A second
        goal holds the standard cells (``power_mw - macro_power_mw``) to
        33.32 mW, 14.0 mW below release 2.0's 47.35 mW, and the plan adds
-       measures on the clock gates, the tree and synthesis (M4 to M6). It
-       expects that goal to stay open after three attempts, each recorded
-       with both figures.
+       measures on the clock gates, the tree and synthesis (M4 to M6), and
+       after the third attempt on the flops without a gate (M7). Each
+       attempt is recorded with both figures.
      - Goal ``power_mw - macro_power_mw`` in
        ``signoff/anglesite_chest_1300lp.toml``; the attempts' records in
-       ``runs/grade-1300lp.rst``.
+       ``runs/grade-1300lp.rst`` (33.21 mW in lp-attempt-5, commit 7e2156f).
    * - P2
      - moderate
      - Release 2.1 power plan. The macro models drive unknown read data
@@ -375,7 +375,12 @@ and the test or run that covers it. Bench runs are named by their plusargs
      - Release 2.1 power plan. A clock gate (``ICGx1``) takes the place of
        the buffer beside each macro's clock pin (25 fF), and the macros'
        input hold was met by the registers' own delay in release 2.0.
-     - The gates stay beside their macros, and the first attempt's record
-       gives the macros' clock slew and hold at the fast corner.
-     - ``runs/grade-1300lp.rst``, attempt 1; ``slack`` and ``electrical``
-       of the sign-off of release 2.1.
+     - The gates stay beside their macros. Sign-off's ``slack`` check
+       times hold at the fast corner on every endpoint, the macros' inputs
+       among them, and its ``electrical`` check the slew on every pin, the
+       macros' clock pins among them; the own clock check lists each
+       macro's clock arrival.
+     - ``slack`` and ``electrical`` of run lp-signoff-1 (commit 7e2156f):
+       both pass, hold +9.4 ps at the worst endpoint at FF;
+       ``make grade1300lp-clock-check`` (``runs/grade-1300lp.rst``). The
+       hold at the macros' pins alone was not listed.

@@ -85,11 +85,12 @@ M7     Flops without a clock gate that rarely change 2.65 seq     1.7        1.7
 **Sum**                                                           62         10
 ====== ============================================ ============ ========== ==========
 
-The sums leave an estimate of about 80 mW for ``power_mw``, well below
-125.7 mW, and about 39 mW for the standard cells, some 6 mW above their
-33.32 mW. The plan therefore expects the second goal to stay open after
-its three attempts, and each attempt is kept as a run record with both
-figures:
+Before M7, the sums left an estimate of about 80 mW for ``power_mw``, well
+below 125.7 mW, and about 39 mW for the standard cells, some 6 mW above
+their 33.32 mW, so the plan expected the second goal to stay open after
+three attempts. The measures saved more than estimated on the clock tree
+(M4 and M6 took it from 18.15 to 7.82 mW in attempt 3), and M7 was added
+after attempt 3. Each attempt is kept as a run record with both figures:
 
 - Attempt 1: M1 to M3, the RTL patch, with the flow of release 2.0.
 - Attempt 2: attempt 1 with M4 in synthesis and the clock tree.
@@ -99,6 +100,8 @@ figures:
   not part of it; its checks are those of the other RTL measures, and a
   cycle-by-cycle comparison of every port against release 2.0's RTL on the
   bench's tests.
+- Attempt 5: attempt 4 with M6's sizing recovery, after attempt 4 left the
+  standard cells 0.03 mW above their goal.
 
 M1, a clock gate for each SRAM
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -197,10 +200,14 @@ M6, clock buffers and sizing recovery
 Smaller leaf buffers where the tree's slew and skew limits allow, and cells
 on paths with slack sized down after the clock tree. Each is kept only where
 hold, setup and the tree's insertion and skew stay within the limits. Only
-the first part was built: the tree builder's root buffer behind each clock
+the first part was built in attempt 3: the tree builder's root buffer behind each clock
 gate (a ``BUFx24``) is swapped for a ``BUFx8`` where it drives flops and a
 ``BUFx12`` where it drives buffers (``clock_gated_root_buffers`` in
-``flow/settings_1300lp.tcl``). Sizing recovery was not tried.
+``flow/settings_1300lp.tcl``). Sizing recovery came in attempt 5: on the
+global routes, after setup repair and before hold repair, every path with
+slack gives it to power down to 10 ps (``power_recovery_margin`` in the
+same settings), twice the repair's own setup margin, since the grade's
+layouts have gained slack from global to detailed routing.
 
 M7, flops that load only a new value
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -257,3 +264,43 @@ catch. The routed netlist is proven equal to the changed RTL, and the own
 checks (scan shift through every chain, four-state reset, SLVT share, clock
 insertion and skew, unloaded cells, pins equal to release 1.0) run on the
 release 2.1 layout.
+
+Results
+-------
+
+Attempt 5 (commit 7e2156f) is the layout of release 2.1. Its sign-off
+(run lp-signoff-1, ``runs/grade-1300lp.rst``) gives, against release 2.0's
+(release-2.0-2, commit e9cc1fc; ``runs/power-2.0.rst``), in mW on the
+workload at the typical corner:
+
+=============================== ============ ============
+Figure                          Release 2.0  Release 2.1
+=============================== ============ ============
+``power_mw`` (goal 125.7)       139.74       73.41
+``workload_energy_nj``          11,229.9     5,899.6
+Macros (27.00 fixed)            92.38        40.20
+Standard cells (goal 33.32)     47.35        33.21
+Clock tree                      18.15        7.47
+Sequential                      14.55        12.26
+Combinational                   14.65        13.49
+Leakage, all                    2.42         2.38
+Update cycles (goal 16,046)     16,046       16,046
+Setup slack, SS                 +21.1 ps     +25.0 ps
+Hold slack, FF                  +9.5 ps      +9.4 ps
+=============================== ============ ============
+
+By unit, the unit's own power and the clock tree above it
+(``runs/grade-1300lp/breakdown-5.txt`` against
+``runs/power-2.0/breakdown.txt``): covariance and lanes 21.36 + 10.32
+against 19.76 + 4.16, crossbar 2.62 + 2.86 against 1.80 + 1.03, solver
+control 1.89 + 1.99 against 1.06 + 0.93, snapshot 1.87 + 1.31 against
+1.74 + 0.57, and the SRAM macros by their Liberty 65.45 against 13.26.
+
+Of the 66.3 mW saved, 52.2 mW are the macro gates' (M1), which the
+macros' model prices and which the plan does not count toward the target
+(section What counts toward the target). Without them ``power_mw`` would
+be about 125.6 mW, and the standard cells' 14.1 mW is the saving that
+stands whatever a production memory does. The standard cells' goal is met
+by 0.11 mW. The flow repeats its layout byte for byte: attempt 4's layout,
+built at seven threads and again at five, came out the same, and ``make
+signoff`` builds release 2.1 at six, as attempt 5 was built.

@@ -133,6 +133,48 @@ Update time                     13.37 us          12.34 us
 Synthesized cells               86,204            89,406
 =============================== ================= =================
 
+Release 2.1, the 1.3 GHz grade at lower power
+---------------------------------------------
+
+Release 2.1 is the function of release 2.0, bit for bit and cycle for cycle
+at every port, at the same 769 ps, drawing 73.4 mW on the workload against
+139.7 mW (:doc:`grade_1300lp`). For the top level it differs from release
+2.0 in this:
+
+* Each SRAM is clocked through a clock gate of its own, open in the cycles
+  in which it is accessed, during the core reset and whenever ``scan_en``
+  is high. The block's clock pins, modes and constraints are unchanged.
+* The layout is new from synthesis: the scan chains hold 1,217 to 1,218
+  flops on each of the 15 chains of ``clk_core`` and 121 on ``clk_reg``
+  (18,379 flops), so a tester pattern set of release 2.0 must be
+  regenerated.
+* Outline, pins, layers and supply bumps are those of release 1.0: all 363
+  pins equal in the DEF and in the LEF (run lp-signoff-1).
+* ``make grade1300lp-handoff`` writes the package into
+  ``build/g1300lp/handoff/`` with the same files and checks as release 2.0.
+
+Figures of release 2.1 from its sign-off run (lp-signoff-1, commit 7e2156f,
+``runs/grade-1300lp.rst``), against release 2.0's (release-2.0-2, commit
+e9cc1fc). Release 2.1 has not yet been through a release run of ``make
+signoff``:
+
+=============================== ================= =================
+Figure                          Release 2.0       Release 2.1
+=============================== ================= =================
+Core clock period                769 ps            769 ps
+Setup slack, SS                 +21.1 ps          +25.0 ps
+Hold slack, FF                  +9.5 ps           +9.4 ps
+``clk_core`` insertion, SS      348.5 ps          312.2 ps
+Skew, SS, SRAM pins in          46.3 ps           41.7 ps
+Samples hold at FF, top read    4.1 ps            15.2 ps
+SLVT share                      6.68%             2.79%
+Power, workload                 139.7 mW          73.4 mW
+Energy, workload                11,229.9 nJ       5,899.6 nJ
+Static IR drop, VDD / VSS       1.00% / 1.53%     0.64% / 0.83%
+Update cycles                   16,046            16,046
+Synthesized cells               89,406            90,828
+=============================== ================= =================
+
 The port budgets, clocks, resets and scan protocol of the sections below hold
 for every release; their figures are release 1.0's, and the package of each
 release gives its own.
@@ -284,6 +326,7 @@ Release         Hold after    Hold after    Margin,      Run
 1.0             194.2 ps      138.3 ps      66.1 / 20.4  release-2.0-2, e9cc1fc
 1.1             191.2 ps      136.9 ps      69.4 / 21.7  release-2.0-2, e9cc1fc
 2.0 (769 ps)    176.9 ps      126.1 ps      88.7 / 36.9  release-2.0-2, e9cc1fc
+2.1 (769 ps)    168.7 ps      122.2 ps      74.3 / 28.1  lp-signoff-1, 7e2156f
 =============== ============= ============= ============ =====================
 
 The margin is what remains when the equalizer launches at the block's

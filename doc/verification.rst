@@ -865,6 +865,56 @@ nothing.
 Run release-2.0-2 (commit e9cc1fc) rebuilt the same layout byte for byte and
 gave the same figures in every one of these checks.
 
+Release 2.1, the grade at lower power
+-------------------------------------
+
+Release 2.1 is judged by the same locked bench as release 2.0, on its own
+design description (``grade1300lp/design.json``, the patched tree of
+release 1.1 with ``grade1300lp/rtl.patch``) at 769 ps. Nothing in the bench,
+its cases or the limits changed. Its configuration
+``signoff/anglesite_chest_1300lp.toml`` adds goals on ``power_mw`` (at most
+125.7 mW), on the update cycles (at most 16,046) and on the standard cells'
+power (``power_mw - macro_power_mw``, at most 33.32 mW, so that the macros'
+model does not carry the cut; :doc:`design_review`, row P1), and plants
+``tests/faults/lp_gate_early.patch``: the pilot buffers' clock gates take
+their enable one cycle late, through a register.
+
+Before the layout, the RTL with measure M7 was compared cycle by cycle
+with release 2.0's RTL at every output port on the bench's tests, with no
+difference (a comparison run outside the project's make targets, not kept),
+and the planted fault was seen to fail every one of the bench's runs.
+
+In run lp-signoff-1 (commit 7e2156f, ``runs/grade-1300lp.rst``) the bench
+passed 16 of 16 runs and the gate-level runs 24 of 24; coverage was 99.4%
+of lines and 98.5% of branches; 28 of 30 and 19 of 20 mutants were caught.
+No mutant of the new gating logic survived: the four that were drawn in it
+were caught and a fifth, in a macro gate's reset term, was set aside by the
+check's own rule. The survivors 16, 26 and 97 lie in logic that release
+2.1 does not change, and stay listed as misses. The ``faults`` check of
+that run stopped because the fault's patch no longer applied after comments
+were added to the RTL patch; rebased, it was caught (run lp-faults: the
+workload run's assertion ``pilot buffer word with nonzero upper byte``).
+
+The own checks on the 2.1 layout: the scan shift check stopped at first
+on a clock gate without a simulation model (``ICGx4``, which synthesis uses
+from release 2.1 on) and the equivalence check on a stale search for the
+synthesis call; both were fixed and passed on the same layout. The other
+checks passed in the run. Figures in :doc:`integration` and the run record.
+
+Weaknesses of release 2.1:
+
+* Measure M7's enables compare a register's next value with its output. In
+  a four-state simulation a register without reset that starts unknown
+  keeps the unknown until its input is known and differs, where release 2.0
+  would have loaded it. The four-state reset check passes; a register that
+  no reset or load ever makes known would be seen only there.
+* The macros' saving is the model's: the macro gates lower the macros'
+  figure by 52.2 mW, which a production memory would not show in full.
+* The guard that stops ``make grade1300lp-signoff`` on a configuration that
+  differs from the commit is the same construct as those of the other
+  releases, which were seen to fail; this instance was not run on a bad
+  input.
+
 Continuous integration
 ----------------------
 

@@ -29,6 +29,12 @@ g1300-trial-5           8030097 ECO, GDS     +21.8   0.0     +10.1  9 (0)    0  
 g1300-signoff-1         1868357 sign-off     +12.9   0.0     +9.9   5 (0)    0     16,256
 release-2.0             88bd242 sign-off     +21.1   0.0     +9.5   5 (0)    n/r   16,415
 release-2.0-2           e9cc1fc sign-off     +21.1   0.0     +9.5   5 (0)    0     16,257
+lp-attempt-1            5f4693b ECO, GDS     +28.4   n/r     +10.4  n/r      n/r   n/r
+lp-attempt-2            9f56433 ECO, GDS     +21.7   n/r     +10.2  n/r      n/r   n/r
+lp-attempt-3            9df0335 ECO, GDS     +18.7   n/r     +10.3  n/r      n/r   n/r
+lp-attempt-4            c75d95f ECO, GDS     +24.0   0.0     +10.1  3 (0)    0     15,798
+lp-attempt-5            7e2156f ECO, GDS     +18.7   0.0     +10.2  2 (0)    0     15,803
+lp-signoff-1            7e2156f sign-off     +25.0   0.0     +9.4   2 (0)    0     15,645
 ======================= ======= ============ ======= ======= ====== ======== ===== ============
 
 From the clock tree on, slack is from both corners in one session: WNS and TNS
@@ -77,3 +83,8 @@ Records:
   hand-off package.
 * ``power-2.0.rst``: the workload power of release 2.0 by kind and by unit,
   from the files of release-2.0-2's power check.
+* ``grade-1300lp.rst``: the five layouts of release 2.1 with the power of
+  each by kind and by unit (lp-attempt-1 to lp-attempt-5, ``n/r``: not
+  recorded in the attempt's record), and the sign-off of attempt 5
+  (lp-signoff-1) with the three failures that it found. The attempts'
+  slack is the flow's own, at the final stage.
