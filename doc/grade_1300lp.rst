@@ -81,8 +81,8 @@ M3     Solver control, registers loaded each cycle   1.78 + tree  0.3        0.3
 M4     Clock gates: fewer, larger, beside flops      2.75 + 2.97  3          3
 M5     Synthesis weighted for power, by activity     14.65 logic  2          2
 M6     Clock tree buffers and sizing recovery        15.36 tree   1.5        1.5
-M7     Flops without a clock gate that rarely change 2.65 seq     1.7        1.7
-**Sum**                                                           62         10
+M7     Flops without a gate that rarely change      2.65 seq     1.7        1.7
+Sum                                                              62         10
 ====== ============================================ ============ ========== ==========
 
 Before M7, the sums left an estimate of about 80 mW for ``power_mw``, well

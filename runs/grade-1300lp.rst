@@ -104,25 +104,25 @@ at the clock tree
 
 By unit (mW, tree shared by the units it clocks):
 
-==================== ============= ============= ============= =============
-Unit                 2.0           Attempt 1     Attempt 2     Attempt 3
-==================== ============= ============= ============= =============
-Covariance and lanes 21.36 + 10.32 20.61 + 10.59 20.60 + 5.49  20.40 + 4.11
-Crossbar             2.62 + 2.86   1.96 + 2.61   1.97 + 1.39   1.86 + 1.04
-Solver control       1.89 + 1.99   1.79 + 1.73   1.80 + 1.42   1.79 + 1.19
-Snapshot             1.87 + 1.31   1.88 + 1.43   1.86 + 0.86   1.79 + 0.63
-SRAM macros (Liberty) 65.45 + 0.39 13.26 + 0.12  13.26 + 0.11  13.26 + 0.13
-==================== ============= ============= ============= =============
+===================== ============= ============= ============= =============
+Unit                  2.0           Attempt 1     Attempt 2     Attempt 3
+===================== ============= ============= ============= =============
+Covariance and lanes  21.36 + 10.32 20.61 + 10.59 20.60 + 5.49  20.40 + 4.11
+Crossbar              2.62 + 2.86   1.96 + 2.61   1.97 + 1.39   1.86 + 1.04
+Solver control        1.89 + 1.99   1.79 + 1.73   1.80 + 1.42   1.79 + 1.19
+Snapshot              1.87 + 1.31   1.88 + 1.43   1.86 + 0.86   1.79 + 0.63
+SRAM macros (Liberty)  65.45 + 0.39 13.26 + 0.12  13.26 + 0.11  13.26 + 0.13
+===================== ============= ============= ============= =============
 
-==================== ============= ============= =============
-Unit                 Attempt 3     Attempt 4     Attempt 5
-==================== ============= ============= =============
-Covariance and lanes 20.40 + 4.11  19.87 + 4.16  19.76 + 4.16
-Crossbar             1.86 + 1.04   1.80 + 1.03   1.80 + 1.03
-Solver control       1.79 + 1.19   1.07 + 0.93   1.06 + 0.93
-Snapshot             1.79 + 0.63   1.74 + 0.57   1.74 + 0.57
-SRAM macros (Liberty) 13.26 + 0.13 13.26 + 0.14  13.26 + 0.14
-==================== ============= ============= =============
+===================== ============= ============= =============
+Unit                  Attempt 3     Attempt 4     Attempt 5
+===================== ============= ============= =============
+Covariance and lanes  20.40 + 4.11  19.87 + 4.16  19.76 + 4.16
+Crossbar              1.86 + 1.04   1.80 + 1.03   1.80 + 1.03
+Solver control        1.79 + 1.19   1.07 + 0.93   1.06 + 0.93
+Snapshot              1.79 + 0.63   1.74 + 0.57   1.74 + 0.57
+SRAM macros (Liberty)  13.26 + 0.13  13.26 + 0.14  13.26 + 0.14
+===================== ============= ============= =============
 
 What each attempt showed
 ------------------------
