@@ -844,7 +844,11 @@ Checks added for the grade, each seen to fail on a bad input:
   ECO left without a load, the last cells of the cones that it cut off). The grade's
   floorplan stage drops such cells before placement (the 9 clock gates).
 * ``scripts/check_floorplan.py`` takes the grade's utilization target from
-  its settings (58 +- 2%). The grade's placed design failed against the
+  its settings (58 +- 2%). From release 2.1 on it also reads the files that a settings
+  file sources, where the ``source`` line stands: release 2.1's settings
+  source the grade's, and without that the check held its placed design
+  to release 1.0's target and failed (58.17% against 56 +- 2, continuous
+  integration at commit 7005c3f). The grade's placed design failed against the
   target of release 1.0 (58.39% against 56 +- 2).
 
 In the signed-off run (release-2.0-2, commit e9cc1fc) the grade's bench

@@ -48,10 +48,18 @@ class Results:
             self.failed += 1
 
 
-def read_settings(path):
+def read_settings(path, seen=()):
+    """the settings of a file in order, with those of the files it sources (paths from the project's top)
+    read where the source line stands"""
+    if path in seen:
+        raise SystemExit(f"error: {path} sources itself")
     settings = {}
     with open(path) as handle:
         for line in handle:
+            source = re.match(r"\s*source\s+(\S+)\s*$", line)
+            if source:
+                settings.update(read_settings(source.group(1), seen + (path,)))
+                continue
             match = re.match(r"\s*set\s+(\w+)\s+(.+?)\s*$", line)
             if match:
                 value = match.group(2).strip("{}")
