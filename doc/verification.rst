@@ -905,6 +905,12 @@ from release 2.1 on) and the equivalence check on a stale search for the
 synthesis call; both were fixed and passed on the same layout. The other
 checks passed in the run. Figures in :doc:`integration` and the run record.
 
+The guard that stops ``make grade1300lp-signoff`` on a configuration that
+differs from the commit was seen to fail: with a comment line added to
+``signoff/anglesite_chest_1300lp.toml`` in a checkout of commit 7005c3f it
+stopped with ``the sign-off configuration of release 2.1 differs from the
+commit`` before the sign-off started.
+
 Weaknesses of release 2.1:
 
 * Measure M7's enables compare a register's next value with its output. In
@@ -914,16 +920,12 @@ Weaknesses of release 2.1:
   no reset or load ever makes known would be seen only there.
 * The macros' saving is the model's: the macro gates lower the macros'
   figure by 52.2 mW, which a production memory would not show in full.
-* The guard that stops ``make grade1300lp-signoff`` on a configuration that
-  differs from the commit is the same construct as those of the other
-  releases, which were seen to fail; this instance was not run on a bad
-  input.
 
 Continuous integration
 ----------------------
 
 ``make ci`` is the test command, and ``.ci/run`` installs what it needs and
-calls it with eight threads. It runs two sequences side by side.
+calls it. It runs three sequences side by side, at five threads each.
 
 The first is that of release 1.0 and 1.1: the reference model's self-checks
 and a comparison of the committed test cases with a fresh run of the
@@ -938,7 +940,7 @@ and bench of release 1.1 (``make eco1-model-check eco1-bench``), and the
 margin of ``test=backpressure`` over periods and phases with its bad input
 (``make backpressure-margin``).
 
-The second is the 1.3 GHz grade at six threads: the grade's bench at 769 ps
+The second is the 1.3 GHz grade: the grade's bench at 769 ps
 (``make grade1300-bench``, ``signoff run --only design,bench`` of the grade's
 configuration, which includes ``test=backpressure``), synthesis of the
 patched RTL at 769 ps, its flow through detailed routing, the floorplan check with the
@@ -946,6 +948,16 @@ grade's settings, ``signoff run --early`` on its placed DEF against the
 grade's limits, the clock check on the routed layout with the route stage's
 extraction (``route-clock-check``), the router and slack check with the grade's pending
 keys (``g1300_route_setup`` and the like), and equivalence of its routed
-netlist with the patched RTL. The ECO layout of release 1.1 and the grade's
-stages after routing are built and judged by ``make signoff``, not in CI.
+netlist with the patched RTL.
+
+The third is release 2.1 in the same way as the grade: its bench at 769 ps
+on the changed RTL (``make grade1300lp-bench``), the dump of the block's
+port activity on the workload that its synthesis reads, synthesis, the flow
+through detailed routing, the floorplan check with its settings, ``signoff
+run --early``, the clock check, the router and slack check with its pending
+keys (``g1300lp_route_setup`` and the like) and equivalence of its routed
+netlist with the changed RTL.
+
+The ECO layout of release 1.1 and the stages after routing of the grade and
+of release 2.1 are built and judged by ``make signoff``, not in CI.
 
