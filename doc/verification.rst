@@ -961,3 +961,10 @@ netlist with the changed RTL.
 The ECO layout of release 1.1 and the stages after routing of the grade and
 of release 2.1 are built and judged by ``make signoff``, not in CI.
 
+Run ci-local-2 (``.ci/run`` with an empty ``HOME`` in a clean checkout of
+commit 366837d with an empty build folder) passed in 1,660 s, with at most
+10.6 GB of memory in use on the machine (sampled every 20 seconds); the
+grade's sequence ended after about 16 minutes and release 2.1's after about
+26. Its first attempt at commit 7005c3f (ci-local-1) stopped on release
+2.1's floorplan check, fixed in 366837d.
+
