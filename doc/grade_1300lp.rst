@@ -271,7 +271,9 @@ Results
 Attempt 5 (commit 7e2156f) is the layout of release 2.1. Its sign-off
 (run lp-signoff-1, ``runs/grade-1300lp.rst``) gives, against release 2.0's
 (release-2.0-2, commit e9cc1fc; ``runs/power-2.0.rst``), in mW on the
-workload at the typical corner:
+workload at the typical corner, figures that the release run (release-2.1,
+commit 118e40d, ``runs/release-2.1.rst``) gave again on the same layouts,
+rebuilt byte for byte, with SIGNOFF PASS on all four releases:
 
 =============================== ============ ============
 Figure                          Release 2.0  Release 2.1

@@ -149,14 +149,15 @@ at every port, at the same 769 ps, drawing 73.4 mW on the workload against
   (18,379 flops), so a tester pattern set of release 2.0 must be
   regenerated.
 * Outline, pins, layers and supply bumps are those of release 1.0: all 363
-  pins equal in the DEF and in the LEF (run lp-signoff-1).
+  pins equal in the DEF and in the LEF (runs lp-signoff-1 and release-2.1).
 * ``make grade1300lp-handoff`` writes the package into
   ``build/g1300lp/handoff/`` with the same files and checks as release 2.0.
 
-Figures of release 2.1 from its sign-off run (lp-signoff-1, commit 7e2156f,
-``runs/grade-1300lp.rst``), against release 2.0's (release-2.0-2, commit
-e9cc1fc). Release 2.1 has not yet been through a release run of ``make
-signoff``:
+Figures of release 2.1 and release 2.0 from the release run (release-2.1,
+commit 118e40d, ``runs/release-2.1.rst``), which gave the figures of
+lp-signoff-1 (commit 7e2156f) and of release-2.0-2 (commit e9cc1fc) again;
+release 2.1's package there equals lp-signoff-1's in its timing views, its
+abstract and its top reads:
 
 =============================== ================= =================
 Figure                          Release 2.0       Release 2.1
@@ -326,7 +327,7 @@ Release         Hold after    Hold after    Margin,      Run
 1.0             194.2 ps      138.3 ps      66.1 / 20.4  release-2.0-2, e9cc1fc
 1.1             191.2 ps      136.9 ps      69.4 / 21.7  release-2.0-2, e9cc1fc
 2.0 (769 ps)    176.9 ps      126.1 ps      88.7 / 36.9  release-2.0-2, e9cc1fc
-2.1 (769 ps)    168.7 ps      122.2 ps      74.3 / 28.1  lp-signoff-1, 7e2156f
+2.1 (769 ps)    168.7 ps      122.2 ps      74.3 / 28.1  release-2.1, 118e40d
 =============== ============= ============= ============ =====================
 
 The margin is what remains when the equalizer launches at the block's

@@ -866,8 +866,9 @@ within one flop of each other), the four-state reset check, an SLVT share of
 the SRAM clock pins (38.3 ps among the flops) at SS, the netlist proved
 equal to the patched RTL, and none of 103,393 cells with outputs drives
 nothing.
-Run release-2.0-2 (commit e9cc1fc) rebuilt the same layout byte for byte and
-gave the same figures in every one of these checks.
+Runs release-2.0-2 (commit e9cc1fc) and release-2.1 (commit 118e40d) rebuilt
+the same layout byte for byte and gave the same figures in every one of these
+checks.
 
 Release 2.1, the grade at lower power
 -------------------------------------
@@ -904,6 +905,21 @@ on a clock gate without a simulation model (``ICGx4``, which synthesis uses
 from release 2.1 on) and the equivalence check on a stale search for the
 synthesis call; both were fixed and passed on the same layout. The other
 checks passed in the run. Figures in :doc:`integration` and the run record.
+
+In the release run (release-2.1, commit 118e40d, ``runs/release-2.1.rst``),
+one ``make signoff`` from a clean checkout with an empty build folder, the
+layout of release 2.1 was rebuilt byte for byte and signed off with SIGNOFF
+PASS: bench 16 of 16, gate-level runs 24 of 24, coverage 99.4% of lines and
+98.5% of branches, 28 of 30 and 19 of 20 mutants caught with the same three
+survivors, and the planted fault caught by the workload run's assertion.
+Every own check passed in it without a change: 16 chains of 18,379 flops
+(121 to 1,218 a chain), the four-state reset check with all 20 clock gates
+passing the 153 edges in reset, an SLVT share of 2.79%, ``clk_core``
+insertion 312.2 ps and skew 41.7 ps at SS, the routed netlist proved equal
+to the changed RTL, no cell of 100,475 driving nothing, 61 view checks of
+the package with all 363 pins equal to release 1.0's, and 33 of 33 bad
+inputs caught. Releases 1.0, 1.1 and 2.0 passed in the same run with their
+own checks and packages.
 
 The guard that stops ``make grade1300lp-signoff`` on a configuration that
 differs from the commit was seen to fail: with a comment line added to

@@ -224,7 +224,7 @@ The other own checks passed in the run: four-state reset (every clock gate
 passed all 153 clock edges in reset; 24 of 24 registers read known; 3,841
 core cycles with no unknown control output), SLVT share 2.79%, ``clk_core``
 insertion 312.2 ps and skew 41.7 ps at SS with the SRAM clock pins, and no
-cell of 100,475 driving nothing. The hand-off package passed its 62 view
+cell of 100,475 driving nothing. The hand-off package passed its 61 view
 checks, among them all 363 pins equal to release 1.0's final DEF in the DEF
 and in the LEF, the top read at slow and fast (samples hold 15.2 ps at FF),
 and all 33 bad inputs were caught.
@@ -239,9 +239,11 @@ are 16 (a pilot generator's ``current`` bit, ``chest_pilot_gen.sv``), 26
 97 (a bit of the weight output's exponent queue enable), all in logic that
 release 2.1 leaves as release 2.0 has it; they stay listed as misses.
 
-The layout picture ``runs/release-2.1-candidate.png`` is the ECO stage's
-picture of attempt 5 (``build/g1300lp/flow/eco/layout.png``), scaled to 720
-pixels wide with ImageMagick's ``convert``.
+The layout picture of attempt 5 is the ECO stage's picture
+(``build/g1300lp/flow/eco/layout.png``), scaled to 720 pixels wide with
+ImageMagick's ``convert``. The release run release-2.1 made the same
+picture pixel for pixel, and it stands as ``runs/release-2.1.png``
+(``runs/release-2.1.rst``).
 
 Not checked here
 ----------------

@@ -35,6 +35,7 @@ lp-attempt-3            9df0335 ECO, GDS     +18.7   n/r     +10.3  n/r      n/r
 lp-attempt-4            c75d95f ECO, GDS     +24.0   0.0     +10.1  3 (0)    0     15,798
 lp-attempt-5            7e2156f ECO, GDS     +18.7   0.0     +10.2  2 (0)    0     15,803
 lp-signoff-1            7e2156f sign-off     +25.0   0.0     +9.4   2 (0)    0     15,645
+release-2.1             118e40d sign-off     +25.0   0.0     +9.4   2 (0)    0     15,645
 ======================= ======= ============ ======= ======= ====== ======== ===== ============
 
 From the clock tree on, slack is from both corners in one session: WNS and TNS
@@ -88,3 +89,6 @@ Records:
   recorded in the attempt's record), and the sign-off of attempt 5
   (lp-signoff-1) with the three failures that it found. The attempts'
   slack is the flow's own, at the final stage.
+* ``release-2.1.rst``: the signed-off run of ``make signoff`` over releases
+  1.0, 1.1, 2.0 and 2.1, one sign-off at a time, with every own check and
+  hand-off package, the final layouts byte-identical to the earlier runs'.
