@@ -4,9 +4,17 @@ read_layouts
 read_def $::env(CHECK_DEF)
 set block [ord::get_db_block]
 
+# spare cells, by their names, are left out
+set spare_pattern [expr {[info exists ::env(CHECK_SPARES)] ? $::env(CHECK_SPARES) : ""}]
+set spares 0
+
 set driving 0
 set unloaded {}
 foreach inst [$block getInsts] {
+  if {$spare_pattern ne "" && [string match $spare_pattern [$inst getName]]} {
+    incr spares
+    continue
+  }
   set outputs [lmap iterm [$inst getITerms] { expr {[$iterm isOutputSignal] ? $iterm : [continue]} }]
   if {![llength $outputs]} continue
   incr driving
@@ -30,6 +38,14 @@ foreach inst [$block getInsts] {
   }
 }
 
+if {$spare_pattern ne ""} {
+  if {$spares == 0} {
+    puts "no cell matches the spare pattern $spare_pattern"
+    puts "UNLOADED CHECK FAIL"
+    exit 1
+  }
+  puts "$spares spare cells ($spare_pattern) left out"
+}
 puts "$driving cells with outputs in $::env(CHECK_DEF), [llength $unloaded] drive nothing"
 foreach line [lrange [lsort $unloaded] 0 [expr {[info exists ::env(CHECK_SHOW)] ? $::env(CHECK_SHOW) : 19}]] {
   puts "  $line"

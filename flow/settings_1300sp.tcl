@@ -1,0 +1,40 @@
+# release 2.2: the settings of release 2.1, and its spare cells
+source flow/settings_1300lp.tcl
+
+# spare groups: the cells of one group, each with the tie cell that holds its inputs, over two rows; the
+# flop takes the clock, scan_en and a place in the scan chains like every other flop. No cell of the xp or
+# x1p sizes, which the flow keeps from synthesis and repair for their pin access
+set spare_group {
+  {TIELOx1_ASAP7_75t_R tie}
+  {SDFHx1_ASAP7_75t_R flop}
+  {INVx1_ASAP7_75t_R low}
+  {INVx1_ASAP7_75t_R low}
+  {BUFx2_ASAP7_75t_R low}
+  {BUFx2_ASAP7_75t_R low}
+  {XOR2x2_ASAP7_75t_R low}
+  {XNOR2x2_ASAP7_75t_R low}
+  {OA21x2_ASAP7_75t_R low}
+  {OAI21x1_ASAP7_75t_R low}
+  {AO22x1_ASAP7_75t_R high}
+  {TIEHIx1_ASAP7_75t_R tie}
+  {NAND2x1_ASAP7_75t_R high}
+  {NAND2x1_ASAP7_75t_R high}
+  {NOR2x1_ASAP7_75t_R low}
+  {NOR2x1_ASAP7_75t_R low}
+  {NAND3x1_ASAP7_75t_R high}
+  {NOR3x1_ASAP7_75t_R low}
+  {AND2x2_ASAP7_75t_R high}
+  {AND2x2_ASAP7_75t_R high}
+  {OR2x2_ASAP7_75t_R low}
+  {AO21x1_ASAP7_75t_R high}
+  {AO21x1_ASAP7_75t_R high}
+  {AOI21x1_ASAP7_75t_R high}
+  {AOI22x1_ASAP7_75t_R high}
+}
+
+# groups on a checkerboard of this spacing (um), so that a site is at most one spacing from a group's
+# centre along the wires; each group goes to the nearest free place within the search distance (um), and
+# sites still farther than the distance (um) from a whole group get groups of their own
+set spare_spacing 16.2
+set spare_search 6.0
+set spare_distance 20.0
