@@ -21,8 +21,10 @@ COPIED_FILES := $(HANDOFF_OUT)/$(TOP).gds $(HANDOFF_OUT)/$(TOP).spef $(HANDOFF_O
   $(HANDOFF_OUT)/$(TOP)_shift.sdc
 TOP_READ_CORNERS := slow fast
 CHECK_REPORTS := $(HANDOFF_OUT)/check_views.rpt $(foreach corner,$(TOP_READ_CORNERS),$(HANDOFF_OUT)/top_read_$(corner).rpt)
+HANDOFF_SPARES ?=
+SPARE_FILES := $(if $(HANDOFF_SPARES),$(HANDOFF_OUT)/$(TOP)_spares.tsv $(HANDOFF_OUT)/check_spares.rpt)
 PACKAGE_FILES := $(COPIED_FILES) $(VIEW_FILES) $(HANDOFF_OUT)/pin_order.csv $(HANDOFF_OUT)/pin_order.rst \
-  $(HANDOFF_OUT)/update_cycles.tsv $(CHECK_REPORTS)
+  $(HANDOFF_OUT)/update_cycles.tsv $(CHECK_REPORTS) $(SPARE_FILES)
 
 .PHONY: pin-order-doc
 views: $(VIEW_FILES)
@@ -96,6 +98,23 @@ $(HANDOFF_OUT)/top_read_%.rpt: $(HANDOFF_OUT)/check_views.rpt flow/top_read.tcl
 	  || { tail -n 30 $(HANDOFF_WORK)/top_read_$*.log; exit 1; }
 	$(call made,$@,$(call TOP_READ_COMMAND,$*))
 
+# spare cells for metal-only changes: their map from the final DEF, and the package's map checked against it
+# (the pattern is double-quoted, because the made record holds the command in single quotes)
+SPARE_MAP = python3 scripts/spare_map.py write --def $(FINAL)/$(TOP).def --pattern "$(CHECK_SPARES)" --run "$(HANDOFF_RUN)" \
+  --out $(HANDOFF_OUT)/$(TOP)_spares.tsv
+$(HANDOFF_OUT)/$(TOP)_spares.tsv: $(FINAL)/$(TOP).def scripts/spare_map.py
+	@mkdir -p $(@D)
+	$(SPARE_MAP)
+	$(call made,$@,$(SPARE_MAP))
+
+CHECK_SPARE_MAP = python3 scripts/spare_map.py check --def $(FINAL)/$(TOP).def --pattern "$(CHECK_SPARES)" \
+  --map $(HANDOFF_OUT)/$(TOP)_spares.tsv --max-distance-um $(SPARE_DISTANCE_UM) --lef $(KIT_LEFS)
+$(HANDOFF_OUT)/check_spares.rpt: $(HANDOFF_OUT)/$(TOP)_spares.tsv $(FINAL)/$(TOP).def scripts/spare_map.py
+	@mkdir -p $(HANDOFF_WORK)
+	$(CHECK_SPARE_MAP) > $(HANDOFF_WORK)/check_spares.log 2>&1 || { cat $(HANDOFF_WORK)/check_spares.log; exit 1; }
+	cp $(HANDOFF_WORK)/check_spares.log $@
+	$(call made,$@,$(CHECK_SPARE_MAP))
+
 $(HANDOFF_OUT)/manifest.tsv: $(PACKAGE_FILES) scripts/handoff_manifest.py
 	python3 scripts/handoff_manifest.py manifest --package $(HANDOFF_OUT) --top $(TOP) --layout $(HANDOFF_LAYOUT).odb \
 	  --gds-log $(dir $(HANDOFF_LAYOUT))gds.log --files $(notdir $(PACKAGE_FILES)) > $@.new
@@ -107,4 +126,7 @@ handoff-bad-inputs: $(HANDOFF_OUT)/manifest.tsv
 	$(HANDOFF_PYTHON) tests/handoff/run_bad_inputs.py --package $(HANDOFF_OUT) --def $(FINAL)/$(TOP).def \
 	  --doc $(PIN_ORDER_DOC) --report $(BENCH_REPORT) --layout '$(LAYOUT)' --python $(HANDOFF_PYTHON) \
 	  $(if $(HANDOFF_REFERENCE_DEF),--reference-def $(HANDOFF_REFERENCE_DEF)) \
-	  $(if $(CORE_PERIOD_PS),--core-period-ps $(CORE_PERIOD_PS)) --out $(HANDOFF_WORK)/bad_inputs
+	  $(if $(CORE_PERIOD_PS),--core-period-ps $(CORE_PERIOD_PS)) \
+	  $(if $(HANDOFF_SPARES),--spare-pattern "$(CHECK_SPARES)" --spare-distance-um $(SPARE_DISTANCE_UM) \
+	    --spare-lef $(KIT_LEFS)) \
+	  --out $(HANDOFF_WORK)/bad_inputs

@@ -129,6 +129,14 @@ def liberty_contents(path):
     return {key: match.group(1) for key, match in found.items()}
 
 
+def spare_contents(path):
+    with open(path) as handle:
+        rows = [line.rstrip("\n").split("\t") for line in handle if line.strip() and not line.startswith("#")]
+    if not rows or rows[0][:3] != ["instance", "cell", "group"] or any(len(row) != len(rows[0]) for row in rows):
+        raise ManifestError(f"{path}: not a spare-cell map")
+    return len(rows) - 1, len({row[2] for row in rows[1:]})
+
+
 def read_clocks(path):
     with open(path) as handle:
         lines = [line.split() for line in handle if line.strip()][1:]
@@ -202,6 +210,17 @@ def contents(package, top, name, gds_log):
         return "checks of the views against the final DEF, the pin edges and the port budgets (scripts/check_views.py)"
     if name.startswith("top_read_"):
         return "a top that instantiates the block alone, read from this package: pin access and port timing"
+    if name == f"{top}_spares.tsv":
+        cells, groups = spare_contents(path)
+        return (f"spare cells for metal-only changes, from the final DEF: {cells} cells in {groups} groups, each with "
+                f"its cell, group, lower left corner (um) and orientation")
+    if name == "check_spares.rpt":
+        with open(path) as handle:
+            verdict = [line.strip() for line in handle if line.startswith("SPARE CHECK ")]
+        if verdict != ["SPARE CHECK PASS"]:
+            raise ManifestError(f"{path} has no single SPARE CHECK PASS line")
+        return ("check of the spare-cell map against the final DEF, with the ties, the flops and the distance from "
+                "every site to the farthest cell of its nearest group (scripts/spare_map.py)")
     raise ManifestError(f"no description of {name}")
 
 

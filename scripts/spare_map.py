@@ -179,9 +179,25 @@ def check(args):
     print(f'ties: {len(spares)} spare cells, {flops} flops, {len(tie_nets)} tie nets, {len(groups)} groups')
 
     # every site of every row against the groups: the farthest cell of the nearest group, centre to site
+    sizes = {}
+    for path in args.lef:
+        master = None
+        for line in open(path):
+            fields = line.split()
+            if fields[:1] == ['MACRO']:
+                master = fields[1]
+            elif master and fields[:1] == ['SIZE']:
+                sizes[master] = (float(fields[1]) * units, float(fields[3]) * units)
     centres = []
     for group, names in sorted(groups.items()):
-        centres.append([(components[name][2], components[name][3]) for name in names])
+        cells = []
+        for name in names:
+            master, _, x, y, _ = components[name]
+            if master not in sizes:
+                raise SystemExit(f'no size of {master} in the LEF files given')
+            width, height = sizes[master]
+            cells.append((x + width / 2, y + height / 2))
+        centres.append(cells)
     sites_x = []
     sites_y = []
     row_height = 270 * units // 1000
@@ -245,6 +261,7 @@ def main():
     checker.add_argument('--map')
     checker.add_argument('--max-distance-um', type=float, required=True)
     checker.add_argument('--sample', type=int, default=5)
+    checker.add_argument('--lef', nargs='+', required=True, help='LEF files with the sizes of the spare cells')
     renamer = commands.add_parser('rename')
     renamer.add_argument('--def', dest='def_file', required=True)
     renamer.add_argument('--pattern', required=True)

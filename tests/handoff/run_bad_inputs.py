@@ -133,6 +133,54 @@ def def_pin_place(lines, pin, x=None, y=None, shift=0):
         raise CaseError(f"no DEF pin {pin}")
 
 
+def def_move_connection(lines, instance, pin, net=None):
+    """The DEF's lines with one instance pin taken off its net and put on another net, or on none."""
+    token = f"( {instance} {pin} )"
+    inside = False
+    removed = added = False
+    for line in lines:
+        if line.startswith("NETS "):
+            inside = True
+        elif line.startswith("END NETS"):
+            inside = False
+        if inside and not removed and token in line:
+            line = re.sub(re.escape(token) + " ?", "", line, count=1)
+            removed = True
+        if inside and net and not added and line.startswith(f"    - {net} ("):
+            line = line.replace(f"    - {net} ", f"    - {net} {token} ", 1)
+            added = True
+        yield line
+    if not removed or net and not added:
+        raise CaseError(f"no {token} or no net {net} in the DEF")
+
+
+def read_spare_map(path):
+    """The rows of a spare-cell map, without its comments and header."""
+    with open(path) as handle:
+        rows = [line.rstrip("\n").split("\t") for line in handle if line.strip() and not line.startswith("#")]
+    if len(rows) < 3 or rows[0][:4] != ["instance", "cell", "group", "x_um"]:
+        raise CaseError(f"{path} is not a spare-cell map with two cells or more")
+    return rows[1:]
+
+
+def edit_spare_row(text, instance, edit):
+    """The map with the row of one instance edited, or dropped where edit returns None."""
+    lines = []
+    found = False
+    for line in text.splitlines(keepends=True):
+        fields = line.rstrip("\n").split("\t")
+        if not found and fields[0] == instance:
+            found = True
+            fields = edit(fields)
+            if fields is None:
+                continue
+            line = "\t".join(fields) + "\n"
+        lines.append(line)
+    if not found:
+        raise CaseError(f"no row of {instance} in the spare-cell map")
+    return "".join(lines)
+
+
 # a case folder: the good package by links, with the edited files written in
 
 class Case:
@@ -307,6 +355,42 @@ def cases(args):
         return {}
     found.append(Case("manifest record missing", "manifest", f"steps/{TOP}.lef.made", ["is missing"], manifest_case))
 
+    # the spare-cell map of a release with spare cells
+    spare_map = f"{TOP}_spares.tsv"
+    if os.path.exists(os.path.join(package, spare_map)):
+        if not args.spare_pattern or args.spare_distance_um is None or not args.spare_lef:
+            raise CaseError(f"the package has {spare_map}, but no --spare-pattern, --spare-distance-um and --spare-lef "
+                            "were given")
+        rows = read_spare_map(os.path.join(package, spare_map))
+
+        def spares(name, edited, expect, map_edit=None, def_edit=None):
+            def make(folder):
+                link_package(package, folder)
+                options = {"def": args.def_file, "map": os.path.join(folder, spare_map)}
+                if map_edit:
+                    write_edit(package, folder, spare_map, map_edit)
+                if def_edit:
+                    options["def"] = os.path.join(folder, "edited.def")
+                    write_def(args.def_file, options["def"], def_edit)
+                return options
+            found.append(Case(name, "spares", edited, expect, make))
+
+        first, last = rows[0][0], rows[-1][0]
+        spares("spare map cell moved by a site", spare_map, ["SPARE CHECK FAIL", f"map: {first} is"],
+               map_edit=lambda text: edit_spare_row(
+                   text, first, lambda fields: fields[:3] + [f"{float(fields[3]) + 0.054:.3f}"] + fields[4:]))
+        spares("spare map line removed", spare_map, ["SPARE CHECK FAIL", f"map: {last} of the layout is not in the map"],
+               map_edit=lambda text: edit_spare_row(text, last, lambda fields: None))
+        inverters = [row[0] for row in rows if row[1].startswith("INV")]
+        gates = [row[0] for row in rows if row[1].startswith("NAND2")]
+        if not inverters or not gates:
+            raise CaseError(f"{spare_map} has no spare inverter or NAND2")
+        spares("spare input on a signal net", "final DEF",
+               ["SPARE CHECK FAIL", f"{inverters[0]}: input A on wgt_ready, not on a tie cell"],
+               def_edit=lambda lines: def_move_connection(lines, inverters[0], "A", "wgt_ready"))
+        spares("spare input left open", "final DEF", ["SPARE CHECK FAIL", f"{gates[0]}: input B not connected"],
+               def_edit=lambda lines: def_move_connection(lines, gates[0], "B"))
+
     def top_case(edit_name, edit):
         def make(folder):
             link_package(package, folder)
@@ -349,6 +433,10 @@ def run(case, args, folder):
         command = [sys.executable, os.path.join(ROOT, "scripts", "handoff_manifest.py"), "cycles", "--report",
                    options["report"], "--recorded", os.path.join(ROOT, "runs", "signoff.csv"), "--name", TOP,
                    "--out", os.path.join(folder, "update_cycles.tsv.new")]
+    elif case.tool == "spares":
+        command = [sys.executable, os.path.join(ROOT, "scripts", "spare_map.py"), "check", "--def", options["def"],
+                   "--pattern", args.spare_pattern, "--map", options["map"],
+                   "--max-distance-um", f"{args.spare_distance_um:g}", "--lef", *args.spare_lef]
     elif case.tool == "manifest":
         names = sorted(name for name in os.listdir(folder) if name.endswith((".lib", ".lef", ".v", ".sdc")))
         command = [sys.executable, os.path.join(ROOT, "scripts", "handoff_manifest.py"), "manifest", "--package", folder,
@@ -387,12 +475,19 @@ def main():
     parser.add_argument("--python", default=sys.executable, help="a Python that has the klayout module")
     parser.add_argument("--reference-def", default="", help="the final DEF of the release whose pins are kept")
     parser.add_argument("--core-period-ps", type=float, default=833.0, help="the grade's core clock period")
+    parser.add_argument("--spare-pattern", default="", help="the spare cells' instance names, for a package with a map")
+    parser.add_argument("--spare-distance-um", type=float, help="the spare check's distance limit, with the pattern")
+    parser.add_argument("--spare-lef", nargs="+", default=[], help="LEF files with the sizes of the spare cells")
     parser.add_argument("--out", required=True)
     parser.add_argument("--jobs", type=int, default=4)
     args = parser.parse_args()
     os.makedirs(args.out, exist_ok=True)
 
-    all_cases = cases(args)
+    try:
+        all_cases = cases(args)
+    except (CaseError, OSError) as error:
+        print(f"bad inputs: {error}", file=sys.stderr)
+        return 1
     results = {}
 
     def attempt(index, case):
