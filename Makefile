@@ -39,7 +39,7 @@ KIT_GDS := $(foreach vt,$(KIT_VT),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_22012
 STREAM = klayout -zz -rd lyt=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lefs="$(KIT_LEFS)" -rd cells="$(KIT_GDS)" \
   -rd empty='fakeram.*'
 
-.PHONY: synth floorplan pdn scan_swap gpl scan_stitch dpl place cts route fill eco final views handoff check-floorplan \
+.PHONY: synth floorplan pdn scan_swap gpl spare scan_stitch dpl place cts route fill eco final views handoff check-floorplan \
   check-route \
   versions FORCE
 synth: $(SYNTH_OUT)/$(TOP).v
@@ -47,6 +47,7 @@ floorplan: $(FLOW_OUT)/floorplan/floorplan.odb
 pdn: $(FLOW_OUT)/pdn/pdn.odb
 scan_swap: $(FLOW_OUT)/scan_swap/scan_swap.odb
 gpl: $(FLOW_OUT)/global_place/global_place.odb
+spare: $(FLOW_OUT)/spare/spare.odb
 scan_stitch: $(FLOW_OUT)/scan_stitch/scan_stitch.odb
 dpl: $(FLOW_OUT)/detail_place/detail_place.odb
 place: dpl
@@ -86,12 +87,16 @@ $(SYNTH_OUT)/$(TOP).v: $(SYNTH_OUT)/inputs.sha
 	@test -n "$(LANES)" || { echo "LANES is not set and rtl/$(TOP).sv gives no default"; exit 1; }
 	RESULTS=$(@D) REPORTS=$(@D) $(SYNTHESIS) > $(@D)/synth.log 2>&1 || { tail -n 20 $(@D)/synth.log; exit 1; }
 
-LAYOUT_STAGES := floorplan pdn scan_swap global_place scan_stitch detail_place cts route fill eco
+# a build with spare cells places them between global placement and scan stitching
+SPARE_CELLS ?=
+LAYOUT_STAGES := floorplan pdn scan_swap global_place $(if $(SPARE_CELLS),spare) scan_stitch detail_place cts route \
+  fill eco
 previous_floorplan := $(SYNTH_OUT)/$(TOP).v
 previous_pdn := $(FLOW_OUT)/floorplan/floorplan.odb
 previous_scan_swap := $(FLOW_OUT)/pdn/pdn.odb
 previous_global_place := $(FLOW_OUT)/scan_swap/scan_swap.odb
-previous_scan_stitch := $(FLOW_OUT)/global_place/global_place.odb
+previous_spare := $(FLOW_OUT)/global_place/global_place.odb
+previous_scan_stitch := $(FLOW_OUT)/$(if $(SPARE_CELLS),spare/spare,global_place/global_place).odb
 previous_detail_place := $(FLOW_OUT)/scan_stitch/scan_stitch.odb
 previous_cts := $(FLOW_OUT)/detail_place/detail_place.odb
 previous_route := $(FLOW_OUT)/cts/cts.odb
@@ -243,7 +248,7 @@ eco1-signoff: $(ECO1_FINAL)/$(TOP).v $(ECO1_FINAL)/$(TOP).gds $(ECO1_FINAL)/$(TO
 	git diff --quiet HEAD -- $(ECO1_SIGNOFF_CONFIG) || { echo "the ECO sign-off configuration differs from the commit"; exit 1; }
 	@mkdir -p build/signoff
 	sha256sum $(ECO1_SIGNOFF_CONFIG) > build/signoff/eco1_config.sha256
-	status=0; $(ECO1_SIGNOFF) $(SIGNOFF_RECORD) || status=1; \
+	status=0; $(ECO1_SIGNOFF) $(SIGNOFF_MODE) $(SIGNOFF_RECORD) || status=1; \
 	  sha256sum --check --quiet build/signoff/eco1_config.sha256 || { echo "the ECO sign-off configuration changed during the run"; status=1; }; \
 	  $(MAKE) eco1-own-checks || status=1; \
 	  cp runs/signoff.csv $(ECO1_OUT)/signoff.csv.recorded && git checkout -- runs/signoff.csv; \
@@ -260,6 +265,13 @@ include flow/grade1300.mk
 # release 2.1, the 1.3 GHz grade at lower workload power
 include flow/grade1300lp.mk
 
+# release 2.2, release 2.1 with spare cells
+include flow/grade1300sp.mk
+
+# releases 2.1 and 2.2 against release 2.0's RTL at the ports, and measure M7 in four states
+include flow/compare.mk
+include flow/m7_xprobe.mk
+
 check-floorplan: $(FLOW_OUT)/detail_place/detail_place.odb
 	python3 scripts/check_floorplan.py --def $(FLOW_OUT)/detail_place/detail_place.def --settings flow/settings.tcl \
 	  $(if $(GRADE_SETTINGS),--settings $(GRADE_SETTINGS))
@@ -272,12 +284,13 @@ EARLY_OUT ?= build/signoff/early
 
 .PHONY: ci model-check unit-check engine-check bench early signoff signoff-backend own-checks route-equiv \
   route-equiv-refute
-# the flows of release 1.0, of the 1.3 GHz grade and of release 2.1 side by side, each with its own checks in
-# order and five threads
-.PHONY: ci-main ci-grade1300 ci-grade1300lp
+# the flows of release 1.0, of the 1.3 GHz grade and of release 2.2 side by side, each with its own checks in
+# order and five threads, which the machine's 15 cores allow for three. Release 2.2's flow is release 2.1's with
+# the spare stage, on the same RTL, so it stands for release 2.1's, which make signoff builds
+.PHONY: ci-main ci-grade1300 ci-grade1300lp ci-grade1300sp
 ci:
-	$(MAKE) -j3 --output-sync=recurse ci-main ci-grade1300 ci-grade1300lp THREADS=5 GRADE1300_THREADS=5 \
-	  G1300LP_THREADS=5
+	$(MAKE) -j3 --output-sync=recurse ci-main ci-grade1300 ci-grade1300sp THREADS=5 GRADE1300_THREADS=5 \
+	  G1300SP_THREADS=5
 
 ci-main:
 	$(MAKE) -j1 model-check unit-check engine-check bench place check-floorplan early route check-route route-equiv \
@@ -289,6 +302,10 @@ ci-grade1300: $(ECO1_SRC)/applied
 ci-grade1300lp: $(G1300LP_SRC)/applied $(G1300LP_ACTIVITY)
 	$(G1300LP) -j1 grade1300lp-bench place check-floorplan early route route-clock-check check-route route-equiv
 
+ci-grade1300sp: $(G1300SP_SRC)/applied $(G1300SP_ACTIVITY)
+	$(G1300SP) -j1 grade1300sp-bench place check-floorplan early route route-clock-check check-route route-equiv \
+	  spare-check-refute SPARE_DEF=$(G1300SP_OUT)/flow/route/route.def
+
 check-route: $(FLOW_OUT)/route/route.odb
 	python3 scripts/check_route.py --summary $(FLOW_OUT)/route/summary.rpt --pending signoff/pending \
 	  $(if $(ROUTE_PENDING_PREFIX),--prefix $(ROUTE_PENDING_PREFIX))
@@ -298,20 +315,25 @@ check-route: $(FLOW_OUT)/route/route.odb
 # one and must not change while the run reads it
 # SIGNOFF_RECORD=--record writes the run's figures into runs/signoff.csv, after a change that moves them
 SIGNOFF_RECORD ?=
+# every configuration is signed off under the release bars, where the extra benches do not count toward the
+# bench, coverage and mutants, and nothing may be open; SIGNOFF_MODE= runs the ordinary bars
+SIGNOFF_MODE ?= --release
 SIGNOFF_CONFIG := signoff/$(TOP).toml signoff/$(TOP).limits.toml design.json sdc/func.sdc sdc/shift.sdc
 # one sign-off at a time with eight parallel checks: one took 27 GB at six (g1300-signoff-1), and three side
-# by side ran the machine's 48 GB out (release-2.0). Releases 1.0 and 1.1 go first, while the layouts of the
-# grade and of release 2.1 are built beside them, then the grade, then release 2.1. Planned time: 4 h 3 min for
-# the first three (release-2.0-2) and 47 min for release 2.1's sign-off with its own checks and package at
-# eight checks (lp-signoff-1, at most 27.2 GB on the machine), about 4 h 50 min in all
+# by side ran the machine's 48 GB out (release-2.0). Releases 1.0 and 1.1 go first, while the layouts of
+# releases 2.0, 2.1 and 2.2 are built beside them, then 2.0, 2.1 and 2.2 in turn, each with its own checks and
+# package; the comparisons of releases 2.1 and 2.2 with release 2.0's RTL run beside the sign-offs. Planned
+# time: 3 h 19 min for the first four (release-2.1) and about 50 min for release 2.2, 4 h 10 min in all
 SIGNOFF_JOBS_RELEASE ?= 8
 .PHONY: signoff-main signoff-releases
 signoff:
 	status=0; \
-	  $(MAKE) -k -j3 --output-sync=recurse signoff-releases grade1300-layout grade1300lp-layout \
+	  $(MAKE) -k -j4 --output-sync=recurse signoff-releases grade1300-layout grade1300lp-layout grade1300sp-layout \
 	    SIGNOFF_JOBS=$(SIGNOFF_JOBS_RELEASE) || status=1; \
 	  $(MAKE) grade1300-signoff SIGNOFF_JOBS=$(SIGNOFF_JOBS_RELEASE) || status=1; \
 	  $(MAKE) grade1300lp-signoff SIGNOFF_JOBS=$(SIGNOFF_JOBS_RELEASE) || status=1; \
+	  $(MAKE) grade1300sp-signoff SIGNOFF_JOBS=$(SIGNOFF_JOBS_RELEASE) || status=1; \
+	  $(MAKE) release-compare || status=1; \
 	  exit $$status
 
 signoff-releases:
@@ -321,7 +343,7 @@ signoff-main: final
 	git diff --quiet HEAD -- $(SIGNOFF_CONFIG) || { echo "the sign-off configuration differs from the commit"; exit 1; }
 	@mkdir -p build/signoff
 	sha256sum $(SIGNOFF_CONFIG) > build/signoff/config.sha256
-	status=0; $(SIGNOFF) $(SIGNOFF_RECORD) || status=1; \
+	status=0; $(SIGNOFF) $(SIGNOFF_MODE) $(SIGNOFF_RECORD) || status=1; \
 	  sha256sum --check --quiet build/signoff/config.sha256 || { echo "the sign-off configuration changed during the run"; status=1; }; \
 	  $(MAKE) own-checks || status=1; $(MAKE) handoff-bad-inputs || status=1; \
 	  exit $$status
@@ -403,11 +425,43 @@ vt-check:
 # cells whose outputs drive nothing, on the latest layout with a tree; a check of the grade, since
 # release 1.0 keeps nine clock gates that synthesis left without registers
 .PHONY: unloaded-check
+CHECK_SPARES ?=
 unloaded-check:
 	@mkdir -p $(CHECKS_OUT)
-	CHECK_DEF=$(CLOCK_DEF) openroad -no_splash -exit -threads 1 scripts/unloaded_cells.tcl > $(CHECKS_OUT)/unloaded.log 2>&1; \
+	CHECK_DEF=$(CLOCK_DEF) CHECK_SPARES='$(CHECK_SPARES)' openroad -no_splash -exit -threads 1 scripts/unloaded_cells.tcl > $(CHECKS_OUT)/unloaded.log 2>&1; \
 	  status=$$?; grep -v '^\[\|^read \|^OpenROAD\|^Features\|^This program\|license' $(CHECKS_OUT)/unloaded.log; \
 	  test $$status -eq 0 && tail -n 1 $(CHECKS_OUT)/unloaded.log | grep -q '^UNLOADED CHECK PASS$$'
+
+# the same check on a copy of the layout in which one spare cell has lost its spare name, which it must find
+.PHONY: unloaded-check-refute spare-check spare-check-refute
+unloaded-check-refute:
+	@mkdir -p $(CHECKS_OUT)/refute
+	python3 scripts/spare_map.py rename --def $(CLOCK_DEF) --pattern '$(CHECK_SPARES)' --out $(CHECKS_OUT)/refute/renamed.def
+	$(MAKE) --no-print-directory unloaded-check CLOCK_DEF=$(CHECKS_OUT)/refute/renamed.def \
+	  CHECKS_OUT=$(CHECKS_OUT)/refute > $(CHECKS_OUT)/refute/unloaded.log 2>&1; status=$$?; \
+	  tail -n 4 $(CHECKS_OUT)/refute/unloaded.log; \
+	  test $$status -ne 0 && grep -q '^UNLOADED CHECK FAIL$$' $(CHECKS_OUT)/refute/unloaded.log \
+	  || { echo "the unloaded check passed a cell that drives nothing and is not a spare"; exit 1; }
+
+# spare cells: the map of the final layout, checked against it with the ties, flops and distances
+SPARE_DISTANCE_UM ?= 20
+SPARE_DEF ?= $(FINAL)/$(TOP).def
+spare-check: $(SPARE_DEF)
+	@mkdir -p $(CHECKS_OUT)/spares
+	python3 scripts/spare_map.py write --def $< --pattern '$(CHECK_SPARES)' --out $(CHECKS_OUT)/spares/spares.tsv \
+	  --run "the layout $<"
+	python3 scripts/spare_map.py check --def $< --pattern '$(CHECK_SPARES)' --map $(CHECKS_OUT)/spares/spares.tsv \
+	  --max-distance-um $(SPARE_DISTANCE_UM) --lef $(KIT_LEFS)
+
+# the check on a map with one cell moved by a site, which it must refuse
+spare-check-refute: spare-check
+	awk -F '\t' -v OFS='\t' '!done && $$4 ~ /^[0-9]/ { $$4 = sprintf("%.3f", $$4 + 0.054); done = 1 } 1' \
+	  $(CHECKS_OUT)/spares/spares.tsv > $(CHECKS_OUT)/spares/moved.tsv
+	python3 scripts/spare_map.py check --def $(SPARE_DEF) --pattern '$(CHECK_SPARES)' \
+	  --map $(CHECKS_OUT)/spares/moved.tsv --max-distance-um $(SPARE_DISTANCE_UM) --lef $(KIT_LEFS) > $(CHECKS_OUT)/spares/moved.log 2>&1; \
+	  status=$$?; tail -n 3 $(CHECKS_OUT)/spares/moved.log; \
+	  test $$status -ne 0 && grep -q '^SPARE CHECK FAIL' $(CHECKS_OUT)/spares/moved.log \
+	  || { echo "the spare check passed a map with a moved cell"; exit 1; }
 
 # the clock check on the routed layout with the route stage's extraction, ahead of fill and the timing
 # ECO; on the tree stage's estimated wires it read 40 ps more insertion than the same tree once routed

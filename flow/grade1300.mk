@@ -37,7 +37,7 @@ grade1300-signoff: grade1300-layout $(FINAL)/$(TOP).def
 	git diff --quiet HEAD -- $(GRADE1300_CONFIG) || { echo "the grade's sign-off configuration differs from the commit"; exit 1; }
 	@mkdir -p build/signoff
 	sha256sum $(GRADE1300_CONFIG) > build/signoff/g1300_config.sha256
-	status=0; signoff run $(GRADE1300_TOML) -j $(or $(SIGNOFF_JOBS),$(GRADE1300_THREADS)) $(SIGNOFF_RECORD) || status=1; \
+	status=0; signoff run $(GRADE1300_TOML) -j $(or $(SIGNOFF_JOBS),$(GRADE1300_THREADS)) $(SIGNOFF_MODE) $(SIGNOFF_RECORD) || status=1; \
 	  sha256sum --check --quiet build/signoff/g1300_config.sha256 || { echo "the grade's sign-off configuration changed during the run"; status=1; }; \
 	  $(GRADE1300) own-checks || status=1; $(GRADE1300) unloaded-check || status=1; \
 	  cp runs/signoff.csv $(GRADE1300_OUT)/signoff.csv.recorded && git checkout -- runs/signoff.csv; \

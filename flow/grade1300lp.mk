@@ -58,7 +58,7 @@ grade1300lp-signoff: grade1300lp-layout $(FINAL)/$(TOP).def
 	git diff --quiet HEAD -- $(G1300LP_CONFIG) || { echo "the sign-off configuration of release 2.1 differs from the commit"; exit 1; }
 	@mkdir -p build/signoff
 	sha256sum $(G1300LP_CONFIG) > build/signoff/g1300lp_config.sha256
-	status=0; signoff run $(G1300LP_TOML) -j $(or $(SIGNOFF_JOBS),$(G1300LP_THREADS)) $(SIGNOFF_RECORD) || status=1; \
+	status=0; signoff run $(G1300LP_TOML) -j $(or $(SIGNOFF_JOBS),$(G1300LP_THREADS)) $(SIGNOFF_MODE) $(SIGNOFF_RECORD) || status=1; \
 	  sha256sum --check --quiet build/signoff/g1300lp_config.sha256 || { echo "the sign-off configuration of release 2.1 changed during the run"; status=1; }; \
 	  $(G1300LP) own-checks || status=1; $(G1300LP) unloaded-check || status=1; \
 	  cp runs/signoff.csv $(G1300LP_OUT)/signoff.csv.recorded && git checkout -- runs/signoff.csv; \
