@@ -95,13 +95,18 @@ spare-trial: $(FLOW_OUT)/eco/eco.odb
 grade1300sp-trial: grade1300sp-layout
 	$(G1300SP) spare-trial
 
+# the equivalence check takes a copy of the changed netlist in which the two spare flops that the change took
+# bear the names of the registers that synthesis gives the changed RTL, so that it can pair them
 G1300SP_TRIAL_VARS = FILELIST=$(G1300SP_TRIAL)/src/files.f SYNTH_OUT=$(G1300SP_TRIAL)/synth \
-  CHECK_NETLIST=$(G1300SP_TRIAL)/final/$(TOP).v CHECKS_OUT=$(G1300SP_TRIAL)/checks
+  CHECK_NETLIST=$(G1300SP_TRIAL)/checks/named.v CHECKS_OUT=$(G1300SP_TRIAL)/checks
 .PHONY: grade1300sp-trial-synth
 grade1300sp-trial-synth: $(G1300SP_TRIAL)/src/applied $(G1300SP_ACTIVITY)
 	$(G1300SP) $(G1300SP_TRIAL_VARS) synth
 
 grade1300sp-trial-checks: grade1300sp-trial-synth
+	@mkdir -p $(G1300SP_TRIAL)/checks
+	python3 scripts/rename_instances.py --map $(G1300SP_TRIAL)/registers.rpt --netlist $(G1300SP_TRIAL)/final/$(TOP).v \
+	  --out $(G1300SP_TRIAL)/checks/named.v
 	$(G1300SP) $(G1300SP_TRIAL_VARS) equiv-check
 	$(G1300SP) $(G1300SP_TRIAL_VARS) scan-check
 

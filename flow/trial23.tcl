@@ -148,6 +148,13 @@ rewire $flag_gate B $reset_n
 [$flag_gate findITerm Y] connect $flag_next
 rewire $flag_flop D $flag_next
 
+# the flag's output crosses the core to the read path through a buffer beside the flop, since the flop's
+# own output gave too slow an edge over that distance
+set flag_buffer [take_spare bufx2 $x $y]
+set flag_far [new_net trial_flag_far]
+rewire $flag_buffer A $flag_n
+[$flag_buffer findITerm Y] connect $flag_far
+
 # register file: the clear of a STATUS write with bit 4 set, and the read path into cross_rdata[4], from the
 # nearest group to that register
 lassign [centre_of {u_regs.cross_rdata[4]$_DFFE_PP_}] x y
@@ -168,7 +175,7 @@ rewire $read_reset_gate A $core_reset
 rewire $read_enable_gate A $perform
 rewire $read_enable_gate B $read_reset_n
 [$read_enable_gate findITerm Y] connect $read_enable_n
-rewire $read_gate A $flag_n
+rewire $read_gate A $flag_far
 rewire $read_gate B $not_status_select
 rewire $read_gate C $read_enable_n
 [$read_gate findITerm Y] connect $read_bit
@@ -228,6 +235,10 @@ foreach name $used {
   puts $file [format "%-28s %-22s at (%8.3f, %8.3f)  farthest driver or load %7.2f um (%s)" $name \
     [[$inst getMaster] getName] [um $cx] [um $cy] [um $far] $far_name]
 }
+close $file
+set file [open $out/registers.rpt w]
+puts $file "[$first_flop getName] u_wgt_out.port_first\$_DFFE_PP_"
+puts $file "[$flag_flop getName] u_regs.stall_flag\$_DFF_P_"
 close $file
 set file [open $out/nets_rerouted.rpt w]
 puts $file [join $rerouted "\n"]
