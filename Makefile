@@ -438,7 +438,7 @@ unloaded-check-refute:
 	@mkdir -p $(CHECKS_OUT)/refute
 	python3 scripts/spare_map.py rename --def $(CLOCK_DEF) --pattern '$(CHECK_SPARES)' --out $(CHECKS_OUT)/refute/renamed.def
 	$(MAKE) --no-print-directory unloaded-check CLOCK_DEF=$(CHECKS_OUT)/refute/renamed.def \
-	  CHECKS_OUT=$(CHECKS_OUT)/refute > $(CHECKS_OUT)/refute/unloaded.log 2>&1; status=$$?; \
+	  CHECKS_OUT=$(CHECKS_OUT)/refute > $(CHECKS_OUT)/refute/make.log 2>&1; status=$$?; \
 	  tail -n 4 $(CHECKS_OUT)/refute/unloaded.log; \
 	  test $$status -ne 0 && grep -q '^UNLOADED CHECK FAIL$$' $(CHECKS_OUT)/refute/unloaded.log \
 	  || { echo "the unloaded check passed a cell that drives nothing and is not a spare"; exit 1; }

@@ -91,6 +91,8 @@ spare-trial: $(FLOW_OUT)/eco/eco.odb
 	@mkdir -p $(TRIAL_OUT)
 	TRIAL_START=$(FLOW_OUT)/eco/eco.odb TRIAL_OUT=$(TRIAL_OUT) $(LAYOUT) flow/trial23.tcl > $(TRIAL_OUT)/trial.log 2>&1 \
 	  || { tail -n 20 $(TRIAL_OUT)/trial.log; exit 1; }
+	python3 scripts/spare_map.py distances --def $(TRIAL_OUT)/final/$(TOP).def --lef $(KIT_LEFS) \
+	  --instances $$(awk '{ print $$1 }' $(TRIAL_OUT)/spares_used.rpt) > $(TRIAL_OUT)/distances.rpt
 
 grade1300sp-trial: grade1300sp-layout
 	$(G1300SP) spare-trial

@@ -247,6 +247,55 @@ def rename(args):
     print(f'{name} renamed {renamed} in {args.out}')
 
 
+def lef_sizes(paths, units):
+    sizes = {}
+    for path in paths:
+        master = None
+        for line in open(path):
+            fields = line.split()
+            if fields[:1] == ['MACRO']:
+                master = fields[1]
+            elif master and fields[:1] == ['SIZE']:
+                sizes[master] = (float(fields[1]) * units, float(fields[3]) * units)
+    return sizes
+
+
+OUTPUTS = {'Y', 'QN', 'Q', 'H', 'L', 'GCLK', 'CON', 'SN'}
+
+
+def distances(args):
+    units, _, components, pins, members = parse_def(args.def_file)
+    sizes = lef_sizes(args.lef, units)
+
+    def centre(name):
+        master, _, x, y, _ = components[name]
+        width, height = sizes.get(master, (0, 0))
+        return x + width / 2, y + height / 2
+
+    print('spare cell                 cell                  pin  net                        to             um')
+    for name in args.instances:
+        if name not in components:
+            raise SystemExit(f'{name} is not in {args.def_file}')
+        x, y = centre(name)
+        for pin, net in sorted(pins.get(name, {}).items()):
+            if pin in ('CLK', 'SE', 'SI'):
+                continue
+            others = [(other, other_pin) for other, other_pin in members[net] if other != name and other in components]
+            if pin in OUTPUTS:
+                targets = [entry for entry in others if entry[1] not in OUTPUTS]
+                label = 'farthest load'
+            else:
+                targets = [entry for entry in others if entry[1] in OUTPUTS]
+                label = 'driver'
+            if not targets:
+                print(f'{name:26} {components[name][0]:21} {pin:4} {net:26} {"no " + label:14}')
+                continue
+            far = max(targets, key=lambda entry: abs(centre(entry[0])[0] - x) + abs(centre(entry[0])[1] - y))
+            other_x, other_y = centre(far[0])
+            distance = (abs(other_x - x) + abs(other_y - y)) / units
+            print(f'{name:26} {components[name][0]:21} {pin:4} {net:26} {label:14} {distance:7.2f}  {far[0]}/{far[1]}')
+
+
 def main():
     parser = argparse.ArgumentParser()
     commands = parser.add_subparsers(dest='command', required=True)
@@ -266,8 +315,12 @@ def main():
     renamer.add_argument('--def', dest='def_file', required=True)
     renamer.add_argument('--pattern', required=True)
     renamer.add_argument('--out', required=True)
+    measurer = commands.add_parser('distances')
+    measurer.add_argument('--def', dest='def_file', required=True)
+    measurer.add_argument('--lef', nargs='+', required=True)
+    measurer.add_argument('--instances', nargs='+', required=True)
     args = parser.parse_args()
-    {'write': write, 'check': check, 'rename': rename}[args.command](args)
+    {'write': write, 'check': check, 'rename': rename, 'distances': distances}[args.command](args)
 
 
 if __name__ == '__main__':
