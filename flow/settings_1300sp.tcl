@@ -2,7 +2,8 @@
 source flow/settings_1300lp.tcl
 
 # spare groups: the cells of one group, each with the tie cell that holds its inputs, over two rows; the
-# flop takes the clock, scan_en and a place in the scan chains like every other flop. No cell of the xp or
+# flop is clocked behind the nearest clock gate of the core's registers, and takes scan_en and a place in the
+# scan chains like every other flop. No cell of the xp or
 # x1p sizes, which the flow keeps from synthesis and repair for their pin access
 set spare_group {
   {TIELOx1_ASAP7_75t_R tie}

@@ -197,8 +197,44 @@ while 1 {
   }
 }
 
-# the groups: fixed cells, inputs on the group's own tie cells, flops on clk_core and scan_en; scan
-# stitching gives the flops their scan inputs. combinational spares are kept from repair and resizing
+# clock gates of the core that clock registers alone, neither a macro nor a lane's branch, by place
+set gates {}
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  if {[[$inst findITerm CLK] getNet] ne $clock} continue
+  set gated [[$inst findITerm GCLK] getNet]
+  if {$gated eq "NULL"} continue
+  set plain 1
+  foreach load [$gated getITerms] {
+    if {[[[$load getInst] getMaster] isBlock] || [regexp $clock_branch_pattern [[$load getInst] getName]]} {
+      set plain 0
+    }
+  }
+  if {$plain} {
+    set box [$inst getBBox]
+    lappend gates [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $gated]
+  }
+}
+if {![llength $gates]} {
+  error "spare: no clock gate of the core clocks registers alone"
+}
+proc nearest_gate {x y} {
+  set best ""
+  set best_distance inf
+  foreach gate $::gates {
+    lassign $gate gate_x gate_y net
+    set distance [expr {abs($gate_x - $x) + abs($gate_y - $y)}]
+    if {$distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  return $best
+}
+
+# the groups: fixed cells, inputs on the group's own tie cells, flops behind the nearest of those clock gates
+# and on scan_en, so that their clock pins switch only where that gate opens; scan stitching gives the flops
+# their scan inputs. combinational spares are kept from repair and resizing
 set group 0
 foreach place $taken {
   lassign $place x0 y0
@@ -230,7 +266,7 @@ foreach place $taken {
           }
         } elseif {$role eq "flop"} {
           switch -- $pin {
-            CLK { $iterm connect $clock }
+            CLK { $iterm connect [nearest_gate [expr {$x + [$master getWidth] / 2}] $row_y] }
             D { $iterm connect $low }
             SE { $iterm connect $scan_enable }
           }

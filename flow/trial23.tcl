@@ -96,12 +96,47 @@ proc centre_of {inst_name} {
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
+# the clock leaf nets of clk_core that no clock gate drives, by the place of their buffer
+set free_leaves {}
+foreach net [$block getNets] {
+  if {![string match clknet_leaf_*_clk_core [$net getName]]} continue
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && ![string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+      set box [[$iterm getInst] getBBox]
+      lappend free_leaves [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $net]
+    }
+  }
+}
+
+# a spare flop waits behind a clock gate of the design; a register of the change loads in every cycle, so its
+# clock pin moves to the nearest of those leaf nets
+proc clock_freely {inst} {
+  set box [$inst getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set best ""
+  set best_distance inf
+  foreach leaf $::free_leaves {
+    lassign $leaf leaf_x leaf_y net
+    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+    if {$distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    error "trial: no clock leaf net of clk_core without a gate"
+  }
+  rewire $inst CLK $best
+}
+
 global_route -start_incremental
 
 # weight output: a flop that says the beat on the port is a first beat, loaded with the pin registers,
 # and the stall term, from the nearest group to wgt_valid's register
 lassign [centre_of {u_wgt_out.wgt_valid$_DFFE_PP_}] x y
 set first_flop [take_spare sdfhx1 $x $y]
+clock_freely $first_flop
 set out_free_gate [take_spare invx1 $x $y]
 set hold_gate [take_spare oa21x2 $x $y]
 set first_gate [take_spare nor2x1 $x $y]
@@ -129,6 +164,7 @@ lappend touched $first_n
 # the sticky flag beside the weight output too, since its set path starts at wgt_ready with the port's input
 # budget gone; the clear and the read path are full-cycle paths from the register file's registers
 set flag_flop [take_spare sdfhx1 $x $y]
+clock_freely $flag_flop
 set keep_gate [take_spare nor2x1 $x $y]
 set reset_gate [take_spare invx1 $x $y]
 set flag_gate [take_spare oa21x2 $x $y]
