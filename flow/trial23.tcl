@@ -8,7 +8,20 @@ read_libraries {slow fast}
 read_db $::env(TRIAL_START)
 prepare_timing
 set block [ord::get_db_block]
-file mkdir $out
+file mkdir $out/trial
+
+# the paths from wgt_ready before the change, on the start's own extraction
+read_spef [file rootname $::env(TRIAL_START)].spef
+set report $out/trial/before_paths.rpt
+close [open $report w]
+foreach corner {slow fast} {
+  foreach side {max min} {
+    set file [open $report a]
+    puts $file "\ncorner $corner, $side, from wgt_ready"
+    close $file
+    report_checks -path_delay $side -corner $corner -from [get_ports wgt_ready] -digits 1 >> $report
+  }
+}
 
 # nets of the change, each found at the pin of the cell of synthesis that drives it
 proc net_at {inst_name pin} {
@@ -96,16 +109,24 @@ proc centre_of {inst_name} {
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
-# the clock leaf nets of clk_core that no clock gate drives, by the place of their buffer
+# the clock leaf nets of clk_core that no clock gate drives and that clock registers, whose arrival is a
+# register's, by the place of their buffer
 set free_leaves {}
 foreach net [$block getNets] {
   if {![string match clknet_leaf_*_clk_core [$net getName]]} continue
+  set driver ""
+  set registers 0
   foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal] && ![string match ICG* [[[$iterm getInst] getMaster] getName]]} {
-      set box [[$iterm getInst] getBBox]
-      lappend free_leaves [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $net]
+    set master [[$iterm getInst] getMaster]
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    } elseif {[string match SDFH* [$master getName]]} {
+      incr registers
     }
   }
+  if {$driver eq "" || [string match ICG* [[$driver getMaster] getName]] || !$registers} continue
+  set box [$driver getBBox]
+  lappend free_leaves [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $net]
 }
 
 # a spare flop waits behind a clock gate of the design; a register of the change loads in every cycle, so its
@@ -191,10 +212,11 @@ set flag_far [new_net trial_flag_far]
 rewire $flag_buffer A $flag_n
 [$flag_buffer findITerm Y] connect $flag_far
 
-# register file: the clear of a STATUS write with bit 4 set, and the read path into cross_rdata[4], from the
-# nearest group to that register
+# register file: the clear of a STATUS write with bit 4 set, buffered toward the flag, and the read path into
+# cross_rdata[4], from the nearest group to that register
 lassign [centre_of {u_regs.cross_rdata[4]$_DFFE_PP_}] x y
 set clear_gate [take_spare nor2x1 $x $y]
+set clear_buffer [take_spare bufx2 $x $y]
 set read_reset_gate [take_spare invx1 $x $y]
 set read_enable_gate [take_spare nand2x1 $x $y]
 set read_gate [take_spare nor3x1 $x $y]
@@ -203,9 +225,12 @@ set read_reset_n [new_net trial_read_reset_n]
 set read_enable_n [new_net trial_read_enable_n]
 set read_bit [new_net trial_read_bit]
 set read_data_new [new_net trial_read_data_4]
+set clear_near [new_net trial_flag_clear_near]
 rewire $clear_gate A $not_status_write
 rewire $clear_gate B $not_wdata_4
-[$clear_gate findITerm Y] connect $clear
+[$clear_gate findITerm Y] connect $clear_near
+rewire $clear_buffer A $clear_near
+[$clear_buffer findITerm Y] connect $clear
 rewire $read_reset_gate A $core_reset
 [$read_reset_gate findITerm Y] connect $read_reset_n
 rewire $read_enable_gate A $perform
@@ -306,8 +331,10 @@ foreach corner {slow fast} {
       report_checks -path_delay $side -corner $corner -to [get_pins $endpoint] -fields {slew cap fanout} -digits 1 >> $report
     }
   }
-  set file [open $report a]
-  puts $file "\ncorner $corner, max, from wgt_ready"
-  close $file
-  report_checks -path_delay max -corner $corner -from [get_ports wgt_ready] -digits 1 >> $report
+  foreach side {max min} {
+    set file [open $report a]
+    puts $file "\ncorner $corner, $side, from wgt_ready"
+    close $file
+    report_checks -path_delay $side -corner $corner -from [get_ports wgt_ready] -digits 1 >> $report
+  }
 }
