@@ -1,6 +1,7 @@
 source [file join [file dirname [info script]] common.tcl]
 
-load_checkpoint detail_place {slow fast}
+# a build with spare cells takes the placement with them
+load_checkpoint [expr {[info exists spare_group] ? "spare" : "detail_place"}] {slow fast}
 
 set block [ord::get_db_block]
 

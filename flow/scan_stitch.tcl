@@ -1,7 +1,6 @@
 source [file join [file dirname [info script]] common.tcl]
 
-# a build with spare cells stitches them in with the other flops
-load_checkpoint [expr {[info exists spare_group] ? "spare" : "global_place"}]
+load_checkpoint global_place
 
 set db [ord::get_db]
 set block [ord::get_db_block]

@@ -34,8 +34,9 @@ set spare_group {
 }
 
 # groups on a checkerboard of this spacing (um), so that a site is at most one spacing from a group's
-# centre along the wires; each group goes to the nearest free place within the search distance (um), and
-# sites still farther than the distance (um) from a whole group get groups of their own
+# centre along the wires; each cell of a group takes the free site nearest to the group's point within the
+# search distance (um), and sites still farther than the distance (um) from a whole group get groups of
+# their own
 set spare_spacing 16.2
 set spare_search 6.0
 set spare_distance 20.0

@@ -1,38 +1,25 @@
 source [file join [file dirname [info script]] common.tcl]
 
-load_checkpoint global_place
+# the spares go into the free sites of the legal placement, so that no cell of the design moves for them
+load_checkpoint detail_place
 
 set db [ord::get_db]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
 set clock [[$block findBTerm clk_core] getNet]
-set scan_enable [[$block findBTerm $scan_enable_port] getNet]
 
-# the group's two rows, split at its second tie cell, and the width of the wider one
-set group_rows {{} {}}
-set row 0
-set ties 0
+set group_cells {}
 foreach entry $spare_group {
   lassign $entry master_name role
-  if {$role eq "tie" && [incr ties] == 2} {
-    set row 1
-  }
   set master [$db findMaster $master_name]
   if {$master eq "NULL"} {
     error "spare: no cell $master_name"
   }
-  lset group_rows $row [concat [lindex $group_rows $row] [list [list $master $role]]]
-}
-set group_width 0
-foreach cells $group_rows {
-  set width 0
-  foreach cell $cells {
-    incr width [[lindex $cell 0] getWidth]
-  }
-  set group_width [expr {max($group_width, $width)}]
+  lappend group_cells [list $master $role]
 }
 
-# row segments and what is fixed in them (macros, taps), by the rows' lower edge
+# rows by their lower edge, and the spans that placed cells take in them
 set site_width 0
 set row_height 0
 foreach row [$block getRows] {
@@ -41,107 +28,131 @@ foreach row [$block getRows] {
   set site_width [[$row getSite] getWidth]
   set row_height [[$row getSite] getHeight]
 }
-set core [$block getCoreArea]
-set fixed {}
+set taken [dict create]
+set sorted [dict create]
+proc take {x0 x1 y0 y1} {
+  global taken sorted core row_height
+  set first [expr {[$core yMin] + (($y0 - [$core yMin]) / $row_height) * $row_height}]
+  for {set y $first} {$y < $y1} {incr y $row_height} {
+    if {$y + $row_height > $y0} {
+      dict lappend taken $y [list $x0 $x1]
+      dict unset sorted $y
+    }
+  }
+}
+proc spans_of {y} {
+  global taken sorted
+  if {![dict exists $sorted $y]} {
+    dict set sorted $y [expr {[dict exists $taken $y] ? [lsort -integer -index 0 [dict get $taken $y]] : {}}]
+  }
+  dict get $sorted $y
+}
 foreach inst [$block getInsts] {
-  if {![$inst isFixed]} continue
+  if {![$inst isPlaced]} continue
   set box [$inst getBBox]
-  set first [expr {[$core yMin] + (([$box yMin] - [$core yMin]) / $row_height) * $row_height}]
-  for {set y $first} {$y < [$box yMax]} {incr y $row_height} {
-    if {$y + $row_height > [$box yMin]} {
-      dict lappend fixed $y [list [$box xMin] [$box xMax]]
-    }
-  }
+  take [$box xMin] [$box xMax] [$box yMin] [$box yMax]
 }
 
-# a place for the group with its lower row at y and its left edge at x: both rows hold the whole width
-proc free_place {x y} {
-  global segments fixed row_height group_width
-  foreach row_y [list $y [expr {$y + $row_height}]] {
-    set inside 0
-    if {[dict exists $segments $row_y]} {
-      foreach segment [dict get $segments $row_y] {
-        lassign $segment low high
-        if {$x >= $low && $x + $group_width <= $high} {
-          set inside 1
-        }
-      }
-    }
-    if {!$inside} {
-      return 0
-    }
-    if {[dict exists $fixed $row_y]} {
-      foreach span [dict get $fixed $row_y] {
-        lassign $span low high
-        if {$x < $high && $x + $group_width > $low} {
-          return 0
-        }
-      }
-    }
-  }
-  return 1
-}
-
-# the free place nearest to a point, on the site and row grid, within the search distance
-proc nearest_place {centre_x centre_y} {
-  global spare_search dbu site_width row_height group_width core taken
+# the free place for a cell of this width nearest to a point, on the site grid of a row within the search
+# distance: the left edge of each gap, or the place in the gap nearest to the point
+proc free_site {width x y} {
+  global segments row_height site_width dbu spare_search
   set reach [expr {int($spare_search * $dbu)}]
-  set x0 [expr {[$core xMin] + (($centre_x - $group_width / 2 - [$core xMin]) / $site_width) * $site_width}]
-  set y0 [expr {[$core yMin] + (($centre_y - $row_height - [$core yMin]) / $row_height) * $row_height}]
   set best ""
-  set best_distance [expr {2 * $reach + 1}]
-  for {set dy -$reach} {$dy <= $reach} {incr dy $row_height} {
-    set y [expr {$y0 + ($dy / $row_height) * $row_height}]
-    if {[abs $dy] >= $best_distance} continue
-    for {set dx 0} {$dx <= $reach} {incr dx $site_width} {
-      if {[abs $dy] + $dx >= $best_distance} break
-      foreach x [list [expr {$x0 + $dx}] [expr {$x0 - $dx}]] {
-        if {[free_place $x $y] && ![overlaps_taken $x $y]} {
-          set best [list $x $y]
-          set best_distance [expr {[abs $dy] + $dx}]
-          break
+  set best_distance inf
+  dict for {row_y row_list} $segments {
+    set dy [expr {abs($row_y + $row_height / 2 - $y)}]
+    if {$dy > $reach || $dy >= $best_distance} continue
+    set spans [spans_of $row_y]
+    foreach segment $row_list {
+      lassign $segment low high orient
+      set cursor $low
+      foreach span [concat $spans [list [list $high $high]]] {
+        lassign $span span_low span_high
+        if {$span_high <= $cursor} continue
+        set gap_high [expr {min($span_low, $high)}]
+        if {$gap_high - $cursor >= $width} {
+          set want [expr {max($cursor, min($gap_high - $width, $x - $width / 2))}]
+          set site_x [expr {$low + (($want - $low + $site_width - 1) / $site_width) * $site_width}]
+          if {$site_x + $width > $gap_high} {
+            set site_x [expr {$low + (($want - $low) / $site_width) * $site_width}]
+          }
+          if {$site_x >= $cursor && $site_x + $width <= $gap_high} {
+            set distance [expr {abs($site_x + $width / 2 - $x) + $dy}]
+            if {$distance < $best_distance} {
+              set best [list $site_x $row_y $orient]
+              set best_distance $distance
+            }
+          }
         }
+        set cursor [expr {max($cursor, $span_high)}]
+        if {$cursor >= $high} break
       }
     }
   }
   return $best
 }
-proc abs {value} { expr {$value < 0 ? -$value : $value} }
 
-proc overlaps_taken {x y} {
-  global taken group_width row_height
-  foreach place $taken {
-    lassign $place other_x other_y
-    if {abs($other_y - $y) < 2 * $row_height && $x < $other_x + $group_width && $x + $group_width > $other_x} {
-      return 1
-    }
+# a group at a point: each of its cells at the free site nearest to the point, the widest first; the places
+# are kept in order of the group list
+proc place_group {x y} {
+  global group_cells row_height
+  set widths {}
+  set index 0
+  foreach cell $group_cells {
+    lappend widths [list $index [[lindex $cell 0] getWidth]]
+    incr index
   }
-  return 0
+  set found {}
+  foreach entry [lsort -integer -decreasing -index 1 $widths] {
+    lassign $entry index width
+    set place [free_site $width $x $y]
+    if {$place eq ""} {
+      return ""
+    }
+    lassign $place site_x row_y
+    take $site_x [expr {$site_x + $width}] $row_y [expr {$row_y + $row_height}]
+    dict set found $index $place
+  }
+  lmap index [lsort -integer [dict keys $found]] { dict get $found $index }
 }
 
 # checkerboard over the core from its lower left corner: lattice rows one spacing apart, points two spacings
 # apart in a row, every other row shifted by one spacing
 set spacing [expr {int(round($spare_spacing * $dbu))}]
-set taken {}
+set groups {}
 set dropped 0
 for {set j 0} {[$core yMin] + $j * $spacing <= [$core yMax]} {incr j} {
-  set centre_y [expr {[$core yMin] + $j * $spacing}]
+  set y [expr {[$core yMin] + $j * $spacing}]
   for {set i [expr {$j % 2}]} {[$core xMin] + $i * $spacing <= [$core xMax]} {incr i 2} {
-    set centre_x [expr {[$core xMin] + $i * $spacing}]
-    set place [nearest_place $centre_x $centre_y]
-    if {$place eq ""} {
+    set places [place_group [expr {[$core xMin] + $i * $spacing}] $y]
+    if {$places eq ""} {
       incr dropped
       continue
     }
-    lappend taken $place
+    lappend groups $places
   }
 }
 
 # sites that the lattice leaves too far from a whole group, beside macros and at the core's edges, get a
-# group of their own at the nearest free place, the farthest first; the farthest cell of a group is taken at
-# the corners of the box of its cells' centres
+# group of their own at the farthest first; a group reaches a site at the corners of the box of its cells'
+# centres
 set limit [expr {int(($spare_distance - 0.5) * $dbu)}]
-set half_width [expr {$group_width / 2}]
+proc group_box {places} {
+  global group_cells row_height
+  set xs {}
+  set ys {}
+  foreach place $places cell $group_cells {
+    lassign $place x y
+    lappend xs [expr {$x + [[lindex $cell 0] getWidth] / 2}]
+    lappend ys [expr {$y + $row_height / 2}]
+  }
+  list [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::min {*}$ys] [tcl::mathfunc::max {*}$xs] [tcl::mathfunc::max {*}$ys]
+}
+proc reach {x y box} {
+  lassign $box x0 y0 x1 y1
+  expr {max(abs($x - $x0), abs($x - $x1)) + max(abs($y - $y0), abs($y - $y1))}
+}
 set samples {}
 dict for {y row_list} $segments {
   if {(($y - [$core yMin]) / $row_height) % 4} continue
@@ -152,17 +163,12 @@ dict for {y row_list} $segments {
     }
   }
 }
-proc reach {x y place} {
-  global half_width row_height
-  lassign $place left bottom
-  set centre_x [expr {$left + $half_width}]
-  expr {abs($x - $centre_x) + $half_width + max(abs($y - $bottom - $row_height / 4), abs($y - $bottom - 3 * $row_height / 2 + $row_height / 4))}
-}
+set boxes [lmap places $groups { group_box $places }]
 set nearest {}
 foreach {x y} $samples {
   set best inf
-  foreach place $taken {
-    set best [expr {min($best, [reach $x $y $place])}]
+  foreach box $boxes {
+    set best [expr {min($best, [reach $x $y $box])}]
   }
   lappend nearest $best
 }
@@ -181,29 +187,36 @@ while 1 {
   if {$worst <= $limit} break
   set x [lindex $samples [expr {2 * $worst_index}]]
   set y [lindex $samples [expr {2 * $worst_index + 1}]]
-  set place [nearest_place $x $y]
-  if {$place eq ""} {
-    error "spare: no free place for a group near ([um $x], [um $y])"
+  set places [place_group $x $y]
+  if {$places eq ""} {
+    error "spare: no free sites for a group near ([um $x], [um $y])"
   }
-  lappend taken $place
-  incr added
+  lappend groups $places
+  set box [group_box $places]
   set updated {}
   foreach {sample_x sample_y} $samples distance $nearest {
-    lappend updated [expr {min($distance, [reach $sample_x $sample_y $place])}]
+    lappend updated [expr {min($distance, [reach $sample_x $sample_y $box])}]
   }
   set nearest $updated
-  if {$added > 100} {
+  if {[incr added] > 100} {
     error "spare: more than 100 groups added to reach every site"
   }
 }
 
-# clock gates of the core that clock registers alone, neither a macro nor a lane's branch, by place
+# flops of the core by place, for the spare flops' clock gate, scan enable and place in a chain: clock gates
+# of the core that clock registers alone (neither a macro nor a lane's branch), and the chained flops of
+# clk_core, directly on it or behind such a gate
+proc centre {inst} {
+  set box [$inst getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
 set gates {}
+set core_gated {}
 foreach inst [$block getInsts] {
-  if {![string match ICG* [[$inst getMaster] getName]]} continue
-  if {[[$inst findITerm CLK] getNet] ne $clock} continue
+  if {![string match ICG* [[$inst getMaster] getName]] || [[$inst findITerm CLK] getNet] ne $clock} continue
   set gated [[$inst findITerm GCLK] getNet]
   if {$gated eq "NULL"} continue
+  lappend core_gated $gated
   set plain 1
   foreach load [$gated getITerms] {
     if {[[[$load getInst] getMaster] isBlock] || [regexp $clock_branch_pattern [[$load getInst] getName]]} {
@@ -211,88 +224,117 @@ foreach inst [$block getInsts] {
     }
   }
   if {$plain} {
-    set box [$inst getBBox]
-    lappend gates [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $gated]
+    lappend gates [concat [centre $inst] [list $gated]]
   }
 }
-if {![llength $gates]} {
-  error "spare: no clock gate of the core clocks registers alone"
+set chained {}
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]]} continue
+  set net [[$inst findITerm CLK] getNet]
+  if {$net eq $clock || $net in $core_gated} {
+    lappend chained [concat [centre $inst] [list $inst]]
+  }
 }
-proc nearest_gate {x y} {
+proc nearest {items x y} {
   set best ""
   set best_distance inf
-  foreach gate $::gates {
-    lassign $gate gate_x gate_y net
-    set distance [expr {abs($gate_x - $x) + abs($gate_y - $y)}]
+  foreach item $items {
+    lassign $item item_x item_y value
+    set distance [expr {abs($item_x - $x) + abs($item_y - $y)}]
     if {$distance < $best_distance} {
-      set best $net
+      set best $value
       set best_distance $distance
     }
   }
   return $best
 }
 
-# the groups: fixed cells, inputs on the group's own tie cells, flops behind the nearest of those clock gates
-# and on scan_en, so that their clock pins switch only where that gate opens; scan stitching gives the flops
-# their scan inputs. combinational spares are kept from repair and resizing
+# a spare flop after the nearest chained flop of clk_core: it takes that flop's output, and the next flop
+# of the chain, or the chain's output buffer, takes the spare's
+proc chain_in {spare name} {
+  lassign [centre $spare] x y
+  set ranked {}
+  foreach item $::chained {
+    lassign $item item_x item_y inst
+    lappend ranked [list [expr {abs($item_x - $x) + abs($item_y - $y)}] $inst]
+  }
+  set next ""
+  foreach entry [lrange [lsort -integer -index 0 $ranked] 0 49] {
+    set flop [lindex $entry 1]
+    set net [[$flop findITerm QN] getNet]
+    foreach iterm [$net getITerms] {
+      set pin [[$iterm getMTerm] getName]
+      set master [[[$iterm getInst] getMaster] getName]
+      if {($pin eq "SI" && [string match SDFH* $master]) || ($pin eq "A" && [string match scan_out_buffer_* [[$iterm getInst] getName]])} {
+        set next $iterm
+      }
+    }
+    if {$next ne ""} break
+  }
+  if {$next eq ""} {
+    error "spare: none of the 50 chained flops nearest to [$spare getName] drives its next stage directly"
+  }
+  set link [odb::dbNet_create $::block $name]
+  $next disconnect
+  $next connect $link
+  [$spare findITerm QN] connect $link
+  [$spare findITerm SI] connect $net
+  [$spare findITerm SE] connect [[$flop findITerm SE] getNet]
+}
+
+# the groups: fixed cells, inputs on the group's own tie cells, the flop behind the nearest of those clock
+# gates and in the chain of the nearest chained flop; combinational spares are kept from repair and sizing
 set group 0
-foreach place $taken {
-  lassign $place x0 y0
+foreach places $groups {
   set low [odb::dbNet_create $block "spare_${group}_low"]
   set high [odb::dbNet_create $block "spare_${group}_high"]
   set index 0
-  foreach cells $group_rows row_y [list $y0 [expr {$y0 + $row_height}]] {
-    set orient ""
-    foreach segment [dict get $segments $row_y] {
-      lassign $segment low_x high_x segment_orient
-      if {$x0 >= $low_x && $x0 + $group_width <= $high_x} {
-        set orient $segment_orient
-      }
-    }
-    set x $x0
-    foreach cell $cells {
-      lassign $cell master role
-      set kind [string tolower [lindex [split [$master getName] _] 0]]
-      set inst [odb::dbInst_create $block $master "spare_${group}_${index}_$kind"]
-      $inst setOrient $orient
-      $inst setLocation $x $row_y
-      $inst setPlacementStatus FIRM
-      foreach iterm [$inst getITerms] {
-        if {[$iterm getSigType] in {POWER GROUND}} continue
-        set pin [[$iterm getMTerm] getName]
-        if {$role eq "tie"} {
-          if {[$iterm isOutputSignal]} {
-            $iterm connect [expr {[string match TIEHI* [$master getName]] ? $high : $low}]
-          }
-        } elseif {$role eq "flop"} {
-          switch -- $pin {
-            CLK { $iterm connect [nearest_gate [expr {$x + [$master getWidth] / 2}] $row_y] }
-            D { $iterm connect $low }
-            SE { $iterm connect $scan_enable }
-          }
-        } elseif {[$iterm isInputSignal]} {
-          $iterm connect [expr {$role eq "high" ? $high : $low}]
+  foreach place $places cell $group_cells {
+    lassign $place x y orient
+    lassign $cell master role
+    set kind [string tolower [lindex [split [$master getName] _] 0]]
+    set inst [odb::dbInst_create $block $master "spare_${group}_${index}_$kind"]
+    $inst setOrient $orient
+    $inst setLocation $x $y
+    $inst setPlacementStatus FIRM
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getSigType] in {POWER GROUND}} continue
+      set pin [[$iterm getMTerm] getName]
+      if {$role eq "tie"} {
+        if {[$iterm isOutputSignal]} {
+          $iterm connect [expr {[string match TIEHI* [$master getName]] ? $high : $low}]
         }
+      } elseif {$role eq "flop"} {
+        switch -- $pin {
+          CLK {
+            lassign [centre $inst] flop_x flop_y
+            $iterm connect [nearest $gates $flop_x $flop_y]
+          }
+          D { $iterm connect $low }
+        }
+      } elseif {[$iterm isInputSignal]} {
+        $iterm connect [expr {$role eq "high" ? $high : $low}]
       }
-      if {$role ne "flop"} {
-        $inst setDoNotTouch 1
-      }
-      set x [expr {$x + [$master getWidth]}]
-      incr index
     }
+    if {$role eq "flop"} {
+      chain_in $inst "spare_${group}_chain"
+    } else {
+      $inst setDoNotTouch 1
+    }
+    incr index
   }
   incr group
 }
 global_connect
+check_placement -verbose
 
 # what was placed
 file mkdir $out/spare
 set report [open $out/spare/spare.rpt w]
 puts $report "spare groups       $group"
-puts $report "lattice points without a free place within $spare_search um  $dropped"
+puts $report "lattice points without free sites within $spare_search um  $dropped"
 puts $report "groups added where the lattice left sites over $spare_distance um away  $added"
 puts $report "cells in a group   [llength $spare_group]"
-puts $report [format "group width        %.3f um" [um $group_width]]
 close $report
 
 save_checkpoint spare
