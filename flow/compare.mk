@@ -43,10 +43,11 @@ grade1300lp-compare-refute: $(ECO1_SRC)/applied $(G1300LP_SRC)/applied
 	  echo "the comparison reported the difference planted by $(COMPARE_FAULT) in every mode"
 
 # release 2.2's tree, the same RTL as release 2.1's, compared the same way
+G1300SP_COMPARE_OUT ?= build/compare/g1300sp
 .PHONY: grade1300sp-compare release-compare
 grade1300sp-compare: $(ECO1_SRC)/applied $(G1300SP_SRC)/applied
 	$(MAKE) --no-print-directory grade1300lp-compare COMPARE_TREE=$(G1300SP_SRC)/tree COMPARE_LABEL='release 2.2' \
-	  COMPARE_DESIGN=grade1300sp/design.json COMPARE_OUT=build/compare/g1300sp
+	  COMPARE_DESIGN=grade1300sp/design.json COMPARE_OUT=$(G1300SP_COMPARE_OUT)
 
 # the release run: releases 2.1 and 2.2 in the two-state build, which must match release 2.0, and the planted
 # difference, which must be reported; then both in four states, which M7 leaves unknown at wgt_data from the
@@ -59,7 +60,8 @@ release-compare:
 	  $(MAKE) --no-print-directory grade1300lp-compare-refute COMPARE_MODES=two || status=1; \
 	  for release in lp sp; do \
 	    $(MAKE) --no-print-directory grade1300$$release-compare COMPARE_MODES=four \
-	      COMPARE_OUT=build/compare/g1300$$release-four > build/compare/g1300$$release-four.log 2>&1 \
+	      COMPARE_OUT=build/compare/g1300$$release-four G1300SP_COMPARE_OUT=build/compare/g1300$$release-four \
+	      > build/compare/g1300$$release-four.log 2>&1 \
 	      && echo "four-state comparison of grade1300$$release: passed" \
 	      || { echo "four-state comparison of grade1300$$release: failed, a listed miss"; tail -n 4 build/compare/g1300$$release-four.log; }; \
 	  done; \

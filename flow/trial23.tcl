@@ -37,7 +37,46 @@ proc net_at {inst_name pin} {
 }
 set not_out_free [net_at _109606_ Y]
 set not_first_out [net_at _132051_ Y]
-set core_reset [net_at _095619_ Y]
+
+# the core reset's tree, from its register through buffers and inverters, each net with its sense: the
+# register's output is the reset's inverse. A change taps the net of the sense it needs nearest to it
+set reset_nets {}
+set pending [list [list [net_at {u_reset_core.rst$_DFF_P_} QN] 0]]
+while {[llength $pending]} {
+  set pending [lassign $pending entry]
+  lassign $entry net sense
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set box [[$iterm getInst] getBBox]
+    lappend reset_nets [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $net $sense]
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set master [[[$iterm getInst] getMaster] getName]
+    if {[regexp {^(BUF|HB)} $master]} {
+      lappend pending [list [[[$iterm getInst] findITerm Y] getNet] $sense]
+    } elseif {[regexp {^INV} $master]} {
+      lappend pending [list [[[$iterm getInst] findITerm Y] getNet] [expr {!$sense}]]
+    }
+  }
+}
+proc reset_near {sense x y} {
+  set best ""
+  set best_distance inf
+  foreach entry $::reset_nets {
+    lassign $entry net_x net_y net net_sense
+    if {$net_sense != $sense} continue
+    set distance [expr {abs($net_x - $x) + abs($net_y - $y)}]
+    if {$distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    error "trial: no net of the core reset's tree with sense $sense"
+  }
+  return $best
+}
 set not_status_write [net_at _132271_ Y]
 set not_status_select [net_at _118345_ Y]
 set perform [net_at _122942_ Y]
@@ -159,11 +198,11 @@ lassign [centre_of {u_wgt_out.wgt_valid$_DFFE_PP_}] x y
 set first_flop [take_spare sdfhx1 $x $y]
 clock_freely $first_flop
 set out_free_gate [take_spare invx1 $x $y]
-set hold_gate [take_spare oa21x2 $x $y]
-set first_gate [take_spare nor2x1 $x $y]
+set hold_gate [take_spare oai21x1 $x $y]
+set first_gate [take_spare and2x2 $x $y]
 set stall_gate [take_spare nor2x1 $x $y]
 set out_free [new_net trial_out_free]
-set first_hold_n [new_net trial_first_hold_n]
+set first_hold [new_net trial_first_hold]
 set first_next [new_net trial_first_next]
 set stall [new_net trial_stall]
 set first_n [[$first_flop findITerm QN] getNet]
@@ -172,9 +211,10 @@ rewire $out_free_gate A $not_out_free
 rewire $hold_gate A1 $out_free
 rewire $hold_gate A2 $first_n
 rewire $hold_gate B $not_first_out
-[$hold_gate findITerm Y] connect $first_hold_n
-rewire $first_gate A $core_reset
-rewire $first_gate B $first_hold_n
+[$hold_gate findITerm Y] connect $first_hold
+lassign [centre_of [$first_gate getName]] gate_x gate_y
+rewire $first_gate A [reset_near 0 $gate_x $gate_y]
+rewire $first_gate B $first_hold
 [$first_gate findITerm Y] connect $first_next
 rewire $first_flop D $first_next
 rewire $stall_gate A $out_free
@@ -187,18 +227,16 @@ lappend touched $first_n
 set flag_flop [take_spare sdfhx1 $x $y]
 clock_freely $flag_flop
 set keep_gate [take_spare nor2x1 $x $y]
-set reset_gate [take_spare invx1 $x $y]
 set flag_gate [take_spare oa21x2 $x $y]
 set keep [new_net trial_flag_keep]
-set reset_n [new_net trial_reset_n]
+lassign [centre_of [$flag_gate getName]] gate_x gate_y
+set reset_n [reset_near 0 $gate_x $gate_y]
 set flag_next [new_net trial_flag_next]
 set flag_n [[$flag_flop findITerm QN] getNet]
 set clear [new_net trial_flag_clear]
 rewire $keep_gate A $flag_n
 rewire $keep_gate B $clear
 [$keep_gate findITerm Y] connect $keep
-rewire $reset_gate A $core_reset
-[$reset_gate findITerm Y] connect $reset_n
 rewire $flag_gate A1 $stall
 rewire $flag_gate A2 $keep
 rewire $flag_gate B $reset_n
@@ -217,11 +255,11 @@ rewire $flag_buffer A $flag_n
 lassign [centre_of {u_regs.cross_rdata[4]$_DFFE_PP_}] x y
 set clear_gate [take_spare nor2x1 $x $y]
 set clear_buffer [take_spare bufx2 $x $y]
-set read_reset_gate [take_spare invx1 $x $y]
 set read_enable_gate [take_spare nand2x1 $x $y]
 set read_gate [take_spare nor3x1 $x $y]
 set merge_gate [take_spare or2x2 $x $y]
-set read_reset_n [new_net trial_read_reset_n]
+lassign [centre_of [$read_enable_gate getName]] gate_x gate_y
+set read_reset_n [reset_near 0 $gate_x $gate_y]
 set read_enable_n [new_net trial_read_enable_n]
 set read_bit [new_net trial_read_bit]
 set read_data_new [new_net trial_read_data_4]
@@ -231,8 +269,6 @@ rewire $clear_gate B $not_wdata_4
 [$clear_gate findITerm Y] connect $clear_near
 rewire $clear_buffer A $clear_near
 [$clear_buffer findITerm Y] connect $clear
-rewire $read_reset_gate A $core_reset
-[$read_reset_gate findITerm Y] connect $read_reset_n
 rewire $read_enable_gate A $perform
 rewire $read_enable_gate B $read_reset_n
 [$read_enable_gate findITerm Y] connect $read_enable_n
