@@ -87,20 +87,20 @@ $(SYNTH_OUT)/$(TOP).v: $(SYNTH_OUT)/inputs.sha
 	@test -n "$(LANES)" || { echo "LANES is not set and rtl/$(TOP).sv gives no default"; exit 1; }
 	RESULTS=$(@D) REPORTS=$(@D) $(SYNTHESIS) > $(@D)/synth.log 2>&1 || { tail -n 20 $(@D)/synth.log; exit 1; }
 
-# a build with spare cells puts them into the free sites of the detailed placement, before the clock tree
+# a build with spare cells puts them into the free sites of the routed layout and routes their nets, before fill
 SPARE_CELLS ?=
-LAYOUT_STAGES := floorplan pdn scan_swap global_place scan_stitch detail_place $(if $(SPARE_CELLS),spare) cts route \
+LAYOUT_STAGES := floorplan pdn scan_swap global_place scan_stitch detail_place cts route $(if $(SPARE_CELLS),spare) \
   fill eco
 previous_floorplan := $(SYNTH_OUT)/$(TOP).v
 previous_pdn := $(FLOW_OUT)/floorplan/floorplan.odb
 previous_scan_swap := $(FLOW_OUT)/pdn/pdn.odb
 previous_global_place := $(FLOW_OUT)/scan_swap/scan_swap.odb
 previous_scan_stitch := $(FLOW_OUT)/global_place/global_place.odb
-previous_spare := $(FLOW_OUT)/detail_place/detail_place.odb
+previous_spare := $(FLOW_OUT)/route/route.odb
 previous_detail_place := $(FLOW_OUT)/scan_stitch/scan_stitch.odb
-previous_cts := $(FLOW_OUT)/$(if $(SPARE_CELLS),spare/spare,detail_place/detail_place).odb
+previous_cts := $(FLOW_OUT)/detail_place/detail_place.odb
 previous_route := $(FLOW_OUT)/cts/cts.odb
-previous_fill := $(FLOW_OUT)/route/route.odb
+previous_fill := $(FLOW_OUT)/$(if $(SPARE_CELLS),spare/spare,route/route).odb
 previous_eco := $(FLOW_OUT)/fill/fill.odb
 
 # steps that some stages add to their own: clock reports at each corner in a session of its own, the

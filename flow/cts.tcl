@@ -1,7 +1,6 @@
 source [file join [file dirname [info script]] common.tcl]
 
-# a build with spare cells takes the placement with them
-load_checkpoint [expr {[info exists spare_group] ? "spare" : "detail_place"}] {slow fast}
+load_checkpoint detail_place {slow fast}
 
 set block [ord::get_db_block]
 

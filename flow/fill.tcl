@@ -1,7 +1,8 @@
 source [file join [file dirname [info script]] common.tcl]
 
 set ::clock_tree_built 1
-load_checkpoint route {slow fast}
+# a build with spare cells fills around them
+load_checkpoint [expr {[info exists spare_group] ? "spare" : "route"}] {slow fast}
 
 filler_placement $fill_cells
 global_connect

@@ -129,3 +129,9 @@ grade1300sp-trial-grid:
 	  tail -n 2 $(G1300SP_TRIAL)/checks/moved_strap.log; \
 	  test $$status -ne 0 && grep -q '^SPECIAL NETS DIFFER$$' $(G1300SP_TRIAL)/checks/moved_strap.log \
 	  || { echo "the special nets check passed a moved strap"; exit 1; }
+
+# a picture of the spare cells on the final layout
+.PHONY: spare-picture
+spare-picture: $(FINAL)/$(TOP).def
+	PICTURE_DEF=$< PICTURE_OUT=$(FINAL)/spares.png QT_QPA_PLATFORM=offscreen openroad -threads $(THREADS) -no_splash \
+	  -gui -exit flow/spare_picture.tcl > $(FINAL)/spares.log 2>&1 || { tail -n 20 $(FINAL)/spares.log; exit 1; }

@@ -1,10 +1,9 @@
 # release 2.2: the settings of release 2.1, and its spare cells
 source flow/settings_1300lp.tcl
 
-# spare groups: the cells of one group, each with the tie cell that holds its inputs, over two rows; the
-# flop is clocked behind the nearest clock gate of the core's registers, and takes scan_en and a place in the
-# scan chains like every other flop. No cell of the xp or
-# x1p sizes, which the flow keeps from synthesis and repair for their pin access
+# spare groups: the cells of one group, each with the tie cell that holds its inputs; the flop is on the
+# nearest ungated leaf of the clk_core tree and in the chain of the nearest flop of clk_core. No cell of the
+# xp or x1p sizes, which the flow keeps from synthesis and repair for their pin access
 set spare_group {
   {TIELOx1_ASAP7_75t_R tie}
   {SDFHx1_ASAP7_75t_R flop}
@@ -40,3 +39,6 @@ set spare_group {
 set spare_spacing 16.2
 set spare_search 6.0
 set spare_distance 20.0
+
+# a spare flop in every second group only, since each costs about 2.8 uW of clock power on its leaf
+set spare_flop_every 2

@@ -1,7 +1,9 @@
 source [file join [file dirname [info script]] common.tcl]
 
-# the spares go into the free sites of the legal placement, so that no cell of the design moves for them
-load_checkpoint detail_place
+# the spares go into the free sites of the routed layout, before fill, and only their nets and the nets that
+# they join are routed again, so that the design's cells and the rest of its wiring stay as they are
+set ::clock_tree_built 1
+load_checkpoint route
 
 set db [ord::get_db]
 set block [ord::get_db_block]
@@ -203,35 +205,63 @@ while 1 {
   }
 }
 
-# flops of the core by place, for the spare flops' clock gate, scan enable and place in a chain: clock gates
-# of the core that clock registers alone (neither a macro nor a lane's branch), and the chained flops of
-# clk_core, directly on it or behind such a gate
+# flops of the core by place, for the spare flops' clock, scan enable and place in a chain: the leaf nets of
+# the clk_core tree that no clock gate drives and that clock registers, and the chained flops of clk_core,
+# on such a leaf or behind a clock gate of the core
 proc centre {inst} {
   set box [$inst getBBox]
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
-set gates {}
-set core_gated {}
-foreach inst [$block getInsts] {
-  if {![string match ICG* [[$inst getMaster] getName]] || [[$inst findITerm CLK] getNet] ne $clock} continue
-  set gated [[$inst findITerm GCLK] getNet]
-  if {$gated eq "NULL"} continue
-  lappend core_gated $gated
-  set plain 1
-  foreach load [$gated getITerms] {
-    if {[[[$load getInst] getMaster] isBlock] || [regexp $clock_branch_pattern [[$load getInst] getName]]} {
-      set plain 0
+set leaves {}
+foreach net [$block getNets] {
+  if {![string match clknet_leaf_*_clk_core [$net getName]]} continue
+  set driver ""
+  set registers 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    } elseif {[string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
+      incr registers
     }
   }
-  if {$plain} {
-    lappend gates [concat [centre $inst] [list $gated]]
+  if {$driver ne "" && ![string match ICG* [[$driver getMaster] getName]] && $registers} {
+    lappend leaves [concat [centre $driver] [list $net]]
   }
+}
+if {![llength $leaves]} {
+  error "spare: no leaf net of clk_core without a clock gate"
+}
+# the clock port that reaches a net through the tree's buffers, inverters and clock gates
+set roots [dict create]
+proc clock_root {net} {
+  global roots
+  if {[dict exists $roots $net]} {
+    return [dict get $roots $net]
+  }
+  set root ""
+  foreach bterm [$net getBTerms] {
+    set root [$bterm getName]
+  }
+  if {$root eq ""} {
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match ICG* $master]} {
+        set root [clock_root [[$inst findITerm CLK] getNet]]
+      } elseif {[regexp {^(BUF|INV|HB|CKINV)} $master]} {
+        set root [clock_root [[$inst findITerm A] getNet]]
+      }
+    }
+  }
+  dict set roots $net $root
+  return $root
 }
 set chained {}
 foreach inst [$block getInsts] {
   if {![string match SDFH* [[$inst getMaster] getName]]} continue
   set net [[$inst findITerm CLK] getNet]
-  if {$net eq $clock || $net in $core_gated} {
+  if {$net ne "NULL" && [clock_root $net] eq "clk_core"} {
     lappend chained [concat [centre $inst] [list $inst]]
   }
 }
@@ -279,11 +309,15 @@ proc chain_in {spare name} {
   $next connect $link
   [$spare findITerm QN] connect $link
   [$spare findITerm SI] connect $net
-  [$spare findITerm SE] connect [[$flop findITerm SE] getNet]
+  set enable [[$flop findITerm SE] getNet]
+  [$spare findITerm SE] connect $enable
+  lappend ::touched $net $enable
 }
 
-# the groups: fixed cells, inputs on the group's own tie cells, the flop behind the nearest of those clock
-# gates and in the chain of the nearest chained flop; combinational spares are kept from repair and sizing
+# the groups: fixed cells, inputs on the group's own tie cells, the flop on the nearest of those leaf nets
+# and in the chain of the nearest chained flop; combinational spares are kept from repair and sizing
+global_route -start_incremental
+set touched {}
 set group 0
 foreach places $groups {
   set low [odb::dbNet_create $block "spare_${group}_low"]
@@ -292,6 +326,10 @@ foreach places $groups {
   foreach place $places cell $group_cells {
     lassign $place x y orient
     lassign $cell master role
+    if {$role eq "flop" && $group % $spare_flop_every} {
+      incr index
+      continue
+    }
     set kind [string tolower [lindex [split [$master getName] _] 0]]
     set inst [odb::dbInst_create $block $master "spare_${group}_${index}_$kind"]
     $inst setOrient $orient
@@ -308,7 +346,9 @@ foreach places $groups {
         switch -- $pin {
           CLK {
             lassign [centre $inst] flop_x flop_y
-            $iterm connect [nearest $gates $flop_x $flop_y]
+            set leaf [nearest $leaves $flop_x $flop_y]
+            $iterm connect $leaf
+            lappend touched $leaf
           }
           D { $iterm connect $low }
         }
@@ -328,13 +368,32 @@ foreach places $groups {
 global_connect
 check_placement -verbose
 
+# the nets that gained pins lose their wires and are routed again with the spares' own nets; nothing else is
+foreach net [lsort -unique $touched] {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_global_routing_layer_adjustment $signal_layers $routing_adjustment
+global_route -end_incremental -congestion_report_file $out/spare/congestion.rpt
+detailed_route -output_drc $out/spare/drc.rpt -bottom_routing_layer [lindex [split $signal_layers -] 0] \
+  -top_routing_layer $top_signal_layer -verbose 1
+set violations [count_markers $out/spare/drc.rpt]
+
 # what was placed
 file mkdir $out/spare
 set report [open $out/spare/spare.rpt w]
 puts $report "spare groups       $group"
 puts $report "lattice points without free sites within $spare_search um  $dropped"
 puts $report "groups added where the lattice left sites over $spare_distance um away  $added"
-puts $report "cells in a group   [llength $spare_group]"
+puts $report "cells in a group   [llength $spare_group], the flop in every $spare_flop_every groups"
+puts $report "nets rerouted      [llength [lsort -unique $touched]] of the design, and the spares' own"
+puts $report "router violations  $violations"
 close $report
+if {$violations} {
+  error "spare: the router left $violations violations"
+}
 
 save_checkpoint spare

@@ -168,9 +168,14 @@ foreach net [$block getNets] {
   lappend free_leaves [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $net]
 }
 
-# a spare flop waits behind a clock gate of the design; a register of the change loads in every cycle, so its
-# clock pin moves to the nearest of those leaf nets
+# a register of the change loads in every cycle, so a spare flop that waits behind a clock gate moves its
+# clock pin to the nearest of those leaf nets
 proc clock_freely {inst} {
+  foreach leaf $::free_leaves {
+    if {[lindex $leaf 2] eq [[$inst findITerm CLK] getNet]} {
+      return
+    }
+  }
   set box [$inst getBBox]
   set x [expr {([$box xMin] + [$box xMax]) / 2}]
   set y [expr {([$box yMin] + [$box yMax]) / 2}]
