@@ -231,6 +231,22 @@ foreach net [$block getNets] {
 if {![llength $leaves]} {
   error "spare: no leaf net of clk_core without a clock gate"
 }
+
+# a spare flop joins the leaf net of the nearest register on such a leaf, whose wire already reaches its
+# neighbourhood, so that its clock edge is that register's; the nearest leaf buffer can lie far from the
+# spare and give it a slow edge
+set leaf_nets [dict create]
+foreach leaf $leaves {
+  dict set leaf_nets [lindex $leaf 2] 1
+}
+set leaf_sinks {}
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]]} continue
+  set net [[$inst findITerm CLK] getNet]
+  if {$net ne "NULL" && [dict exists $leaf_nets $net]} {
+    lappend leaf_sinks [concat [centre $inst] [list $net]]
+  }
+}
 # the clock port that reaches a net through the tree's buffers, inverters and clock gates
 set roots [dict create]
 proc clock_root {net} {
@@ -346,7 +362,7 @@ foreach places $groups {
         switch -- $pin {
           CLK {
             lassign [centre $inst] flop_x flop_y
-            set leaf [nearest $leaves $flop_x $flop_y]
+            set leaf [nearest $leaf_sinks $flop_x $flop_y]
             $iterm connect $leaf
             lappend touched $leaf
           }
