@@ -232,21 +232,20 @@ if {![llength $leaves]} {
   error "spare: no leaf net of clk_core without a clock gate"
 }
 
-# a spare flop joins the leaf net of the nearest register on such a leaf, whose wire already reaches its
-# neighbourhood, so that its clock edge is that register's; the nearest leaf buffer can lie far from the
-# spare and give it a slow edge
-set leaf_nets [dict create]
-foreach leaf $leaves {
-  dict set leaf_nets [lindex $leaf 2] 1
-}
+# a spare flop joins the ungated leaf net of clk_core whose buffer is nearest to it, among the leaves of
+# registers and those of clock gates, so that its wire from the buffer is short and its edge sharp; the
+# leaves of registers alone are too few (their nearest buffer lay up to 77 um from a spare, with edges of
+# 130 ps at the slow corner), and the leaf of the nearest clock pin can span the die
 set leaf_sinks {}
-foreach inst [$block getInsts] {
-  if {![string match SDFH* [[$inst getMaster] getName]]} continue
-  set net [[$inst findITerm CLK] getNet]
-  if {$net ne "NULL" && [dict exists $leaf_nets $net]} {
-    lappend leaf_sinks [concat [centre $inst] [list $net]]
+foreach net [$block getNets] {
+  if {![string match clknet_leaf_*_clk_core [$net getName]]} continue
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && ![string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+      lappend leaf_sinks [concat [centre [$iterm getInst]] [list $net]]
+    }
   }
 }
+
 # the clock port that reaches a net through the tree's buffers, inverters and clock gates
 set roots [dict create]
 proc clock_root {net} {
