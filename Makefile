@@ -474,7 +474,7 @@ route-clock-check: $(FLOW_OUT)/route/route.odb
 clock-check:
 	python3 scripts/clock_check.py --def $(CLOCK_DEF) $(if $(CLOCK_SPEF),--spef '$(CLOCK_SPEF)') --sdc sdc/func.sdc \
 	  --platform $(PLATFORM_DIR) --macros $(MACROS) --clocks clk_core clk_reg --timer '$(CLOCK_TIMER)' \
-	  --insertion-ps 380 --skew-ps 60 --out $(CHECKS_OUT)/clock
+	  --insertion-ps 380 --skew-ps 60 $(if $(CHECK_SPARES),--exclude '$(CHECK_SPARES)') --out $(CHECKS_OUT)/clock
 
 equiv-check:
 	$(EQUIVALENCE) --netlist $(CHECK_NETLIST) --top $(TOP) --filelist $(FILELIST) --platform $(PLATFORM_DIR) \

@@ -32,6 +32,8 @@ def parse(corner, log, clocks):
                 unclocked[fields[1]] = (int(fields[2]), ' '.join(fields[3:]))
             elif fields[0] == 'SINKS':
                 sinks[fields[1]] = [float(value) for value in fields[2:7]] + fields[7:9]
+            elif fields[0] == 'EXCLUDED':
+                networks['excluded'] = int(fields[2])
             elif line.strip() == 'CLOCK CHECK END':
                 ended = True
         except (IndexError, ValueError):
@@ -56,6 +58,7 @@ def main():
     parser.add_argument('--skew-ps', type=float, required=True)
     parser.add_argument('--out', required=True)
     parser.add_argument('--timeout', type=int, default=1200)
+    parser.add_argument('--exclude', default='', help='sinks left out by instance name, a glob pattern')
     args = parser.parse_args()
 
     print(f'clock insertion delay and skew of {args.layout}')
@@ -73,7 +76,8 @@ def main():
             if spef and not os.path.exists(spef):
                 raise CheckError(f'{spef} does not exist')
             environment = dict(os.environ, CORNER=corner, CLOCK_DEF=args.layout, SDC=args.sdc, SPEF=spef,
-                               PLATFORM_DIR=args.platform, MACROS=' '.join(args.macros), CLOCKS=' '.join(args.clocks))
+                               PLATFORM_DIR=args.platform, MACROS=' '.join(args.macros), CLOCKS=' '.join(args.clocks),
+                               CLOCK_EXCLUDE=args.exclude)
             log = open(os.path.join(args.out, f'{CORNERS[corner]}.log'), 'w+')
             process = subprocess.Popen(shlex.split(args.timer) + [script], env=environment, stdout=log,
                                        stderr=subprocess.STDOUT, text=True)
@@ -97,6 +101,12 @@ def main():
         print('CLOCK CHECK FAIL')
         return 1
 
+    if args.exclude:
+        for corner, (parasitics, networks, sinks, unclocked) in results.items():
+            count = networks.pop('excluded', 0)
+            print(f'{corner}: {count} sinks left out by their names ({args.exclude})')
+            if not count:
+                failures.append(f'{corner}: no sink matches {args.exclude}')
     print(f'{"corner":8s} {"clock":9s} {"buffers":>7s} {"gates":>6s} {"sinks":>6s} {"insertion":>10s} {"skew":>7s} '
           f'{"flop skew":>9s}   latest sink')
     for corner in args.corners:

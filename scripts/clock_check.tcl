@@ -45,6 +45,10 @@ report_wns > /dev/null
 
 set block [ord::get_db_block]
 
+# sinks left out by their instance names (spare flops, whose clock a change sets when it uses them)
+set exclude [expr {[info exists ::env(CLOCK_EXCLUDE)] ? $::env(CLOCK_EXCLUDE) : ""}]
+set excluded 0
+
 # clock pins under a port: tree cells are walked through, clock gates too
 proc clock_network {port} {
   global block
@@ -69,6 +73,8 @@ proc clock_network {port} {
       } elseif {[string match ICG* $master] && [[$iterm getMTerm] getName] eq "CLK"} {
         lappend gates $pin
         lappend pending [[$inst findITerm GCLK] getNet]
+      } elseif {$::exclude ne "" && [string match $::exclude [$inst getName]]} {
+        incr ::excluded
       } elseif {[string match SDF* $master] || [string match DFF* $master]} {
         lappend sinks [list register $pin]
       } elseif {[[$inst getMaster] isBlock]} {
@@ -149,5 +155,8 @@ foreach clock $::env(CLOCKS) {
   puts "UNCLOCKED $clock [llength $unclocked] [lindex $unclocked 0]"
   puts [format "SINKS %s %.1f %.1f %.1f %.1f %.1f %s %s" $clock $earliest $latest $register_earliest $register_latest \
           $gate_latest $earliest_pin $latest_pin]
+}
+if {$exclude ne ""} {
+  puts "EXCLUDED $exclude $excluded"
 }
 puts "CLOCK CHECK END"
