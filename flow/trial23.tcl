@@ -148,22 +148,26 @@ proc centre_of {inst_name} {
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
-# the clock leaf nets of clk_core that no clock gate drives and that clock registers, whose arrival is a
-# register's, by the place of their buffer
+# the clock leaf nets of clk_core that no clock gate drives and that clock registers and no clock gate,
+# whose arrival is that of the registers behind the gates, by the place of their buffer; a leaf that also
+# clocks gates arrives about 60 ps earlier
 set free_leaves {}
 foreach net [$block getNets] {
   if {![string match clknet_leaf_*_clk_core [$net getName]]} continue
   set driver ""
   set registers 0
+  set gates 0
   foreach iterm [$net getITerms] {
     set master [[$iterm getInst] getMaster]
     if {[$iterm isOutputSignal]} {
       set driver [$iterm getInst]
     } elseif {[string match SDFH* [$master getName]]} {
       incr registers
+    } elseif {[string match ICG* [$master getName]]} {
+      incr gates
     }
   }
-  if {$driver eq "" || [string match ICG* [[$driver getMaster] getName]] || !$registers} continue
+  if {$driver eq "" || [string match ICG* [[$driver getMaster] getName]] || !$registers || $gates} continue
   set box [$driver getBBox]
   lappend free_leaves [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $net]
 }
