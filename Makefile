@@ -464,12 +464,12 @@ spare-check-refute: spare-check
 	  test $$status -ne 0 && grep -q '^SPARE CHECK FAIL' $(CHECKS_OUT)/spares/moved.log \
 	  || { echo "the spare check passed a map with a moved cell"; exit 1; }
 
-# the clock check on the routed layout with the route stage's extraction, ahead of fill and the timing
-# ECO; on the tree stage's estimated wires it read 40 ps more insertion than the same tree once routed
+# the clock check on the routed layout with the route stage's extraction, ahead of the spares, fill and the
+# timing ECO; on the tree stage's estimated wires it read 40 ps more insertion than the same tree once routed
 .PHONY: route-clock-check
 route-clock-check: $(FLOW_OUT)/route/route.odb
 	$(MAKE) --no-print-directory clock-check CLOCK_DEF=$(FLOW_OUT)/route/route.def \
-	  CLOCK_SPEF=$(FLOW_OUT)/route/route.spef CHECKS_OUT=$(CHECKS_OUT)/route
+	  CLOCK_SPEF=$(FLOW_OUT)/route/route.spef CHECKS_OUT=$(CHECKS_OUT)/route CHECK_SPARES=
 
 clock-check:
 	python3 scripts/clock_check.py --def $(CLOCK_DEF) $(if $(CLOCK_SPEF),--spef '$(CLOCK_SPEF)') --sdc sdc/func.sdc \
