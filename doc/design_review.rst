@@ -5,8 +5,9 @@ The plan was reviewed against the requirements before design work began, and a
 second time later. The ECO plan of release 1.1 (rows E), the plan of the
 1.3 GHz grade (rows G, :doc:`grade_1300`) the new set-up of the bench's
 ``test=backpressure`` in release 2.0 (rows B, :doc:`verification`) and the
-power plan of release 2.1 (rows P, :doc:`grade_1300lp`) had reviews of
-their own. Each row gives the failing case that was shown, its
+power plan of release 2.1 (rows P, :doc:`grade_1300lp`) and the spare-cell
+plan of release 2.2 with measure M7 of release 2.1 (rows S,
+:doc:`grade_1300sp`) had reviews of their own. Each row gives the failing case that was shown, its
 severity, the fix that the specification now carries (or the reason for none)
 and the test or run that covers it. Bench runs are named by their plusargs
 (``test=...``, see :doc:`verification`).
@@ -384,3 +385,77 @@ and the test or run that covers it. Bench runs are named by their plusargs
        both pass, hold +9.4 ps at the worst endpoint at FF;
        ``make grade1300lp-clock-check`` (``runs/grade-1300lp.rst``). The
        hold at the macros' pins alone was not listed.
+   * - S1
+     - serious
+     - Release 2.2 spare plan. Eleven of a group's cells were of the xp
+       sizes, which the flow keeps from synthesis and repair for their pin
+       access, so none had ever been routed in this design, and with M1
+       frozen a spare's pins can be reached only by V1 from M2, beside the
+       M2 rails and the strap via stacks.
+     - The group holds only sizes that the flow routes (NAND2x1, NOR2x1,
+       NAND3x1, NOR3x1, AOI21x1, OAI21x1, AOI22x1, XOR2x2, XNOR2x2 in place
+       of the xp cells). Every spare master is used by synthesis elsewhere
+       in the routed design, tie cells aside.
+     - The trial of release 2.3's change (run trial-2.3,
+       ``runs/trial-2.3.rst``) routed 14 spares of eight kinds with the
+       cells frozen, 0 DRC violations. The other kinds were not routed as
+       spares.
+   * - S2
+     - moderate
+     - Release 2.2 spare plan, release 2.3's change. The set path of the
+       flag starts at ``wgt_ready`` with the port's input budget spent, and
+       the register file lies about 125 um from the weight output, so a
+       flag placed by the register file could miss setup.
+     - Both flops of the change and their data gates come from the groups
+       nearest the weight output's pin registers; the clear and the read
+       path, which start at the register file's registers, cross the core.
+     - Run trial-2.3: setup into the flag +63.7 ps and into the first-beat
+       register +121.9 ps at SS, hold +26.5 ps at FF.
+   * - S3
+     - minor
+     - Release 2.2 spare plan. The kit's flops have no reset pin and the
+       plan did not say how a spare flop holding a register with a reset
+       gets it.
+     - The plan takes the core reset through a gate in front of the flop's
+       data input (NOR2, or OA21 with an INV of the same group).
+     - Run trial-2.3: both registers take the reset so; the equivalence of
+       the changed netlist with the changed RTL.
+   * - S4
+     - minor
+     - Release 2.2 spare plan. The standard cells' margin is 0.33 mW, and
+       the spare flops' clock pins, their leaf wires and the leakage of
+       over 2,000 cells could take most of it.
+     - The spares go into free sites after routing, so the layout is
+       release 2.1's through routing, and a flop is in every second group,
+       on the nearest ungated leaf of the tree. The goal holds the
+       standard cells at 33.54 mW.
+     - ``goals`` of runs sp-signoff-1 to sp-signoff-5
+       (``runs/grade-1300sp.rst``): 33.915, 33.754 and 33.139 mW with the
+       earlier placements and clockings, 33.38 mW with the last
+       (sp-signoff-5).
+   * - S5
+     - minor
+     - Release 2.2 spare plan. The plan keeps the supply grid on M2 and M5
+       to M7, but the trial's configuration freezes only M8 and M9 with the
+       base layers, and a change on those layers would pass.
+     - ``make grade1300sp-trial-grid`` compares the special nets of the
+       trial's DEF with release 2.2's.
+     - Run trial-2.3: special nets unchanged; a copy with one M5 strap
+       moved by 36 database units is refused.
+   * - S6
+     - moderate
+     - Release 2.1 measure M7. A register without a reset whose held value
+       is all unknown never loads in a four-state simulation, because
+       ``new != q`` is then unknown, and registers that load an unknown
+       value during the reset stay unknown the same way. From power-up, 15
+       of 20 such registers stay unknown and every weight beat carries
+       unknown bits; the doc said the unknown lasts only until an input
+       differs. A two-state register loads a new value or keeps an equal
+       one, so silicon and two-state simulation are not affected.
+     - No change to the RTL of releases 2.1 and 2.2, whose RTL is fixed.
+       The M7 section states the weakness. A four-state simulation of the
+       block from power-up cannot check its weights, which the
+       integration notes say.
+     - ``make m7-xprobe-2.1`` fails (a listed miss), ``make m7-xprobe-2.0``
+       passes; the four-state port comparison of ``make release-compare``
+       reports the unknown ``wgt_data`` from the first weight beat.

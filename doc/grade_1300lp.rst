@@ -99,7 +99,8 @@ after attempt 3. Each attempt is kept as a run record with both figures:
   cells 1.67 mW above their goal. M7 came after the plan's review and was
   not part of it; its checks are those of the other RTL measures, and a
   cycle-by-cycle comparison of every port against release 2.0's RTL on the
-  bench's tests.
+  bench's tests, kept since release 2.2 as ``make grade1300lp-compare``. The
+  review of release 2.2's plan read M7 (:doc:`design_review`, row S6).
 - Attempt 5: attempt 4 with M6's sizing recovery, after attempt 4 left the
   standard cells 0.03 mW above their goal.
 
@@ -235,11 +236,26 @@ still take it; registers that load during reset in release 2.0 still do
 Register reset alone, the register port's crossing, ``wgt_ready`` low and a
 preamble mid-update change only the registers' inputs, which the enable
 follows. Scan shift: the gates that synthesis puts in take ``scan_en`` as
-their test enable, as in M4. One weakness: in a four-state simulation a
-register without reset that starts unknown keeps the unknown until an
-input is known and differs, where release 2.0 would load the input; the
-bench and the four-state reset check pass on the changed RTL, and the
-synthesized and routed netlists are proven equal to it.
+their test enable, as in M4. The synthesized and routed netlists are proven
+equal to the changed RTL, and the bench passes on it in the two-state build
+that sign-off runs it in.
+
+One weakness, of four-state simulation only: where every bit of a
+register's held value is unknown, ``new != q`` is unknown whatever the new
+value, and the simulator takes the enable as false, so the register never
+loads. From a power-up with every register unknown, 15 of the 20 M7
+registers without a reset value stay unknown for good (the eight with
+``!rst && new != q``, and seven that load an unknown value during the
+reset), and every weight beat of the update carries unknown bits, where
+release 2.0 sends known weights (``make m7-xprobe-2.1``, a listed miss, and
+``make m7-xprobe-2.0``, which passes). The four-state port comparison with
+release 2.0 fails at ``wgt_data`` from the first weight beat for the same
+reason, and the bench fails in four states. A two-state register loads a
+new value or keeps an equal one, so from the first edge at which release
+2.0 loads such a register release 2.1's holds the same value, and two-state
+simulations from random start states gave release 2.0's weights. A
+four-state simulation of the block from power-up cannot check its weights
+(:doc:`design_review`, row S6).
 
 Judged and not taken
 ~~~~~~~~~~~~~~~~~~~~

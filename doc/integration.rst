@@ -176,6 +176,51 @@ Update cycles                   16,046            16,046
 Synthesized cells               89,406            90,828
 =============================== ================= =================
 
+Release 2.2, spare cells
+------------------------
+
+Release 2.2 is release 2.1 with spare cells for metal-only changes
+(:doc:`grade_1300sp`): the same RTL and function, the same 769 ps, through
+routing the same layout byte for byte. For the top level it differs from
+release 2.1 in this:
+
+* 2,916 spare cells in 119 groups lie in free sites of the core, fixed.
+  Their combinational outputs drive nothing, and their inputs are on tie
+  cells of their own group. The package holds the spare-cell map
+  (``anglesite_chest_spares.tsv``: instance, cell, group, location and
+  orientation) for later ECOs, checked against the final DEF.
+* The 60 spare flops are sinks of the ``clk_core`` tree and stages of the
+  scan chains, each after the nearest flop of ``clk_core``: the chains of
+  ``clk_core`` hold up to 1,226 flops (18,439 in all), and a tester pattern
+  set of release 2.1 must be regenerated.
+* Outline, pins, layers and supply bumps are those of release 1.0.
+* ``make grade1300sp-handoff`` writes the package into
+  ``build/g1300sp/handoff/`` with the files and checks of release 2.1, the
+  map and its check added.
+* A four-state simulation of releases 2.1 and 2.2 from power-up gives
+  unknown weights (:doc:`grade_1300lp`, section M7). Two-state simulation,
+  gate-level simulation from a random start and silicon are not affected.
+
+Figures of release 2.2 from run sp-signoff-5 (commit e8cf41b,
+``runs/grade-1300sp.rst``), signed off under the ordinary bars, and of
+release 2.1 from the release run (release-2.1, commit 118e40d):
+
+=============================== ================= =================
+Figure                          Release 2.1       Release 2.2
+=============================== ================= =================
+Core clock period                769 ps            769 ps
+Setup slack, SS                 +25.0 ps          +25.0 ps
+Hold slack, FF                  +9.4 ps           +8.8 ps
+``clk_core`` insertion, SS      312.2 ps          323.6 ps
+Skew, SS, SRAM pins in          41.7 ps           50.6 ps
+SLVT share                      2.79%             2.70%
+Power, workload                 73.4 mW           73.6 mW
+Update cycles                   16,046            16,046
+=============================== ================= =================
+
+The insertion and skew of release 2.2 leave out its 60 spare flops, whose
+clock a change sets when it uses one.
+
 The port budgets, clocks, resets and scan protocol of the sections below hold
 for every release; their figures are release 1.0's, and the package of each
 release gives its own.

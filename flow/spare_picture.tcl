@@ -21,4 +21,4 @@ foreach control {Nets/* Layers/* Misc/Instances/* {Instances/Physical/Fill cell}
 }
 gui::set_display_controls "Misc/Highlight selected" visible true
 set die [$block getDieArea]
-save_image -area [list [um [$die xMin]] [um [$die yMin]] [um [$die xMax]] [um [$die yMax]]] -width 1200 $::env(PICTURE_OUT)
+save_image -area [list [um [$die xMin]] [um [$die yMin]] [um [$die xMax]] [um [$die yMax]]] -width 800 $::env(PICTURE_OUT)

@@ -192,7 +192,9 @@ Floorplan and scan targets      utilization 58.44% (target 58 +- 2), chains
                                 placed design of this run)
 =============================== ===========================================
 
-The hand-off package (``build/g1300/handoff``): 62 view checks pass, among
+The hand-off package (``build/g1300/handoff``): 62 view checks pass (a
+figure from a report that is no longer at hand, which may count its summary
+line as a check, as the same count of run lp-signoff-1 did), among
 them every one of the 363 pins equal to release 1.0's final DEF in layer and
 rectangle, in the DEF and in the LEF, and the constraints at 769 ps. The top
 read at the slow and fast corners passes, with the samples' hold at 9.4 ps

@@ -36,6 +36,11 @@ lp-attempt-4            c75d95f ECO, GDS     +24.0   0.0     +10.1  3 (0)    0  
 lp-attempt-5            7e2156f ECO, GDS     +18.7   0.0     +10.2  2 (0)    0     15,803
 lp-signoff-1            7e2156f sign-off     +25.0   0.0     +9.4   2 (0)    0     15,645
 release-2.1             118e40d sign-off     +25.0   0.0     +9.4   2 (0)    0     15,645
+sp-signoff-1            250d6fd sign-off     +27.2   0.0     +9.9   n/r      0     15,957
+sp-signoff-2            6caaf72 sign-off     +24.5   0.0     +9.7   n/r      0     15,932
+sp-signoff-3            f73f230 sign-off     +24.0   0.0     +10.1  n/r      0     15,970
+sp-signoff-5            e8cf41b sign-off     +25.0   0.0     +8.8   n/r      0     15,959
+trial-2.3               12a3eca ECO, route   +18.6   0.0     +3.2   n/r      0     n/r
 ======================= ======= ============ ======= ======= ====== ======== ===== ============
 
 From the clock tree on, slack is from both corners in one session: WNS and TNS
