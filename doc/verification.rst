@@ -1088,8 +1088,11 @@ The ECO layout of release 1.1, release 2.1's layout and the stages after
 routing of the grade and of release 2.2 are built and judged by ``make
 signoff``, not in CI.
 
-Run ci-local-2 (``.ci/run`` with an empty ``HOME`` in a clean checkout of
-commit 366837d with an empty build folder) passed in 1,660 s, with at most
+Run ci-local-3 (``.ci/run`` with an empty ``HOME`` in a clean checkout of
+commit e8cf41b with an empty build folder) passed in 1,407 s with release
+2.2's sequence in place of release 2.1's, and that sequence passed again at
+commit 07c1eb6 in the same checkout's build (``make ci-grade1300sp``). Run
+ci-local-2 (the same at commit 366837d) passed in 1,660 s, with at most
 10.6 GB of memory in use on the machine (sampled every 20 seconds); the
 grade's sequence ended after about 16 minutes and release 2.1's after about
 26. Its first attempt at commit 7005c3f (ci-local-1) stopped on release
