@@ -982,7 +982,11 @@ same layout with a skew of 50.6 ps at SS, and without it the check fails
 there, which is its bad input. The package caught 37 of 37 bad inputs.
 Under the release bars, release 2.2 has not run on this layout; an earlier
 layout (sp-signoff-1) passed every check there but its power goal and the
-missing record.
+missing record. Release 1.0 passed the release bars (SIGNOFF PASS, 29
+checks passed, run rel-bars-1.0: ``signoff run signoff/anglesite_chest.toml
+--release`` on its layout as run release-2.1 rebuilt it, in that run's
+checkout of commit 118e40d); releases 1.1, 2.0 and 2.1 have not run under
+them.
 
 Weaknesses of release 2.2: the spare check samples every fifth site of
 every row, not every site; the combinational spares of the kinds that the
