@@ -285,11 +285,14 @@ Resets
 
 Both resets are active low and asynchronous at the pins. Each enters a
 two-flop synchronizer of its own domain, and every control flop resets
-synchronously, so the clocks must run while a reset is low. A reset must stay
-low for at least two periods of the slowest clock that samples it: 8 ns for
-``rst_reg_n``, which ``clk_reg`` samples, and 8 ns for ``rst_core_n``, which
-both clocks sample. The bench also ran core reset pulses of 1 to 16 core
-cycles without a fault (test ``reset_core``).
+synchronously, so the clocks must run while a reset is low. Either clock may
+stop while no reset is low, and the other domain then waits for it.
+``rst_core_n``, which both clocks sample, must stay low for at least two
+periods of the slower clock (8 ns). ``rst_reg_n`` must stay low for at least 4
+``clk_reg`` cycles (16 ns), because the front end can still acknowledge an
+access that the core has already performed until 4 ``clk_reg`` cycles after
+the fall. The bench also ran core reset pulses of 1 to 16 core cycles without
+a fault (test ``reset_core``).
 
 ================ ==============================================================
 Reset            Effect
@@ -298,9 +301,10 @@ Reset            Effect
                  register front end sees it first and holds ``reg_ack`` low
                  with a request pending. The core's internal reset starts 32
                  core cycles after the synchronized input falls (35 after the
-                 pin) and lasts at least 32 core cycles after it rises. Updates that have not sent their last
-                 beat are dropped, and an access caught by the reset is
-                 performed after it.
+                 pin) and ends at a fixed edge after it rises
+                 (:doc:`specification`, section Clocks, resets and modes).
+                 Updates that have not sent their last beat are dropped, and
+                 an access caught by the reset is performed after it.
 ``rst_reg_n``    Resets the register front end only. ``reg_ack`` is low and
                  requests are ignored from 4 ``clk_reg`` cycles after the pin
                  falls until at least 4 after it rises. The register file
@@ -408,10 +412,11 @@ long preamble flags (write 1 to clear).
 
 From release 1.1, STATUS bit 3 tells that an update whose pivots or weights
 clipped has reached the port since the bit was last cleared. The software
-then reads HEALTH (0x024) for the counts of the update on the port, raises
-``DIAG_LOAD`` if they are not zero (the new load applies to the next
-preamble claimed after the write's acknowledge), and writes 8 to STATUS to
-clear the bit.
+then writes 8 to STATUS to clear the bit, reads HEALTH (0x024) for the
+counts of the update on the port, and raises ``DIAG_LOAD`` if they are not
+zero (the new load applies to the next preamble claimed after the write's
+acknowledge). In this order an update that reaches the port after the clear
+sets the bit again.
 
 The taps of the last update can be read back for antenna alignment:
 
@@ -435,7 +440,7 @@ bench measured 16,046 cycles at six lanes with ``wgt_ready`` held high (test
 must therefore be at least 17,000 core cycles (14.2 us at 1.2 GHz) apart,
 start to start, or later preambles wait in the second buffer set and are
 eventually dropped. A top that holds ``wgt_ready`` low lengthens the update
-by the cycles it withholds.
+by at most the cycles it withholds.
 
 Scan
 ----

@@ -73,20 +73,24 @@ The port is a four-phase request and acknowledge on ``clk_reg``. The host
 raises ``reg_req`` with ``reg_write``, ``reg_addr`` and ``reg_wdata`` stable,
 and keeps them until ``reg_ack`` is high for one cycle. ``reg_rdata`` is valid
 in that cycle. The host may raise the next request in the cycle after
+``reg_ack``. ``reg_req`` may also stay high into the next access, whose
+``reg_write``, ``reg_addr`` and ``reg_wdata`` are then set in the cycle after
 ``reg_ack``. The request crosses into ``clk_core``, where the register file
 lives, and the acknowledge crosses back. A write takes effect before its
 acknowledge is given.
 
 Reset behaviour:
 
-* From 4 ``clk_reg`` cycles after ``rst_reg_n`` falls until at least 4
-  ``clk_reg`` cycles after it rises, ``reg_ack`` is low and requests are
-  ignored. An access caught by this reset is abandoned: if the core had not
-  yet performed it, it never does. A request that the host keeps high through
-  the reset is served after it as a new access.
-* From 4 ``clk_reg`` cycles after ``rst_core_n`` falls until at least 32
-  ``clk_core`` cycles after it rises, ``reg_ack`` is low and a request waits.
-  An access acknowledged before that window was performed before the core's
+* ``rst_reg_n`` must stay low for at least 4 ``clk_reg`` cycles (16 ns). From
+  4 ``clk_reg`` cycles after it falls until at least 4 ``clk_reg`` cycles
+  after it rises, ``reg_ack`` is low and requests are ignored. An access
+  caught by this reset is abandoned: if the core had not yet performed it, it
+  never does. A request that the host keeps high through the reset is served
+  after it as a new access.
+* From 4 ``clk_reg`` cycles after ``rst_core_n`` falls until at least the end
+  of the core's internal reset, which the specification gives (section
+  Clocks, resets and modes), ``reg_ack`` is low and a request waits. An
+  access acknowledged before that window was performed before the core's
   internal reset began, so the reset clears what it wrote. An access that is
   not acknowledged by then is performed after the reset, on the reset
   register values, and acknowledged then.
@@ -95,7 +99,8 @@ Registers
 ---------
 
 Addresses are word addresses. An unmapped address reads 0 and ignores writes,
-and is acknowledged like any other.
+and is acknowledged like any other. Bits that the table does not list read 0
+and ignore writes.
 
 ======== ============== ===== ==============================================
 Address  Name           Type  Contents
@@ -113,13 +118,16 @@ Address  Name           Type  Contents
          (+t)
 0x014+8p SHADOW_LOAD    RO    15:0 load copied when set p was claimed
 0x015+8p SHADOW_DELAY   RO    2:0 delay copied when set p was claimed
-0x020    UPDATES        RO    updates whose last beat was accepted
+0x020    UPDATES        RO    31:0 updates whose last beat was accepted,
+                              wrapping from 0xFFFFFFFF to 0
 0x021    SCALE          RO    5:0 e_A, 13:8 e_b of the update on the port
                               (or the last one sent)
 0x022    TAP_SEQ        RO    15:0 incremented before the first and after
                               the last tap write of every update; 18:16 the
-                              decision delay of the taps in the bank
-0x023    UPDATE_CYCLES  RO    cycles of the last completed update
+                              decision delay of the taps in the bank or,
+                              while the count is odd, the delay of the taps
+                              being written
+0x023    UPDATE_CYCLES  RO    31:0 cycles of the last completed update
 0x024    HEALTH         RO    5:0 clipped pivots (0 to 32), 15:8 clipped
                               weight elements (0 to 128) of the update on
                               the port (or the last one sent); from release
@@ -129,7 +137,9 @@ Address  Name           Type  Contents
 ======== ============== ===== ==============================================
 
 Reset values: the seeds are 0x000001, 0x000002, 0x000003 and 0x000004, the
-load is 0x0100, the delay is 2, and the rest are 0.
+load is 0x0100, the delay is 2, and the rest are 0, except TAP_I and TAP_Q.
+These read the taps bank, which no reset clears, so after a core reset they
+return the old taps and after power-up the bank's power-up contents.
 
 STATUS bit 8 (engine busy) is high from the cycle in which the engine takes
 an update until the cycle in which its last weight is in the substitution
@@ -173,8 +183,10 @@ TAP_I then TAP_Q of one tap       Reading TAP_I also latches the same word's
                                   Q. A TAP_Q read of the same tap as the
                                   access just before it returns the latched
                                   value, so the pair always comes from one
-                                  update. Any other access clears the latch,
-                                  and TAP_Q then reads the bank.
+                                  update. The TAP_Q read that returns the
+                                  latched value also clears it. Any other
+                                  access clears the latch, and TAP_Q then
+                                  reads the bank.
 Full tap read against an update   TAP_SEQ is odd while the correlator is
                                   writing taps. A read set is from one
                                   update when TAP_SEQ was even and the same
@@ -198,7 +210,8 @@ update reaches the port           cycle in which the access is performed:
                                   read one after the other can therefore
                                   belong to two updates. They belong to one
                                   when UPDATES reads the same before and
-                                  after the pair and a STATUS read after it
+                                  after the pair and a STATUS read after the
+                                  pair and before the second UPDATES read
                                   shows no update pending (bit 11 low).
 STATUS bit 3 against a HEALTH     The bit and HEALTH change at the same edge,
 read                              so a STATUS read that shows bit 3 newly set
@@ -219,7 +232,9 @@ Update cycles
 -------------
 
 An update is timed from the cycle after its 256th valid preamble sample to the
-cycle in which its last beat is accepted. With ``wgt_ready`` high and the
-engine free when the preamble ends, it takes at most 3,000 + 84,000 / LANES
-cycles (17,000 at six lanes). The pilot spacing of the frame must be at least
-this long, or preambles wait and are eventually dropped.
+cycle in which its last beat is accepted. Both cycles count, so the figure is
+the cycle in which the last beat is accepted minus the cycle of the 256th
+valid sample. With ``wgt_ready`` high and the engine free when the preamble
+ends, it takes at most 3,000 + 84,000 / LANES cycles (17,000 at six lanes).
+The pilot spacing of the frame must be at least this long, or preambles wait
+and are eventually dropped.

@@ -74,8 +74,9 @@ have gaps. A preamble run is a sequence of valid samples with ``smp_preamble``
 high, and it ends at the first valid sample with ``smp_preamble`` low.
 
 * At the first sample of a run, capture claims a free buffer set. If neither
-  set is free, the whole run is dropped and the ``dropped`` flag of STATUS is
-  set. A set that becomes free during a dropped run is not claimed by it.
+  set is free, the whole run is dropped. A dropped run sets only the
+  ``dropped`` flag of STATUS, at its first sample. A set that becomes free
+  during a dropped run is not claimed by it.
 * Sample n of the run (n = 0 to 255) is written to word n of the claimed set's
   four pilot buffers.
 * The 256th sample completes the set and hands it to the engine. Further
@@ -89,8 +90,8 @@ high, and it ends at the first valid sample with ``smp_preamble`` low.
 
 The first valid sample with ``smp_preamble`` high after a core reset starts a
 run, so a preamble already under way when the reset ends is normally flagged
-short. Claims alternate between the sets where both are free, starting with
-set 0 after reset.
+short. Where both sets are free, capture claims the set that it did not claim
+last, and set 0 at the first claim after reset.
 
 A set stays busy until the correlator has read it for the last time. It is
 then free to be claimed again, while the rest of its update goes on.
@@ -370,7 +371,8 @@ its own domain's internal reset, because the kit's scan flops have no
 asynchronous reset. Datapath registers (operands, products, accumulators, bank
 read registers, beat data) are not reset, since every one of them is written
 before it is used. Each clock gate is forced open while its domain is in reset, so gated
-flops see the reset, and its test enable is ``scan_en``.
+flops see the reset, and its test enable is ``scan_en``. Either clock may stop
+while no reset is low, and the other domain then waits for it.
 
 A reset of one domain alone:
 
@@ -384,9 +386,13 @@ A reset of one domain alone:
   ``clk_reg`` directly, and the front end then holds ``reg_ack`` low and keeps a
   pending request. The core's internal reset starts 32 core cycles after the
   input falls (over six ``clk_reg`` periods, so the front end has blocked
-  before any core flop is cleared) and lasts at least 32 core cycles after the
-  input rises. An access caught by a core reset is performed after it, and its
-  acknowledge carries data read after the reset.
+  before any core flop is cleared). A rise of the input passes two
+  synchronizer flops, the 32-cycle delay, a 32-cycle stretch and an output
+  register, so the 67th rising edge of ``clk_core`` after the rise is the
+  last at which core flops are reset. Capture takes samples from the 68th
+  edge on, so a preamble whose first sample is sampled at that edge or later
+  is captured. An access caught by a core reset is performed after it, and
+  its acknowledge carries data read after the reset.
 
 While the core is in reset no sample is captured and ``wgt_valid`` is low.
 
