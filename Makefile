@@ -262,13 +262,13 @@ include flow/handoff.mk
 # release 2.0, the 1.3 GHz grade
 include flow/grade1300.mk
 
-# release 2.1, the 1.3 GHz grade at lower workload power
+# the 1.3 GHz grade at lower workload power, without spare cells
 include flow/grade1300lp.mk
 
-# release 2.2, release 2.1 with spare cells
+# release 2.3, the grade's RTL with spare cells
 include flow/grade1300sp.mk
 
-# releases 2.1 and 2.2 against release 2.0's RTL at the ports, and measure M7 in four states
+# release 2.3's RTL against release 2.0's at the ports, and measure M7 in four states
 include flow/compare.mk
 include flow/m7_xprobe.mk
 
@@ -284,9 +284,8 @@ EARLY_OUT ?= build/signoff/early
 
 .PHONY: ci model-check unit-check engine-check bench early signoff signoff-backend own-checks route-equiv \
   route-equiv-refute
-# the flows of release 1.0, of the 1.3 GHz grade and of release 2.2 side by side, each with its own checks in
-# order and five threads, which the machine's 15 cores allow for three. Release 2.2's flow is release 2.1's with
-# the spare stage, on the same RTL, so it stands for release 2.1's, which make signoff builds
+# the flows of releases 1.0, 2.0 and 2.3 side by side, each with its own checks in order and five threads,
+# which the machine's 15 cores allow for three
 .PHONY: ci-main ci-grade1300 ci-grade1300lp ci-grade1300sp
 ci:
 	$(MAKE) -j3 --output-sync=recurse ci-main ci-grade1300 ci-grade1300sp THREADS=5 GRADE1300_THREADS=5 \
@@ -322,17 +321,15 @@ SIGNOFF_MODE ?= --release
 SIGNOFF_CONFIG := signoff/$(TOP).toml signoff/$(TOP).limits.toml design.json sdc/func.sdc sdc/shift.sdc
 # one sign-off at a time with eight parallel checks: one took 27 GB at six (g1300-signoff-1), and three side
 # by side ran the machine's 48 GB out (release-2.0). Releases 1.0 and 1.1 go first, while the layouts of
-# releases 2.0, 2.1 and 2.2 are built beside them, then 2.0, 2.1 and 2.2 in turn, each with its own checks and
-# package; the comparisons of releases 2.1 and 2.2 with release 2.0's RTL run beside the sign-offs. Planned
-# time: 3 h 19 min for the first four (release-2.1) and about 50 min for release 2.2, 4 h 10 min in all
+# releases 2.0 and 2.3 are built beside them, then 2.0 and 2.3 in turn, each with its own checks and package,
+# then the comparison of release 2.3's RTL with release 2.0's
 SIGNOFF_JOBS_RELEASE ?= 8
 .PHONY: signoff-main signoff-releases
 signoff:
 	status=0; \
-	  $(MAKE) -k -j4 --output-sync=recurse signoff-releases grade1300-layout grade1300lp-layout grade1300sp-layout \
+	  $(MAKE) -k -j3 --output-sync=recurse signoff-releases grade1300-layout grade1300sp-layout \
 	    SIGNOFF_JOBS=$(SIGNOFF_JOBS_RELEASE) || status=1; \
 	  $(MAKE) grade1300-signoff SIGNOFF_JOBS=$(SIGNOFF_JOBS_RELEASE) || status=1; \
-	  $(MAKE) grade1300lp-signoff SIGNOFF_JOBS=$(SIGNOFF_JOBS_RELEASE) || status=1; \
 	  $(MAKE) grade1300sp-signoff SIGNOFF_JOBS=$(SIGNOFF_JOBS_RELEASE) || status=1; \
 	  $(MAKE) release-compare || status=1; \
 	  exit $$status

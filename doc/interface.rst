@@ -132,6 +132,9 @@ Address  Name           Type  Contents
                               weight elements (0 to 128) of the update on
                               the port (or the last one sent); from release
                               1.1, unmapped before
+0x026    RESETS         RO    15:0 core resets since the register port's
+                              reset, wrapping; from release 2.3, unmapped
+                              before
 0x100+2x TAP_I          RO    I of tap x = 32t + 8s + l, sign-extended
 0x101+2x TAP_Q          RO    Q of tap x, sign-extended
 ======== ============== ===== ==============================================
@@ -140,13 +143,22 @@ Reset values: the seeds are 0x000001, 0x000002, 0x000003 and 0x000004, the
 load is 0x0100, the delay is 2, and the rest are 0, except TAP_I and TAP_Q.
 These read the taps bank, which no reset clears, so after a core reset they
 return the old taps and after power-up the bank's power-up contents.
+RESETS counts from 0 when the register port's reset ends.
 
 STATUS bit 8 (engine busy) is high from the cycle in which the engine takes
 an update until the cycle in which its last weight is in the substitution
 bank and handed to the weight output. An update that waits for its half of
 the bank, because the weights of the update two before it are still on the
 port, keeps the bit high. Bit 11 (weights pending) is high while any solved
-update has a beat that the port has not yet accepted.
+update has a beat that the port has not yet accepted. It rises in the cycle
+after bit 8 hands the update over, so one of the two bits is high in every
+cycle from the engine's take to the acceptance of the last beat.
+
+RESETS is kept in the register front end, which a core reset does not clear.
+A core reset counts in the cycle in which the front end starts to hold
+``reg_ack`` low for it, before any core flop is cleared, so a RESETS read
+acknowledged after the reset has cleared TAP_SEQ, UPDATES, HEALTH or SCALE
+returns the new count.
 
 HEALTH and STATUS bit 3 (release 1.1)
 -------------------------------------
@@ -188,9 +200,15 @@ TAP_I then TAP_Q of one tap       Reading TAP_I also latches the same word's
                                   access clears the latch, and TAP_Q then
                                   reads the bank.
 Full tap read against an update   TAP_SEQ is odd while the correlator is
-                                  writing taps. A read set is from one
-                                  update when TAP_SEQ was even and the same
-                                  before and after it.
+or a core reset                   writing taps. A core reset clears it to 0
+                                  and leaves the bank as it is, so a count
+                                  of 0 means that no update has written the
+                                  whole bank since the reset. Read RESETS
+                                  and TAP_SEQ before the set, and TAP_SEQ
+                                  and RESETS after it. The set is from one
+                                  update when the two TAP_SEQ values are the
+                                  same with an even count other than 0, and
+                                  the two RESETS values are the same.
 SEED, DIAG_LOAD or DELAY write    The shadows are copied when a set is
 against the shadows               claimed. A write acknowledged before the
                                   first sample of a preamble applies to it,
@@ -208,11 +226,13 @@ update reaches the port           cycle in which the access is performed:
                                   loads beat 0 of the next one, the next
                                   one's from that edge on. HEALTH and SCALE
                                   read one after the other can therefore
-                                  belong to two updates. They belong to one
-                                  when UPDATES reads the same before and
-                                  after the pair and a STATUS read after the
-                                  pair and before the second UPDATES read
-                                  shows no update pending (bit 11 low).
+                                  belong to two updates. Read RESETS,
+                                  UPDATES, HEALTH, SCALE, STATUS, UPDATES
+                                  and RESETS in this order. The pair is from
+                                  one update when UPDATES is not 0 and reads
+                                  the same both times, STATUS shows no
+                                  update pending (bit 11 low), and RESETS
+                                  reads the same both times.
 STATUS bit 3 against a HEALTH     The bit and HEALTH change at the same edge,
 read                              so a STATUS read that shows bit 3 newly set
                                   is followed by a HEALTH read of that update

@@ -1,6 +1,7 @@
-# release 2.1: the 1.3 GHz grade at lower workload power. Its RTL is the patched tree of release 1.1 with the
-# patch grade1300lp/rtl.patch on a copy, implemented again from synthesis with the flow of release 2.0 in its
-# own build folder. A target of the main flow runs for it as grade1300lp-TARGET.
+# the 1.3 GHz grade at lower workload power without spare cells: the patched tree of release 1.1 with
+# grade1300lp/rtl.patch on a copy, implemented again from synthesis with the flow of release 2.0 in its own build
+# folder. The patch holds the RTL of release 2.3, whose layout is the spare-cell flow's, so this flow is release
+# 2.1's on that RTL and is not a release. A target of the main flow runs for it as grade1300lp-TARGET.
 G1300LP_OUT ?= build/g1300lp
 G1300LP_SRC := $(G1300LP_OUT)/src
 G1300LP_PATCH := grade1300lp/rtl.patch

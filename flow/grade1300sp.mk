@@ -1,7 +1,6 @@
-# release 2.2: release 2.1 with spare cells for metal-only changes. Its RTL is release 2.1's, the patched tree
-# of release 1.1 with grade1300lp/rtl.patch, on a copy of its own; its flow is release 2.1's with the spare
-# stage after global placement, in its own build folder. A target of the main flow runs for it as
-# grade1300sp-TARGET.
+# release 2.3: the RTL of the 1.3 GHz grade (the patched tree of release 1.1 with grade1300lp/rtl.patch) with
+# release 2.1's flow and a spare-cell stage after routing, on a copy and in a build folder of its own. A
+# target of the main flow runs for it as grade1300sp-TARGET.
 G1300SP_OUT ?= build/g1300sp
 G1300SP_SRC := $(G1300SP_OUT)/src
 G1300SP_THREADS ?= 6
@@ -50,85 +49,25 @@ grade1300sp-bench: $(G1300SP_SRC)/applied
 	signoff run $(G1300SP_TOML) -j $(or $(SIGNOFF_JOBS),$(G1300SP_THREADS)) --only design,bench \
 	  --out build/signoff/g1300sp-bench
 
-# the whole sign-off under the release bars, then the own checks, the spare-cell checks and the hand-off
-# package with its bad inputs, as for release 2.1
+# the whole sign-off under the release bars, then the own checks, the spare-cell checks, the directed tests of
+# the register file and the hand-off package with its bad inputs
 G1300SP_CONFIG := $(G1300SP_TOML) signoff/$(TOP)_1300.limits.toml grade1300sp/design.json $(G1300LP_PATCH) \
   sdc/func.sdc sdc/shift.sdc flow/settings_1300.tcl flow/settings_1300lp.tcl flow/settings_1300sp.tcl
 grade1300sp-layout: $(G1300SP_SRC)/applied $(G1300SP_ACTIVITY)
 	$(G1300SP) final
 
 grade1300sp-signoff: grade1300sp-layout $(FINAL)/$(TOP).def
-	git diff --quiet HEAD -- $(G1300SP_CONFIG) || { echo "the sign-off configuration of release 2.2 differs from the commit"; exit 1; }
+	git diff --quiet HEAD -- $(G1300SP_CONFIG) || { echo "the sign-off configuration of release 2.3 differs from the commit"; exit 1; }
 	@mkdir -p build/signoff
 	sha256sum $(G1300SP_CONFIG) > build/signoff/g1300sp_config.sha256
 	status=0; signoff run $(G1300SP_TOML) -j $(or $(SIGNOFF_JOBS),$(G1300SP_THREADS)) $(SIGNOFF_MODE) $(SIGNOFF_RECORD) || status=1; \
-	  sha256sum --check --quiet build/signoff/g1300sp_config.sha256 || { echo "the sign-off configuration of release 2.2 changed during the run"; status=1; }; \
+	  sha256sum --check --quiet build/signoff/g1300sp_config.sha256 || { echo "the sign-off configuration of release 2.3 changed during the run"; status=1; }; \
 	  $(G1300SP) own-checks || status=1; $(G1300SP) unloaded-check || status=1; $(G1300SP) unloaded-check-refute || status=1; \
 	  $(G1300SP) spare-check-refute || status=1; \
 	  cp runs/signoff.csv $(G1300SP_OUT)/signoff.csv.recorded && git checkout -- runs/signoff.csv; \
 	  $(G1300SP) handoff-bad-inputs || status=1; \
 	  cmp -s $(G1300SP_OUT)/signoff.csv.recorded runs/signoff.csv || cp $(G1300SP_OUT)/signoff.csv.recorded runs/signoff.csv; \
 	  exit $$status
-
-# the trial of release 2.3's change, not released: its RTL on a copy of release 2.2's tree, and the change
-# made with spare cells alone on a scratch copy of release 2.2's final database, routed with the cells, M1
-# and the grid as they are; then synthesis of the changed RTL, the equivalence of the changed netlist with
-# it, scan shift through the changed chains, and the trial's sign-off of the frozen layers and timing
-G1300SP_TRIAL := $(G1300SP_OUT)/trial
-G1300SP_TRIAL_PATCH := grade1300sp/trial/rtl.patch
-G1300SP_TRIAL_TOML := signoff/$(TOP)_1300sp_trial.toml
-TRIAL_OUT ?= $(G1300SP_TRIAL)
-
-$(G1300SP_TRIAL)/src/applied: $(G1300SP_SRC)/applied $(G1300SP_TRIAL_PATCH)
-	rm -rf $(@D)/tree && mkdir -p $(@D)/tree
-	tar -cf - -C $(G1300SP_SRC)/tree . | tar -xf - -C $(@D)/tree
-	patch -s -p1 -d $(@D)/tree < $(G1300SP_TRIAL_PATCH)
-	sed -e 's@^rtl/@$(@D)/tree/rtl/@' $(@D)/tree/rtl/files.f > $(@D)/files.f
-	touch $@
-
-.PHONY: spare-trial grade1300sp-trial grade1300sp-trial-checks grade1300sp-trial-signoff
-spare-trial: $(FLOW_OUT)/eco/eco.odb
-	@mkdir -p $(TRIAL_OUT)
-	TRIAL_START=$(FLOW_OUT)/eco/eco.odb TRIAL_OUT=$(TRIAL_OUT) $(LAYOUT) flow/trial23.tcl > $(TRIAL_OUT)/trial.log 2>&1 \
-	  || { tail -n 20 $(TRIAL_OUT)/trial.log; exit 1; }
-	python3 scripts/spare_map.py distances --def $(TRIAL_OUT)/final/$(TOP).def --lef $(KIT_LEFS) \
-	  --instances $$(awk '{ print $$1 }' $(TRIAL_OUT)/spares_used.rpt) > $(TRIAL_OUT)/distances.rpt
-
-grade1300sp-trial: grade1300sp-layout
-	$(G1300SP) spare-trial
-
-# the equivalence check takes a copy of the changed netlist in which the two spare flops that the change took
-# bear the names of the registers that synthesis gives the changed RTL, so that it can pair them
-G1300SP_TRIAL_VARS = FILELIST=$(G1300SP_TRIAL)/src/files.f SYNTH_OUT=$(G1300SP_TRIAL)/synth \
-  CHECK_NETLIST=$(G1300SP_TRIAL)/checks/named.v CHECKS_OUT=$(G1300SP_TRIAL)/checks
-.PHONY: grade1300sp-trial-synth
-grade1300sp-trial-synth: $(G1300SP_TRIAL)/src/applied $(G1300SP_ACTIVITY)
-	$(G1300SP) $(G1300SP_TRIAL_VARS) synth
-
-grade1300sp-trial-checks: grade1300sp-trial-synth
-	@mkdir -p $(G1300SP_TRIAL)/checks
-	python3 scripts/rename_instances.py --map $(G1300SP_TRIAL)/registers.rpt --netlist $(G1300SP_TRIAL)/final/$(TOP).v \
-	  --out $(G1300SP_TRIAL)/checks/named.v
-	$(G1300SP) $(G1300SP_TRIAL_VARS) equiv-check
-	$(G1300SP) $(G1300SP_TRIAL_VARS) scan-check
-
-grade1300sp-trial-signoff: $(G1300SP_TRIAL)/src/applied
-	signoff run $(G1300SP_TRIAL_TOML) -j $(or $(SIGNOFF_JOBS),$(G1300SP_THREADS)) \
-	  --only frozen,corners,parasitics,slack,electrical,clocks --out build/signoff/g1300sp-trial
-
-# the supply grid of the trial against release 2.2's: the special nets of the two DEFs are the same, and a
-# copy with one M5 strap moved is refused
-.PHONY: grade1300sp-trial-grid
-grade1300sp-trial-grid:
-	python3 scripts/special_nets.py compare --start $(G1300SP_OUT)/flow/final/$(TOP).def \
-	  --final $(G1300SP_TRIAL)/final/$(TOP).def
-	python3 scripts/special_nets.py move-strap --start $(G1300SP_TRIAL)/final/$(TOP).def \
-	  --out $(G1300SP_TRIAL)/checks/moved_strap.def
-	python3 scripts/special_nets.py compare --start $(G1300SP_OUT)/flow/final/$(TOP).def \
-	  --final $(G1300SP_TRIAL)/checks/moved_strap.def > $(G1300SP_TRIAL)/checks/moved_strap.log; status=$$?; \
-	  tail -n 2 $(G1300SP_TRIAL)/checks/moved_strap.log; \
-	  test $$status -ne 0 && grep -q '^SPECIAL NETS DIFFER$$' $(G1300SP_TRIAL)/checks/moved_strap.log \
-	  || { echo "the special nets check passed a moved strap"; exit 1; }
 
 # a picture of the spare cells on the final layout
 .PHONY: spare-picture

@@ -1,8 +1,9 @@
 include = "signoff/anglesite_chest_1300.limits.toml"
 design = "grade1300sp/design.json"
 
-# release 2.2: release 2.1 with spare cells for metal-only changes, the same RTL (release 2.0's with
-# grade1300lp/rtl.patch), implemented again from synthesis with a spare-cell stage
+# release 2.3: release 2.0's RTL with grade1300lp/rtl.patch (release 2.1's measures and the mends of the
+# register checks, STATUS bit 8 and the reset values of M7), implemented again from synthesis with release
+# 2.1's flow and a spare-cell stage
 [vars]
 synth_dir = "build/g1300sp/synth"
 final_dir = "build/g1300sp/flow/final"
