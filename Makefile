@@ -272,6 +272,9 @@ include flow/grade1300sp.mk
 include flow/compare.mk
 include flow/m7_xprobe.mk
 
+# directed tests of release 2.3's register checks and STATUS
+include flow/mends.mk
+
 check-floorplan: $(FLOW_OUT)/detail_place/detail_place.odb
 	python3 scripts/check_floorplan.py --def $(FLOW_OUT)/detail_place/detail_place.def --settings flow/settings.tcl \
 	  $(if $(GRADE_SETTINGS),--settings $(GRADE_SETTINGS))

@@ -229,33 +229,23 @@ cycle. Left out: the solver's ``eq_*`` registers (on the critical paths),
 the weight output's ``now`` and the reset delay.
 
 Function. The enable compares the register's own next value with its
-output, so the register's value in each cycle is that of release 2.0 in
-every mode and ordering. Core reset alone: registers with a reset value
-still take it; registers that load during reset in release 2.0 still do
-(``rst`` is in their enable), and those that do not are not changed by it.
-Register reset alone, the register port's crossing, ``wgt_ready`` low and a
-preamble mid-update change only the registers' inputs, which the enable
-follows. Scan shift: the gates that synthesis puts in take ``scan_en`` as
-their test enable, as in M4. The synthesized and routed netlists are proven
-equal to the changed RTL, and the bench passes on it in the two-state build
-that sign-off runs it in.
-
-One weakness, of four-state simulation only: where every bit of a
-register's held value is unknown, ``new != q`` is unknown whatever the new
-value, and the simulator takes the enable as false, so the register never
-loads. From a power-up with every register unknown, 15 of the 20 M7
-registers without a reset value stay unknown for good (the eight with
-``!rst && new != q``, and seven that load an unknown value during the
-reset), and every weight beat of the update carries unknown bits, where
-release 2.0 sends known weights (``make m7-xprobe-2.1``, a listed miss, and
-``make m7-xprobe-2.0``, which passes). The four-state port comparison with
-release 2.0 fails at ``wgt_data`` from the first weight beat for the same
-reason, and the bench fails in four states. A two-state register loads a
-new value or keeps an equal one, so from the first edge at which release
-2.0 loads such a register release 2.1's holds the same value, and two-state
-simulations from random start states gave release 2.0's weights. A
-four-state simulation of the block from power-up cannot check its weights
-(:doc:`design_review`, row S6).
+output. Each of the 20 registers without a reset value in release 2.0 takes
+0 in the core reset from release 2.3 on (in release 2.1 they had none, or
+loaded their new value during the reset), so its held value is never
+unknown and the comparison is known in a four-state simulation. In the
+first cycle after the core reset such a register holds 0 where release 2.0
+holds the value that it loaded in the last reset cycle or before it. From
+the next cycle on, the register's value in each cycle is that of release
+2.0 in every mode and ordering, since a register that takes the value it
+holds is unchanged by skipping the load. Register reset alone, the register
+port's crossing, ``wgt_ready`` low and a preamble mid-update change only the
+registers' inputs, which the enable follows. Scan shift: the gates that
+synthesis puts in take ``scan_en`` as their test enable, as in M4. The
+synthesized and routed netlists are proven equal to the changed RTL, the
+bench passes on it in the two-state build that sign-off runs it in, and
+``make m7-xprobe-2.1`` checks in four states, from a power-up with every
+register unknown through one update and register reads, that no M7
+register and no control output is unknown after the resets.
 
 Judged and not taken
 ~~~~~~~~~~~~~~~~~~~~

@@ -158,7 +158,9 @@ RESETS is kept in the register front end, which a core reset does not clear.
 A core reset counts in the cycle in which the front end starts to hold
 ``reg_ack`` low for it, before any core flop is cleared, so a RESETS read
 acknowledged after the reset has cleared TAP_SEQ, UPDATES, HEALTH or SCALE
-returns the new count.
+returns the new count. A reset of the register port clears RESETS, and a
+core reset that begins during it is not counted, so the checks below hold
+only where no reset of the register port came between their reads.
 
 HEALTH and STATUS bit 3 (release 1.1)
 -------------------------------------
