@@ -70,6 +70,9 @@ proc prepare_timing {} {
   }
   source $platform/setRC.tcl
   set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFLQ* DFFASR* SDFL* DHL* DLL*}
+  if {[info exists ::layout_dont_use]} {
+    set_dont_use $::layout_dont_use
+  }
   if {"SLVT" in $::layout_vts} {
     set_dont_use [get_lib_cells *_ASAP7_75t_SL]
   }

@@ -1,5 +1,10 @@
-# release 2.2: the settings of release 2.1, and its spare cells
+# release 2.3: the settings of release 2.1, its spare cells, and no scan flop of the x4 size
 source flow/settings_1300lp.tcl
+
+# repair takes no SDFHx4 flop: its clock pin has a third more capacitance than the x1's, and on the workload
+# the 385 that repair put into the lanes of release 2.3's first layout drew 3.6 uW each against 0.9 uW for
+# an x1, 1.4 mW in all, where gate sizing buys the same slack for less
+set layout_dont_use {SDFHx4_ASAP7*}
 
 # spare groups: the cells of one group, each with the tie cell that holds its inputs; the flop is on the
 # nearest ungated leaf of the clk_core tree and in the chain of the nearest flop of clk_core. No cell of the
