@@ -231,21 +231,31 @@ the weight output's ``now`` and the reset delay.
 Function. The enable compares the register's own next value with its
 output. Each of the 20 registers without a reset value in release 2.0 takes
 0 in the core reset from release 2.3 on (in release 2.1 they had none, or
-loaded their new value during the reset), so its held value is never
-unknown and the comparison is known in a four-state simulation. In the
-first cycle after the core reset such a register holds 0 where release 2.0
-holds the value that it loaded in the last reset cycle or before it. From
-the next cycle on, the register's value in each cycle is that of release
-2.0 in every mode and ordering, since a register that takes the value it
-holds is unchanged by skipping the load. Register reset alone, the register
-port's crossing, ``wgt_ready`` low and a preamble mid-update change only the
-registers' inputs, which the enable follows. Scan shift: the gates that
-synthesis puts in take ``scan_en`` as their test enable, as in M4. The
-synthesized and routed netlists are proven equal to the changed RTL, the
-bench passes on it in the two-state build that sign-off runs it in, and
-``make m7-xprobe-2.1`` checks in four states, from a power-up with every
-register unknown through one update and register reads, that no M7
-register and no control output is unknown after the resets.
+loaded their new value during the reset), and so do the sources of their
+next values that had none: the covariance pass's first element
+(``cov_e``), the group of the next factor step (``nxt.g``) and the
+crossbar's tap and substitution channels. A held value is then known from
+the reset on, and so is its comparison, in RTL and in gate-level four-state
+simulation alike. Without the sources' reset values a register could take
+a partly unknown next value whose known bits differed from the held ones,
+and then keep its unknown bits for good, where release 2.0 reloads in every
+cycle. In the first cycle after the core reset such a register holds 0
+where release 2.0 holds the value that it loaded in the last reset cycle or
+before it. From the next cycle on, its value in each cycle is that of
+release 2.0 in every mode and ordering, since a register that takes the
+value it holds is unchanged by skipping the load. Register reset alone, the
+register port's crossing, ``wgt_ready`` low and a preamble mid-update change
+only the registers' inputs, which the enable follows. Scan shift: the gates
+that synthesis puts in take ``scan_en`` as their test enable, as in M4. The
+synthesized and routed netlists are proven equal to the changed RTL, and
+the bench passes on it in the two-state build that sign-off runs it in.
+Four-state probes from a power-up with every register unknown, through one
+update and register reads, check that no control output is unknown after
+the resets and that the weights are release 2.0's: on the RTL
+(``make m7-xprobe-2.1``, which also requires every M7 register known), on
+a generic gate-level netlist of the RTL (``make m7-xprobe-generic``) and on
+the synthesized netlist with the kit's cell models
+(``make m7-xprobe-netlist``).
 
 Judged and not taken
 ~~~~~~~~~~~~~~~~~~~~

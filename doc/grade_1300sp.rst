@@ -9,17 +9,22 @@ with no new RTL), its function is release 2.1's bit for bit, at the same
 1.0 has them. The flow is release 2.1's with one more stage, ``spare``,
 between routing and fill, in its own build folder (``build/g1300sp``),
 with ``flow/settings_1300sp.tcl`` over release 2.1's settings. Through
-routing the layout is release 2.1's byte for byte. The make targets are ``grade1300sp-*``. The flows of releases 1.0,
-1.1, 2.0 and 2.1 are unchanged and rebuild byte-identical.
+routing the layout is release 2.1's byte for byte. Release 2.2 was not
+released. Release 2.3 carries its spare cells and flow on a layout of its
+own, with the RTL of the three mends of release 2.1 (:doc:`interface`,
+RESETS and STATUS bit 8; :doc:`grade_1300lp`, section M7), and repair
+takes no SDFHx4 flop there. Release 2.2's layout and the trial below are
+rebuilt at commit 094326f (``make grade1300sp-layout`` and
+``make grade1300sp-trial``); from the next commit on the make targets
+``grade1300sp-*`` build release 2.3.
 
 The configuration ``signoff/anglesite_chest_1300sp.toml`` holds release
 2.1's goals, ``power_mw`` at most 125.7 mW and the update at most 16,046
 cycles, and holds the standard cells (``power_mw - macro_power_mw``), spares
 included, to at most 33.54 mW, release 2.1's 33.21 mW plus 1%.
 
-The next change of the block, release 2.3, is fixed now (section The trial
-of release 2.3's change), and a trial on a scratch copy of release 2.2's
-routed database makes it with spare cells alone.
+A trial change (section The trial change) is made with spare cells alone
+on a scratch copy of release 2.2's routed database.
 
 The spare group
 ---------------
@@ -37,9 +42,9 @@ An enable on a register          An AO22 (hold or load), or an AND2 and an
                                  OR2
 A small compare                  XOR2 or XNOR2 per bit, a NOR3 or NAND3
 A counter fix                    XOR2, AND2 and flops
-Release 2.3's change             Two flops from two groups, and-or and
+The trial change                 Two flops from two groups, and-or and
                                  or-and cells, NAND2, NOR2, AND2 and INV
-                                 (section The trial of release 2.3's change)
+                                 (section The trial change)
 ================================ ============================================
 
 =========== ===== ================================================
@@ -209,13 +214,13 @@ layers (the cells) and by the comparison below, not by the layer list. The
 signal wires of M2 to M7 move where the router reroutes, so those layers
 are not frozen as a whole either, and the supply grid on M1 to M9 is held
 by a comparison of the special nets of the trial's DEF with those of
-release 2.2's (``make grade1300sp-trial-grid``), seen to fail on a copy
+release 2.2's (``make grade1300sp-trial-grid`` at commit 094326f), seen to fail on a copy
 with one M5 strap moved.
 
-The trial of release 2.3's change
----------------------------------
+The trial change
+----------------
 
-Release 2.3 adds STATUS bit 4, sticky, write 1 to clear, "weights stalled".
+The trial change adds STATUS bit 4, sticky, write 1 to clear, "weights stalled".
 It is set at a core clock edge at which the weight port offers the first
 beat of an update (``wgt_valid`` high on beat 0) while ``wgt_ready`` is
 low, cleared by the core reset, and read at address 0x001, bit 4. As for
@@ -228,7 +233,7 @@ first beat, loaded with the pin registers, and the flag in the register
 file, with its clear and its read path. On a scratch copy of release 2.2's
 routed database, the trial makes this change with spare cells alone and
 routes it with the base layers frozen (``flow/trial23.tcl``, make target
-``grade1300sp-trial``, record ``runs/trial-2.3.rst``). Its set path starts
+``grade1300sp-trial`` at commit 094326f, record ``runs/trial-2.3.rst``). Its set path starts
 at ``wgt_ready`` with the port's input budget spent, so both flops and
 their data gates come from the groups nearest the weight output's pin
 registers, and the clear and the read path, which start at the register
@@ -276,7 +281,7 @@ Farthest site from a group      none              19.0 um
 Scan chains of ``clk_core``     1,217 to 1,218    up to 1,226
 =============================== ================= =================
 
-The trial of release 2.3's change (run trial-2.3, ``runs/trial-2.3.rst``)
+The trial change (run trial-2.3, ``runs/trial-2.3.rst``)
 took 14 spares from three groups and rerouted 30 nets with every cell in
 place. The frozen check passed on the base layers, pins, outline, M8 and
 M9, the special nets were unchanged, the changed netlist was proven equal

@@ -123,7 +123,8 @@ Address  Name           Type  Contents
 0x021    SCALE          RO    5:0 e_A, 13:8 e_b of the update on the port
                               (or the last one sent)
 0x022    TAP_SEQ        RO    15:0 incremented before the first and after
-                              the last tap write of every update; 18:16 the
+                              the last tap write of every update, wrapping
+                              from 0xFFFF to 0; 18:16 the
                               decision delay of the taps in the bank or,
                               while the count is odd, the delay of the taps
                               being written
@@ -156,11 +157,16 @@ cycle from the engine's take to the acceptance of the last beat.
 
 RESETS is kept in the register front end, which a core reset does not clear.
 A core reset counts in the cycle in which the front end starts to hold
-``reg_ack`` low for it, before any core flop is cleared, so a RESETS read
+``reg_ack`` low for it, before any core flop is cleared. Resets that follow
+each other within one such hold count once, so the count changes across
+every core reset without always equalling their number. A RESETS read
 acknowledged after the reset has cleared TAP_SEQ, UPDATES, HEALTH or SCALE
 returns the new count. A reset of the register port clears RESETS, and a
 core reset that begins during it is not counted, so the checks below hold
 only where no reset of the register port came between their reads.
+Release 2.3 keeps version 2 in ID. Releases 1.1 to 2.2 read 0 at 0x026, so
+software that must know tells release 2.3 by RESETS moving across a core
+reset.
 
 HEALTH and STATUS bit 3 (release 1.1)
 -------------------------------------
@@ -210,7 +216,11 @@ or a core reset                   writing taps. A core reset clears it to 0
                                   and RESETS after it. The set is from one
                                   update when the two TAP_SEQ values are the
                                   same with an even count other than 0, and
-                                  the two RESETS values are the same.
+                                  the two RESETS values are the same. The
+                                  count also reads 0 after every 32,768th
+                                  update, and the read then waits for the
+                                  next one. A set read over 32,768 updates
+                                  or more can pass for one.
 SEED, DIAG_LOAD or DELAY write    The shadows are copied when a set is
 against the shadows               claimed. A write acknowledged before the
                                   first sample of a preamble applies to it,

@@ -42,3 +42,45 @@ m7-xprobe-bad: $(G1300LP_SRC)/applied $(M7_XPROBE_TB) $(M7_XPROBE_BAD)
 	grep -q '^M7 XPROBE FAIL' $(M7_XPROBE_OUT)/bad/sim.log \
 	  || { echo "the four-state probe did not fail without the reset values of M7"; exit 1; }
 	@echo "the four-state probe failed without the reset values of M7"
+
+# the same probe on gate-level netlists, where a gate with an unknown input can give an unknown that the RTL
+# resolves: the grade's synthesized netlist with the kit's own cell models (a flop with an unknown clock edge
+# turns unknown), and a generic netlist of the grade's RTL from the open synthesis with its own cell models.
+# Each must keep the control outputs known and send release 2.0's weights. The generic netlist of the tree
+# without the reset values of M7 must fail
+M7_NETLIST_CELLS ?= kit
+M7_GENERIC_MODELS := models/ICGx1_ASAP7_75t_R.sv models/fakeram7_256x32.sv models/fakeram7_128x64.sv \
+  models/fakeram_256x64.sv
+
+.PHONY: m7-xprobe-netlist m7-xprobe-generic m7-xprobe-generic-bad
+m7-xprobe-netlist: m7-xprobe-2.0
+	test -f $(G1300SP_OUT)/synth/$(TOP).v || { echo "no synthesized netlist in $(G1300SP_OUT)/synth"; exit 1; }
+	python3 scripts/xprobe_netlist.py --netlist $(G1300SP_OUT)/synth/$(TOP).v --testbench $(M7_XPROBE_TB) \
+	  --models $(wildcard models/*.sv) --platform $(PLATFORM_DIR) --simulator '$(SIMULATE)' --cells $(M7_NETLIST_CELLS) \
+	  --reference $(M7_XPROBE_OUT)/2.0/sim.log --out $(M7_XPROBE_OUT)/netlist-$(M7_NETLIST_CELLS)
+
+define m7_generic
+	python3 scripts/generic_netlist.py --filelist $(2)/files.f --top $(TOP) --blackbox $(M7_GENERIC_MODELS) \
+	  --out $(M7_XPROBE_OUT)/$(1)
+	{ echo '--top-module xprobe_tb'; echo '+define+NETLIST'; echo $(M7_XPROBE_OUT)/$(1)/generic.v; \
+	  echo $$(yosys-config --datdir)/simcells.v; for file in $(wildcard models/*.sv) $(M7_XPROBE_TB); do echo $$file; done; } \
+	  > $(M7_XPROBE_OUT)/$(1)/sim.f
+	$(SIMULATE) -f $(M7_XPROBE_OUT)/$(1)/sim.f > $(M7_XPROBE_OUT)/$(1)/sim.log 2>&1; \
+	  echo $$? > $(M7_XPROBE_OUT)/$(1)/status; \
+	  grep '^CYCLES\|^OUTPUT\|^WEIGHTS\|^CHECKSUM\|^M7 XPROBE' $(M7_XPROBE_OUT)/$(1)/sim.log \
+	    || tail -n 20 $(M7_XPROBE_OUT)/$(1)/sim.log
+endef
+
+m7-xprobe-generic: m7-xprobe-2.0 $(G1300LP_SRC)/applied
+	$(call m7_generic,generic,$(G1300LP_SRC))
+	test "$$(cat $(M7_XPROBE_OUT)/generic/status)" = 0 && grep -q '^M7 XPROBE PASS' $(M7_XPROBE_OUT)/generic/sim.log
+	grep '^CHECKSUM ' $(M7_XPROBE_OUT)/2.0/sim.log > $(M7_XPROBE_OUT)/generic/reference.txt
+	grep '^CHECKSUM ' $(M7_XPROBE_OUT)/generic/sim.log | cmp -s - $(M7_XPROBE_OUT)/generic/reference.txt \
+	  || { echo "the weights of the generic netlist differ from release 2.0's"; exit 1; }
+	@echo "the generic netlist keeps the control outputs known and sends release 2.0's weights"
+
+m7-xprobe-generic-bad: m7-xprobe-bad
+	$(call m7_generic,generic-bad,$(M7_XPROBE_OUT)/bad-src)
+	grep -q '^M7 XPROBE FAIL' $(M7_XPROBE_OUT)/generic-bad/sim.log \
+	  || { echo "the generic netlist's probe did not fail without the reset values of M7"; exit 1; }
+	@echo "the generic netlist's probe failed without the reset values of M7"

@@ -8,10 +8,12 @@ module xprobe_tb;
   localparam int PREAMBLE_START = 16;
   localparam int PREAMBLE_SAMPLES = 256;
   // one update, since release 2.0 first holds all of them known in cycle 14,545 and sends its last beat
-  // in cycle 16,225
-  localparam int CHECK_CYCLES = 16500;
+  // in cycle 16,225, and then register reads for another 2,700 cycles
+  localparam int CHECK_CYCLES = 19000;
   localparam int REGISTERS = 20;
   localparam int MAX_BITS = 128;
+  localparam int OUTPUTS = 5;
+  localparam int ACK_TIMEOUT = 64;
 
   logic         clk_core = 1'b0;
   logic         clk_reg = 1'b0;
@@ -20,6 +22,8 @@ module xprobe_tb;
   logic         smp_valid = 1'b0;
   logic         smp_preamble = 1'b0;
   logic [95:0]  smp_data = '0;
+  logic         reg_req = 1'b0;
+  logic [11:0]  reg_addr = '0;
   wire          reg_ack;
   wire  [31:0]  reg_rdata;
   wire          wgt_valid;
@@ -34,7 +38,7 @@ module xprobe_tb;
     forever #(REG_PERIOD / 2.0) clk_reg = ~clk_reg;
   end
 
-  // the weight port always ready, the register port idle
+  // the weight port always ready
   anglesite_chest dut (
     .clk_core(clk_core),
     .rst_core_n(rst_core_n),
@@ -47,9 +51,9 @@ module xprobe_tb;
     .wgt_last(wgt_last),
     .clk_reg(clk_reg),
     .rst_reg_n(rst_reg_n),
-    .reg_req(1'b0),
+    .reg_req(reg_req),
     .reg_write(1'b0),
-    .reg_addr(12'd0),
+    .reg_addr(reg_addr),
     .reg_wdata(32'd0),
     .reg_ack(reg_ack),
     .reg_rdata(reg_rdata),
@@ -58,6 +62,7 @@ module xprobe_tb;
     .scan_out(scan_out)
   );
 
+`ifndef NETLIST
   // registers of measure M7 without a reset value
   string                names [REGISTERS];
   int                   widths [REGISTERS];
@@ -93,6 +98,7 @@ module xprobe_tb;
   `PROBE(17, dut.u_engine.u_seq.a_sel)
   `PROBE(18, dut.u_engine.u_seq.a_col)
   `PROBE(19, dut.u_engine.u_seq.pre_sel)
+`endif
 
   // core cycles counted from the first edge at which the core is out of its internal reset
   int   cycles = 0;
@@ -111,10 +117,25 @@ module xprobe_tb;
     end
   end
 
+`ifdef NETLIST
+  // a netlist has no internal reset to watch, so the core is counted out of reset at the same edge as
+  // in RTL, which the reset synchronizer and its delay and stretch place 67 edges after rst_core_n rises
+  localparam int CORE_RESET_EDGES = 67;
+  int reset_edges = 0;
+
+  always @(posedge clk_core) begin
+    if (rst_core_n === 1'b1) begin
+      reset_edges++;
+      if (reset_edges > CORE_RESET_EDGES) begin
+        running = 1'b1;
+      end
+    end
+`else
   always @(posedge clk_core) begin
     if (rst_core_n === 1'b1 && dut.rst_core === 1'b0) begin
       running = 1'b1;
     end
+`endif
     if (running) begin
       cycles++;
       if ($isunknown(wgt_valid)) begin
@@ -133,6 +154,7 @@ module xprobe_tb;
     end
   end
 
+`ifndef NETLIST
   // the last cycle in which each register held an unknown bit, 0 for the end of the reset
   always @(negedge clk_core) begin
     for (int index = 0; index < REGISTERS; index++) begin
@@ -142,6 +164,85 @@ module xprobe_tb;
         end
       end else if (rst_core_n === 1'b1) begin
         last_unknown[index] = $isunknown(probes[index]) ? 0 : -1;
+      end
+    end
+  end
+`endif
+
+  // control outputs after both resets: the first and last time each was unknown
+  string   output_names [OUTPUTS] = '{"wgt_valid", "wgt_last", "wgt_data (valid beat)", "reg_ack", "reg_rdata"};
+  int      unknown_count [OUTPUTS];
+  realtime first_unknown [OUTPUTS];
+  realtime last_unknown_time [OUTPUTS];
+  int      first_unknown_cycle [OUTPUTS];
+
+  initial begin
+    foreach (unknown_count[index]) begin
+      unknown_count[index] = 0;
+      first_unknown[index] = 0.0;
+      last_unknown_time[index] = 0.0;
+      first_unknown_cycle[index] = 0;
+    end
+  end
+
+  function automatic void note_output(input int index, input logic unknown);
+    if (unknown) begin
+      if (unknown_count[index] == 0) begin
+        first_unknown[index] = $realtime;
+        first_unknown_cycle[index] = cycles;
+      end
+      unknown_count[index]++;
+      last_unknown_time[index] = $realtime;
+    end
+  endfunction
+
+  always @(negedge clk_core) begin
+    if (running) begin
+      note_output(0, $isunknown(wgt_valid));
+      note_output(1, $isunknown(wgt_last));
+      note_output(2, wgt_valid === 1'b1 && $isunknown(wgt_data));
+    end
+  end
+
+  always @(negedge clk_reg) begin
+    if (running) begin
+      note_output(3, $isunknown(reg_ack));
+      note_output(4, $isunknown(reg_rdata));
+    end
+  end
+
+  // register reads from the end of the reset to the end of the run. taps are read once the weights leave,
+  // since a bank word that no update has written holds the macro's power-up content, unknown in four states
+  localparam int READ_ADDRESSES = 13;
+  localparam int FIRST_TAP = 7;
+  logic [11:0] read_list [READ_ADDRESSES] = '{12'h000, 12'h001, 12'h020, 12'h021, 12'h024, 12'h022, 12'h026,
+                                             12'h100, 12'h101, 12'h17e, 12'h17f, 12'h1fe, 12'h1ff};
+  int reads = 0;
+  int reads_acknowledged = 0;
+  int reads_unknown = 0;
+
+  initial begin
+    int waited;
+    wait (running);
+    repeat (8) @(negedge clk_reg);
+    forever begin
+      for (int index = 0; index < (beats == 0 ? FIRST_TAP : READ_ADDRESSES); index++) begin
+        reg_addr = read_list[index];
+        reg_req = 1'b1;
+        reads++;
+        waited = 0;
+        while (reg_ack !== 1'b1 && waited < ACK_TIMEOUT) begin
+          @(negedge clk_reg);
+          waited++;
+        end
+        if (reg_ack === 1'b1) begin
+          reads_acknowledged++;
+          if ($isunknown(reg_rdata)) begin
+            reads_unknown++;
+          end
+        end
+        reg_req = 1'b0;
+        @(negedge clk_reg);
       end
     end
   end
@@ -191,6 +292,8 @@ module xprobe_tb;
   // both resets as the reset check applies them, then the core left to run
   initial begin
     int failed;
+    int outputs_failed;
+    string outputs_text;
     if ($value$plusargs("cycles=%d", limit)) begin
       $display("cycles set to %0d by the command line", limit);
     end
@@ -206,6 +309,9 @@ module xprobe_tb;
 
     failed = 0;
     $display("CYCLES %0d after the core reset", cycles);
+`ifdef NETLIST
+    $display("REGISTER probes left out on a netlist");
+`else
     for (int index = 0; index < REGISTERS; index++) begin
       int unknown;
       unknown = 0;
@@ -224,14 +330,46 @@ module xprobe_tb;
                $sformatf("known from cycle %0d", last_unknown[index] + 1),
                bits_of(probes[index], widths[index]));
     end
+`endif
     $display("WEIGHTS %0d beats, %0d with an unknown bit, first in cycle %0d, wgt_valid unknown in %0d cycles",
              beats, unknown_beats, first_beat, unknown_valid);
     $display("CHECKSUM %h", checksum);
-    if (failed != 0) begin
-      $display("M7 XPROBE FAIL: %0d of %0d registers hold an unknown bit", failed, REGISTERS);
-      $error("registers hold unknown bits");
+    $display("READS %0d, %0d acknowledged, %0d of them with unknown data", reads, reads_acknowledged, reads_unknown);
+
+    outputs_failed = 0;
+    outputs_text = "";
+    for (int index = 0; index < OUTPUTS; index++) begin
+      if (unknown_count[index] != 0) begin
+        outputs_failed++;
+        outputs_text = {outputs_text, outputs_failed > 1 ? ", " : "",
+                        $sformatf("%s from %0.3f us (cycle %0d)", output_names[index], first_unknown[index] / 1000.0,
+                                  first_unknown_cycle[index])};
+        $display("OUTPUT %s unknown in %0d samples, from %0.3f us (cycle %0d) to %0.3f us", output_names[index],
+                 unknown_count[index], first_unknown[index] / 1000.0, first_unknown_cycle[index],
+                 last_unknown_time[index] / 1000.0);
+      end else begin
+        $display("OUTPUT %s known after the resets", output_names[index]);
+      end
+    end
+
+    if (beats != 32) begin
+      $display("M7 XPROBE FAIL: %0d weight beats in %0d cycles, expected the 32 of one update", beats, limit);
+      $error("the update did not reach the weight port");
+    end else if (failed != 0 || outputs_failed != 0) begin
+`ifdef NETLIST
+      $display("M7 XPROBE FAIL: %0d of %0d control outputs unknown after the resets: %s",
+               outputs_failed, OUTPUTS, outputs_text);
+`else
+      $display("M7 XPROBE FAIL: %0d of %0d registers hold an unknown bit, %0d of %0d control outputs unknown after the resets%s",
+               failed, REGISTERS, outputs_failed, OUTPUTS, outputs_failed != 0 ? {": ", outputs_text} : "");
+`endif
+      $error("unknown bits after the resets");
     end else begin
-      $display("M7 XPROBE PASS: %0d registers known", REGISTERS);
+`ifdef NETLIST
+      $display("M7 XPROBE PASS: %0d control outputs known, registers not probed", OUTPUTS);
+`else
+      $display("M7 XPROBE PASS: %0d registers and %0d control outputs known", REGISTERS, OUTPUTS);
+`endif
     end
     $finish;
   end
