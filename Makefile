@@ -305,8 +305,8 @@ ci-grade1300lp: $(G1300LP_SRC)/applied $(G1300LP_ACTIVITY)
 	$(G1300LP) -j1 grade1300lp-bench place check-floorplan early route route-clock-check check-route route-equiv
 
 ci-grade1300sp: $(G1300SP_SRC)/applied $(G1300SP_ACTIVITY)
-	$(G1300SP) -j1 grade1300sp-bench mend-tests mend-tests-bad m7-xprobe-2.1 m7-xprobe-bad place check-floorplan \
-	  early route route-clock-check check-route spare \
+	$(G1300SP) -j1 grade1300sp-bench mend-tests mend-tests-bad m7-xprobe-2.1 m7-xprobe-bad m7-xprobe-generic \
+	  m7-xprobe-generic-bad place m7-xprobe-netlist check-floorplan early route route-clock-check check-route spare \
 	  spare-check-refute equiv-check SPARE_DEF=$(G1300SP_OUT)/flow/spare/spare.def \
 	  CHECK_NETLIST=$(G1300SP_OUT)/flow/spare/spare.v
 

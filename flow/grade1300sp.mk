@@ -64,7 +64,8 @@ grade1300sp-signoff: grade1300sp-layout $(FINAL)/$(TOP).def
 	  sha256sum --check --quiet build/signoff/g1300sp_config.sha256 || { echo "the sign-off configuration of release 2.3 changed during the run"; status=1; }; \
 	  $(G1300SP) own-checks || status=1; $(G1300SP) unloaded-check || status=1; $(G1300SP) unloaded-check-refute || status=1; \
 	  $(G1300SP) spare-check-refute || status=1; \
-	  $(MAKE) mend-tests mend-tests-bad m7-xprobe-2.1 m7-xprobe-bad || status=1; \
+	  $(MAKE) mend-tests mend-tests-bad m7-xprobe-2.1 m7-xprobe-bad m7-xprobe-generic m7-xprobe-generic-bad \
+	    m7-xprobe-netlist || status=1; \
 	  cp runs/signoff.csv $(G1300SP_OUT)/signoff.csv.recorded && git checkout -- runs/signoff.csv; \
 	  $(G1300SP) handoff-bad-inputs || status=1; \
 	  cmp -s $(G1300SP_OUT)/signoff.csv.recorded runs/signoff.csv || cp $(G1300SP_OUT)/signoff.csv.recorded runs/signoff.csv; \
