@@ -7,7 +7,8 @@ second time later. The ECO plan of release 1.1 (rows E), the plan of the
 ``test=backpressure`` in release 2.0 (rows B, :doc:`verification`) and the
 power plan of release 2.1 (rows P, :doc:`grade_1300lp`) and the spare-cell
 plan of release 2.2 with measure M7 of release 2.1 (rows S,
-:doc:`grade_1300sp`) had reviews of their own. Each row gives the failing case that was shown, its
+:doc:`grade_1300sp`) and the mends of release 2.3 (rows F,
+:doc:`interface`) had reviews of their own. Each row gives the failing case that was shown, its
 severity, the fix that the specification now carries (or the reason for none)
 and the test or run that covers it. Bench runs are named by their plusargs
 (``test=...``, see :doc:`verification`).
@@ -396,13 +397,13 @@ and the test or run that covers it. Bench runs are named by their plusargs
        NAND3x1, NOR3x1, AOI21x1, OAI21x1, AOI22x1, XOR2x2, XNOR2x2 in place
        of the xp cells). Every spare master is used by synthesis elsewhere
        in the routed design, tie cells aside.
-     - The trial of release 2.3's change (run trial-2.3,
+     - The trial change (run trial-2.3,
        ``runs/trial-2.3.rst``) routed 14 spares of eight kinds with the
        cells frozen, 0 DRC violations. The other kinds were not routed as
        spares.
    * - S2
      - moderate
-     - Release 2.2 spare plan, release 2.3's change. The set path of the
+     - Release 2.2 spare plan, the trial change. The set path of the
        flag starts at ``wgt_ready`` with the port's input budget spent, and
        the register file lies about 125 um from the weight output, so a
        flag placed by the register file could miss setup.
@@ -438,8 +439,8 @@ and the test or run that covers it. Bench runs are named by their plusargs
      - Release 2.2 spare plan. The plan keeps the supply grid on M2 and M5
        to M7, but the trial's configuration freezes only M8 and M9 with the
        base layers, and a change on those layers would pass.
-     - ``make grade1300sp-trial-grid`` compares the special nets of the
-       trial's DEF with release 2.2's.
+     - ``make grade1300sp-trial-grid`` (commit 094326f) compares the
+       special nets of the trial's DEF with release 2.2's.
      - Run trial-2.3: special nets unchanged; a copy with one M5 strap
        moved by 36 database units is refused.
    * - S6
@@ -452,10 +453,81 @@ and the test or run that covers it. Bench runs are named by their plusargs
        unknown bits; the doc said the unknown lasts only until an input
        differs. A two-state register loads a new value or keeps an equal
        one, so silicon and two-state simulation are not affected.
-     - No change to the RTL of releases 2.1 and 2.2, whose RTL is fixed.
-       The M7 section states the weakness. A four-state simulation of the
-       block from power-up cannot check its weights, which the
-       integration notes say.
-     - ``make m7-xprobe-2.1`` fails (a listed miss), ``make m7-xprobe-2.0``
-       passes; the four-state port comparison of ``make release-compare``
-       reports the unknown ``wgt_data`` from the first weight beat.
+     - None in releases 2.1 and 2.2, whose RTL is fixed. Release 2.3
+       gives the 20 registers reset values (rows F2 and F3).
+     - At commit 094326f ``make m7-xprobe-2.1`` failed on release 2.1's
+       RTL; on release 2.3's it passes, and ``make m7-xprobe-bad`` fails
+       on its tree without the reset values.
+   * - F1
+     - moderate
+     - Release 2.3 mends. RESETS lives in the register front end and a
+       reset of the register port clears it. Both resets pulsed together
+       for 20 ns between the halves of a tap read leave RESETS at 0 before
+       and after, and the tap and HEALTH/SCALE checks accept the mixed
+       data of the issue's case a.
+     - None in the RTL: no state survives a reset of both domains. The
+       interface states that the checks hold only where no reset of the
+       register port came between their reads.
+     - Run on a copy of the directed bench, not kept (``runs/release-2.3.rst``);
+       ``make mend-tests`` shows a reset of the register port alone
+       clearing RESETS.
+   * - F2
+     - serious
+     - Release 2.3 mends. A generic gate-level netlist resolves fewer
+       unknowns than the RTL: a load-on-change register took a next value
+       whose known bits differed from its reset value and whose other bits
+       were unknown (``next_e`` from ``cov_e``, ``after_group`` from
+       ``nxt``), kept them, and in a four-state simulation the engine
+       stayed busy for 60,000 cycles and sent no weight.
+     - ``cov_e`` and ``nxt.g`` take reset values, so the next values are
+       known from the reset on.
+     - ``make m7-xprobe-generic`` passes with release 2.0's weights,
+       ``make m7-xprobe-generic-bad`` fails; ``make m7-xprobe-netlist``
+       on the synthesized netlist with the kit's cell models passes.
+   * - F3
+     - moderate
+     - Release 2.3 mends. In the crossbar's load-on-change channel
+       pipeline the tap and substitution channels, unknown until the
+       first read, left the held channel partly unknown; a four-state RTL
+       simulation then sent known but wrong weights (checksum d795083f
+       against release 2.0's 2a57f564).
+     - The tap and substitution channels take reset values.
+     - ``make m7-xprobe-2.1`` compares the four-state weights with release
+       2.0's; it failed before the change.
+   * - F4
+     - moderate
+     - Release 2.3 mends. The four-state probe held the register port idle
+       and did not judge the control outputs, so the issue's unknown
+       ``reg_ack`` and ``reg_rdata`` could not show.
+     - The probe reads ID, STATUS, UPDATES, SCALE, HEALTH, TAP_SEQ, RESETS
+       and taps throughout, and fails on an unknown control output or
+       fewer than 32 beats.
+     - ``make m7-xprobe-2.1``, ``m7-xprobe-bad``, ``m7-xprobe-generic``.
+   * - F5
+     - minor
+     - Release 2.3 mends. TAP_SEQ's count wraps through 0, so it reads 0
+       with a whole bank after every 32,768th update, and a set read over
+       32,768 updates can pass the check.
+     - The interface states both.
+     - Reasoning on the RTL; not simulated.
+   * - F6
+     - minor
+     - Release 2.3 mends. Two core resets within one hold of ``reg_ack``
+       count once, so RESETS is not the number of resets.
+     - The interface says that the count changes across every core reset
+       without always equalling their number.
+     - Directed runs of pulses 0.1 to 40 ns apart on a copy of the bench,
+       not kept: no check passed a reset unseen.
+   * - F7
+     - minor
+     - Release 2.3 mends. ID keeps version 2, so software cannot tell
+       release 2.3 from 2.1 or 2.2, which read 0 at 0x026.
+     - None: the locked testbench checks version 2. The interface says how
+       software tells release 2.3 apart.
+     - ``test=regwrite`` and the other runs that check ID.
+   * - F8
+     - minor
+     - Release 2.3 mends. The register front end's chain holds 138 flops
+       from release 2.3 on (RESETS and its edge flop), not 121.
+     - The integration notes give release 2.3's chains.
+     - ``make grade1300sp-scan-check`` in run r23-signoff-3.

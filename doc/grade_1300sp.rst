@@ -290,3 +290,10 @@ ps of setup at SS (the read path) and +26.5 ps of hold at FF, and the
 block's worst hold at FF became +3.2 ps, on the scan link into a moved
 flop. No
 base-layer change was needed, so the spare plan stands as it is.
+
+Release 2.3 carries the same spare stage on its own layout: 2,720 spare cells
+in 111 groups with 56 flops, 283 um² (1.8% of the standard cells), every
+site within 19.2 um of a whole group, and the spare check, the map's
+refusal of a moved cell and the package's spare-map bad inputs passed (run
+r23-signoff-3, commit ec916bd, ``runs/release-2.3.rst``). Its standard
+cells drew 34.12 mW against the goal of 33.54 mW.

@@ -221,6 +221,55 @@ Update cycles                   16,046            16,046
 The insertion and skew of release 2.2 leave out its 60 spare flops, whose
 clock a change sets when it uses one.
 
+Release 2.3, three mends
+------------------------
+
+Release 2.3 is the function of release 2.1 with three mends, and release
+2.2's spare cells on a layout of its own from synthesis, at 769 ps in the
+outline and pins of release 1.0. For the top level it differs from release
+2.2 in this:
+
+* The register file has RESETS at 0x026, the count of core resets since the
+  register port's reset, and the documented checks of a tap set and of a
+  HEALTH and SCALE pair read it before and after (:doc:`interface`, section
+  Where requests meet). A core reset between their reads, a torn bank and a
+  bank that no update has written are rejected. ID keeps version 2.
+* STATUS bit 8 stays high until the weight output holds the update, so bit
+  8 or bit 11 is high in every cycle from the engine's take to the
+  acceptance of the last beat.
+* The registers of measure M7 and the sources of their next values take
+  reset values, so a four-state simulation from power-up keeps every
+  control output known and sends the right weights, in RTL and in
+  gate-level netlists.
+* The weights, taps, HEALTH, SCALE and update cycles are those of release
+  2.1 in every cycle of the bench's runs, in two and four states.
+* The scan chains of ``clk_core`` hold up to 1,227 flops and the chain of
+  ``clk_reg`` 138 (18,452 in all), so a tester pattern set of an earlier
+  release must be regenerated.
+* ``make grade1300sp-handoff`` writes the package into
+  ``build/g1300sp/handoff/`` with release 2.2's files and checks, the
+  spare-cell map among them.
+
+Release 2.3 is not signed off: its layout misses the standard-cell goal
+(34.12 mW against 33.54), and every other check of the sign-off passed
+(run r23-signoff-3, ``runs/release-2.3.rst``). Figures of release 2.3 from
+that run and of release 2.2 from run sp-signoff-5 (commit e8cf41b):
+
+=============================== ================= =================
+Figure                          Release 2.2       Release 2.3
+=============================== ================= =================
+Core clock period                769 ps            769 ps
+Setup slack, SS                 +25.0 ps          +23.8 ps
+Hold slack, FF                  +8.8 ps           +9.7 ps
+``clk_core`` insertion, SS      323.6 ps          321.5 ps
+Skew, SS, SRAM pins in          50.6 ps           37.3 ps
+SLVT share                      2.70%             4.93%
+Power, workload                 73.6 mW           74.3 mW
+Standard cells (goal 33.54)     33.38 mW          34.12 mW
+Update cycles                   16,046            16,046
+Synthesized cells               90,828            91,477
+=============================== ================= =================
+
 The port budgets, clocks, resets and scan protocol of the sections below hold
 for every release; their figures are release 1.0's, and the package of each
 release gives its own.

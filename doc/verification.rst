@@ -934,9 +934,9 @@ Weaknesses of release 2.1:
 * Measure M7's enables compare a register's next value with its output. In
   a four-state simulation from power-up, 15 of the 20 M7 registers without
   a reset value never load and every weight beat carries unknown bits
-  (section Release 2.2, ``make m7-xprobe-2.1``). Two-state simulation and
-  silicon are not affected. The four-state reset check passes, since it
-  watches the control outputs only.
+  (section Release 2.2). Two-state simulation and silicon are not affected.
+  The four-state reset check passes, since it watches the control outputs
+  only. Release 2.3 mends it (section Release 2.3).
 * The macros' saving is the model's: the macro gates lower the macros'
   figure by 52.2 mW, which a production memory would not show in full.
 
@@ -1013,12 +1013,12 @@ and 280,290 register cycles). The planted stale enable of
 only part of its next value) is reported in every run (``make
 grade1300lp-compare-refute``). In four states both releases differ at
 ``wgt_data`` from the first weight beat, where release 2.1 gives unknown
-bits, in every run: that is measure M7's weakness below, a listed miss
-that ``make release-compare`` prints and does not count. Not compared:
+bits, in every run: that is measure M7's weakness below. Release 2.3
+matches release 2.0 in both modes (section Release 2.3). Not compared:
 values between clock edges, and two-state runs from random start states.
 
-The four-state probe of M7 (``make m7-xprobe-2.0``, ``make m7-xprobe-2.1``,
-``tests/m7_xprobe/xprobe_tb.sv``) starts the block with every register
+The four-state probe of M7 (``tests/m7_xprobe/xprobe_tb.sv``, in the form
+that ran at commit 094326f) starts the block with every register
 unknown, resets both domains as the reset test does, sends one preamble
 with ``wgt_ready`` high and, after 16,500 core cycles, requires every M7
 register without a reset value to hold no unknown bit. Release 2.0 passes
@@ -1026,14 +1026,16 @@ register without a reset value to hold no unknown bit. Release 2.0 passes
 of the 20 unknown in every bit to the end, and all 32 weight beats carry
 unknown bits, the same after 100,000 cycles: the eight registers with
 ``!rst && new != q`` never load, and seven that load an unknown value
-during the reset stay unknown. The target is kept as a listed miss. In
+during the reset stay unknown. It was kept as a listed miss until release
+2.3 mended it (section Release 2.3). In
 silicon a register loads a new value or keeps an equal one, and
 two-state runs of the probe from three random start states gave release
 2.0's weights on both trees (not a make target). So a four-state
 simulation of releases 2.1 and 2.2 from power-up cannot check their
 weights (:doc:`design_review`, row S6).
 
-The trial of release 2.3's change (``runs/trial-2.3.rst``) is checked by
+The trial change of release 2.2's layout (``runs/trial-2.3.rst``, commit
+094326f) is checked by
 the equivalence of the changed netlist with the changed RTL, scan shift,
 the sign-off's frozen and timing checks on a trial configuration, and the
 special nets against release 2.2's, seen to fail on a copy with one M5
@@ -1044,8 +1046,73 @@ and by the core reset, and a set wins over a clear in the same cycle, in
 the simulator and in Verilator, and two bad variants of the patch fail it
 (the flag set on any held beat, and a clear that wins over a set). The
 locked bench fails on the changed RTL in its two ``test=small`` runs,
-whose STATUS comparison sees bit 4 set, so release 2.3 needs a change to
-the bench.
+whose STATUS comparison sees bit 4 set, so a release with that change needs
+a change to the bench.
+
+Release 2.3, three mends
+------------------------
+
+Release 2.3 has the grade's RTL with the mends of three faults of release
+2.1 (``grade1300lp/rtl.patch``) on the copy that release 2.2's flow builds
+(``grade1300sp/design.json``), judged by the same locked bench, which passes
+on it unchanged, in ``signoff/anglesite_chest_1300sp.toml`` with release
+2.2's goals and planted fault. Each mend has a check that failed before it
+and passes after it, and a bad input that takes the mend out again:
+
+* RESETS and the register checks (``tests/mends/mends_tb.sv``, ``make
+  mend-tests``, ``reset_checks`` at 6 and 3 lanes in the two-state build,
+  from random start values). Two updates of different data and DIAG_LOAD
+  (cases ``limits`` and ``small``) run the three cases of a core reset
+  against a tap read and a HEALTH/SCALE read: a 20 ns and a one-cycle reset
+  between the halves of the reads, a reset while the correlator writes the
+  bank, and reads before any update. The documented checks must reject each
+  and accept the same reads with no reset between them; RESETS must rise by
+  one per core reset, keep its upper bits at 0, ignore writes and clear on
+  a register-port reset. Without RESETS (``tests/mends/bad_resets.patch``,
+  ``make mend-tests-bad``) 7 of the 22 checks fail, as on release 2.1.
+* STATUS bit 8 (``busy_status``): the register file's STATUS word is sampled
+  in every core cycle from the engine's take to the acceptance of the last
+  beat, and STATUS is also polled on the port. With bit 8 as in release 2.1
+  (``tests/mends/bad_busy.patch``) both bits are low in two cycles of every
+  update. The port's polling never caught those two cycles, so the
+  sampled word carries this check.
+* Reset values of M7 and of the sources of their next values (``make
+  m7-xprobe-2.1``; ``tests/m7_xprobe/xprobe_tb.sv``): from a power-up with
+  every register unknown, both resets, one preamble and register reads of
+  ID, STATUS, UPDATES, SCALE, HEALTH, TAP_SEQ, RESETS and taps for 19,000
+  core cycles, no control output may be unknown after the resets, all 20
+  M7 registers must be known, 32 beats must leave, and their checksum must
+  equal release 2.0's in the same simulation. The same probe runs on a
+  generic netlist of the RTL from the open synthesis with its own cell
+  models (``scripts/generic_netlist.py``, ``make m7-xprobe-generic``) and on
+  the synthesized netlist with the kit's cell models, in which a flop with
+  an unknown clock edge turns unknown (``scripts/xprobe_netlist.py``, ``make
+  m7-xprobe-netlist``). With the M7 registers and their sources as in
+  release 2.1 (``tests/mends/bad_reset_values.patch``) the RTL probe fails
+  with 15 registers and ``wgt_data`` unknown (``make m7-xprobe-bad``) and
+  the generic netlist sends no beat in 19,000 cycles (``make
+  m7-xprobe-generic-bad``).
+
+Results of run r23-signoff-3 (commit ec916bd, ``runs/release-2.3.rst``):
+every check of the sign-off passed but the standard-cell goal (34.12 mW
+against 33.54, listed in ``signoff/pending``), so release 2.3 is not signed
+off. Bench 16 of 16, gate-level runs 24 of 24, coverage 99.4% of lines and
+98.6% of branches, 28 of 30 and 19 of 20 mutants caught with release 2.1's
+three survivors, the planted fault caught. Every own check, directed test,
+probe and bad input above passed as required, and the package caught 37 of
+37 bad inputs. The port comparison with release 2.0's RTL (``make
+release-compare``) found no difference in two or in four states over the
+bench's 12 runs, and reported the planted stale enable in both modes.
+
+Weaknesses of release 2.3: a reset of the register port clears RESETS, so
+a check across one, or across both resets together, is not protected (row
+F1 of :doc:`design_review`; seen on a copy of the directed bench, not
+kept); ID keeps version 2 (row F7); the kit-model probe of a netlist is
+pessimistic where an unknown clock-gate enable meets a register whose
+input equals its value, which the silicon resolves, and a model that loads
+on such an edge passes release 2.1's netlist too, so the kit's models are
+the ones the check takes; the directed tests run in the two-state build
+only, and the probes in four states on one preamble.
 
 Continuous integration
 ----------------------
@@ -1076,17 +1143,20 @@ extraction (``route-clock-check``), the router and slack check with the grade's 
 keys (``g1300_route_setup`` and the like), and equivalence of its routed
 netlist with the patched RTL.
 
-The third is release 2.2 in the same way as the grade: its bench at 769 ps
-(``make grade1300sp-bench``), the dump of the block's port activity on the
-workload that its synthesis reads, synthesis, the flow through detailed
-routing, the floorplan check with its settings, ``signoff run --early``,
-the clock check, the router and slack check with its pending keys
+The third is release 2.3 in the same way as the grade: its bench at 769 ps
+(``make grade1300sp-bench``), the directed tests of its mends and their bad
+inputs (``make mend-tests mend-tests-bad``), the four-state probes on its
+RTL, on its tree without the reset values of M7, on a generic netlist of
+its RTL and of that tree (``make m7-xprobe-2.1 m7-xprobe-bad
+m7-xprobe-generic m7-xprobe-generic-bad``), the dump of the block's port
+activity on the workload that its synthesis reads, synthesis, the probe on
+the synthesized netlist (``make m7-xprobe-netlist``), the flow through
+detailed routing, the floorplan check with its settings, ``signoff run
+--early``, the clock check, the router and slack check with its pending keys
 (``g1300sp_route_setup`` and the like), the spare stage with its routing,
 the spare check on its DEF with its refusal of a moved map cell, and
-equivalence of its netlist, spares in, with the RTL. Release 2.2's flow is release 2.1's with the
-spare stage, on the same RTL, so it stands in CI for release 2.1's, which
-ran there until release 2.2: the machine's 15 cores take three sequences at
-five threads.
+equivalence of its netlist, spares in, with the RTL. The machine's 15 cores
+take three sequences at five threads.
 
 The ECO layout of release 1.1, release 2.1's layout and the stages after
 routing of the grade and of release 2.2 are built and judged by ``make

@@ -1,12 +1,12 @@
-# release 2.1's RTL against release 2.0's at every output port, in every core and register clock cycle of the
-# bench's runs of release 2.1, in the four-state simulator and in the two-state build that sign-off runs the
+# the grade's RTL against release 2.0's at every output port, in every core and register clock cycle of the
+# bench's runs of the grade, in the four-state simulator and in the two-state build that sign-off runs the
 # bench in. Another tree is compared the same way with COMPARE_TREE, COMPARE_LABEL and COMPARE_OUT, for
 # example make grade1300lp-compare COMPARE_TREE=build/x/tree COMPARE_LABEL='trial x' COMPARE_OUT=build/compare/x
 COMPARE_REFERENCE ?= $(ECO1_SRC)/tree
 COMPARE_REFERENCE_LABEL ?= release 2.0
 COMPARE_REFERENCE_DESIGN ?= grade1300/design.json
 COMPARE_TREE ?= $(G1300LP_SRC)/tree
-COMPARE_LABEL ?= release 2.1
+COMPARE_LABEL ?= the grade RTL
 COMPARE_DESIGN ?= grade1300lp/design.json
 COMPARE_OUT ?= build/compare/g1300lp
 COMPARE_MODES ?= four two
@@ -42,27 +42,17 @@ grade1300lp-compare-refute: $(ECO1_SRC)/applied $(G1300LP_SRC)/applied
 	  done; \
 	  echo "the comparison reported the difference planted by $(COMPARE_FAULT) in every mode"
 
-# release 2.2's tree, the same RTL as release 2.1's, compared the same way
+# release 2.3's tree, the grade's RTL on the copy that its flow builds, compared the same way
 G1300SP_COMPARE_OUT ?= build/compare/g1300sp
 .PHONY: grade1300sp-compare release-compare
 grade1300sp-compare: $(ECO1_SRC)/applied $(G1300SP_SRC)/applied
-	$(MAKE) --no-print-directory grade1300lp-compare COMPARE_TREE=$(G1300SP_SRC)/tree COMPARE_LABEL='release 2.2' \
+	$(MAKE) --no-print-directory grade1300lp-compare COMPARE_TREE=$(G1300SP_SRC)/tree COMPARE_LABEL='release 2.3' \
 	  COMPARE_DESIGN=grade1300sp/design.json COMPARE_OUT=$(G1300SP_COMPARE_OUT)
 
-# the release run: releases 2.1 and 2.2 in the two-state build, which must match release 2.0, and the planted
-# difference, which must be reported; then both in four states, which M7 leaves unknown at wgt_data from the
-# first weight beat on, a listed miss whose result is printed and does not fail the run
+# the release run: release 2.3 in both modes, which must match release 2.0, and the planted difference, which
+# must be reported
 release-compare:
-	@mkdir -p build/compare
 	status=0; \
-	  $(MAKE) --no-print-directory grade1300lp-compare COMPARE_MODES=two COMPARE_OUT=build/compare/g1300lp-two || status=1; \
-	  $(MAKE) --no-print-directory grade1300sp-compare COMPARE_MODES=two || status=1; \
-	  $(MAKE) --no-print-directory grade1300lp-compare-refute COMPARE_MODES=two || status=1; \
-	  for release in lp sp; do \
-	    $(MAKE) --no-print-directory grade1300$$release-compare COMPARE_MODES=four \
-	      COMPARE_OUT=build/compare/g1300$$release-four G1300SP_COMPARE_OUT=build/compare/g1300$$release-four \
-	      > build/compare/g1300$$release-four.log 2>&1 \
-	      && echo "four-state comparison of grade1300$$release: passed" \
-	      || { echo "four-state comparison of grade1300$$release: failed, a listed miss"; tail -n 4 build/compare/g1300$$release-four.log; }; \
-	  done; \
+	  $(MAKE) --no-print-directory grade1300sp-compare COMPARE_MODES="two four" || status=1; \
+	  $(MAKE) --no-print-directory grade1300lp-compare-refute || status=1; \
 	  exit $$status

@@ -41,6 +41,9 @@ sp-signoff-2            6caaf72 sign-off     +24.5   0.0     +9.7   n/r      0  
 sp-signoff-3            f73f230 sign-off     +24.0   0.0     +10.1  n/r      0     15,970
 sp-signoff-5            e8cf41b sign-off     +25.0   0.0     +8.8   n/r      0     15,959
 trial-2.3               12a3eca ECO, route   +18.6   0.0     +3.2   n/r      0     n/r
+r23-signoff-1           fdbbd34 sign-off     +28.2   0.0     +9.6   3 (0)    0     16,052
+r23-signoff-2           9ebb1db ECO, GDS     +18.2   0.0     +10.2  8 (0)    0     n/r
+r23-signoff-3           ec916bd sign-off     +23.8   0.0     +9.7   0 (0)    0     15,959
 ======================= ======= ============ ======= ======= ====== ======== ===== ============
 
 From the clock tree on, slack is from both corners in one session: WNS and TNS
@@ -97,3 +100,6 @@ Records:
 * ``release-2.1.rst``: the signed-off run of ``make signoff`` over releases
   1.0, 1.1, 2.0 and 2.1, one sign-off at a time, with every own check and
   hand-off package, the final layouts byte-identical to the earlier runs'.
+* ``release-2.3.rst``: the three layouts and sign-offs of release 2.3 (the
+  mends of release 2.1's RTL with release 2.2's spare cells), the checks of
+  the mends, and the standard-cell goal that the last layout misses.
