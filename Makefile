@@ -311,7 +311,7 @@ ci-grade1300sp: $(G1300SP_SRC)/applied $(G1300SP_ACTIVITY)
 	  CHECK_NETLIST=$(G1300SP_OUT)/flow/spare/spare.v
 
 check-route: $(FLOW_OUT)/route/route.odb
-	python3 scripts/check_route.py --summary $(FLOW_OUT)/route/summary.rpt --pending signoff/pending \
+	python3 scripts/check_route.py --summary $(FLOW_OUT)/route/summary.rpt --pending tb/pending \
 	  $(if $(ROUTE_PENDING_PREFIX),--prefix $(ROUTE_PENDING_PREFIX))
 
 # every stage to the GDS, the whole sign-off in both modes at every corner, then the project's own checks and

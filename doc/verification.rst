@@ -1095,7 +1095,7 @@ and passes after it, and a bad input that takes the mend out again:
 
 Results of run r23-signoff-3 (commit ec916bd, ``runs/release-2.3.rst``):
 every check of the sign-off passed but the standard-cell goal (34.12 mW
-against 33.54, listed in ``signoff/pending``), so release 2.3 is not signed
+against 33.54, listed in ``tb/pending``), so release 2.3 is not signed
 off. Bench 16 of 16, gate-level runs 24 of 24, coverage 99.4% of lines and
 98.6% of branches, 28 of 30 and 19 of 20 mutants caught with release 2.1's
 three survivors, the planted fault caught. Every own check, directed test,
@@ -1126,7 +1126,7 @@ generator, the unit tests, the engine testbench against the schedule model,
 ``signoff run --only lock,design,bench,coverage,mutants``, the 1.2 GHz flow at
 full size through detailed routing, ``scripts/check_floorplan.py`` on the
 placed design, ``signoff run --early`` on the placed DEF, a check of the
-router's violations and slack against ``signoff/pending``, equivalence of
+router's violations and slack against ``tb/pending``, equivalence of
 the routed netlist with the RTL, the same check on a copy with ``wgt_valid``
 inverted, which must be refuted with a counterexample, the patched model
 and bench of release 1.1 (``make eco1-model-check eco1-bench``), and the

@@ -101,7 +101,8 @@ cost 17 ps of setup slack at 70 ps, and raised the skew to 58.8 ps with
 in any of the three layouts (``The repair is taken back``), since the
 setup repair before it had already sized the paths that met.
 
-The goal stays open in ``signoff/pending`` with this figure. The own checks
+The goal stays open in ``tb/pending``, the project's one list of open
+items, with this figure. The own checks
 passed: scan shift through 16 chains of 18,452 flops (138 to 1,227 a
 chain), the four-state reset check, SLVT share 4.93%, ``clk_core`` insertion
 321.5 ps and skew 37.3 ps at SS with the 56 spare flops left out, the final
@@ -145,7 +146,7 @@ unknown from core cycle 11,827. ``make release-compare`` on release 2.3's
 tree: in two states and in four, every output port equals release 2.0's in
 every cycle of the bench's 12 runs (1,457,963 core and 280,290 register
 cycles), and the planted stale enable is reported in both modes. The locked
-testbench passes unchanged, so ``tb/pending`` stays empty.
+testbench passes unchanged, so no bench item is listed in ``tb/pending``.
 
 Not kept
 --------

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Fail on router DRC violations or negative slack in the route stage's summary, unless signoff/pending lists them.
+"""Fail on router DRC violations or negative slack in the route stage's summary, unless the project's list of open items (tb/pending) lists them.
 
 Pending keys: route_drc (router violations), route_setup and route_hold (negative slack at any corner), each
 behind the prefix of a speed grade (g1300_route_setup).
@@ -43,7 +43,7 @@ def read_pending(path):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--summary", required=True)
-    parser.add_argument("--pending", default="signoff/pending")
+    parser.add_argument("--pending", default="tb/pending")
     parser.add_argument("--prefix", default="", help="a speed grade's prefix of the pending keys")
     arguments = parser.parse_args()
 
