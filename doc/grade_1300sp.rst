@@ -15,7 +15,7 @@ own, with the RTL of the three mends of release 2.1 (:doc:`interface`,
 RESETS and STATUS bit 8; :doc:`grade_1300lp`, section M7), and repair
 takes no SDFHx4 flop there. Release 2.2's layout and the trial below are
 rebuilt at commit 094326f (``make grade1300sp-layout`` and
-``make grade1300sp-trial``); from the next commit on the make targets
+``make grade1300sp-trial``); from commit fdbbd34 on the make targets
 ``grade1300sp-*`` build release 2.3.
 
 The configuration ``signoff/anglesite_chest_1300sp.toml`` holds release

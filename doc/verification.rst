@@ -1040,7 +1040,7 @@ the equivalence of the changed netlist with the changed RTL, scan shift,
 the sign-off's frozen and timing checks on a trial configuration, and the
 special nets against release 2.2's, seen to fail on a copy with one M5
 strap moved. The changed RTL has a directed test of its own
-(``make -f tests/trial23/Makefile``): the flag is set by a first beat held
+(``make -f tests/trial23/Makefile`` at commit 094326f): the flag is set by a first beat held
 with ``wgt_ready`` low and by no other beat, cleared by writing 1 to bit 4
 and by the core reset, and a set wins over a clear in the same cycle, in
 the simulator and in Verilator, and two bad variants of the patch fail it
@@ -1162,7 +1162,11 @@ The ECO layout of release 1.1, release 2.1's layout and the stages after
 routing of the grade and of release 2.2 are built and judged by ``make
 signoff``, not in CI.
 
-Run ci-local-3 (``.ci/run`` with an empty ``HOME`` in a clean checkout of
+Run ci-local-4 (``.ci/run`` with an empty ``HOME`` in a clean checkout of
+commit d3ee938 with an empty build folder) passed in 1,254 s with release
+2.3's sequence. Its first attempt at commit 963fa63 stopped at the first
+sign-off call, which refuses a project with both ``tb/pending`` and
+``signoff/pending``; the open item moved to ``tb/pending``. Run ci-local-3 (``.ci/run`` with an empty ``HOME`` in a clean checkout of
 commit e8cf41b with an empty build folder) passed in 1,407 s with release
 2.2's sequence in place of release 2.1's, and that sequence passed again at
 commit 07c1eb6 in the same checkout's build (``make ci-grade1300sp``). Run
