@@ -10,6 +10,12 @@ proc tool_options {step} {
         lappend options -useful_skew $::clock_useful_skew
       }
 
+      # a grade may give several root cells, from which the builder picks the first buffer behind each clock
+      # gate by its load, and balances the tree with the one it keeps
+      if {[info exists ::clock_root_choices]} {
+        lappend options -root_buf $::clock_root_choices
+      }
+
       # copies of a branch buffer would go to other branches and undo the grouping
       if {[info exists ::clock_branch_pattern]} {
         lappend options -no_gate_clones
