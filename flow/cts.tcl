@@ -111,6 +111,25 @@ if {[info exists clock_gated_root_buffers]} {
   puts "gated tree roots resized: $resized"
 }
 
+# a clock gate whose only load is the tree's first buffer needs no strong output; a grade may put a smaller
+# gate there, with the same clock pin and nearly the same delay into that one buffer
+if {[info exists clock_buffered_gate]} {
+  set swapped 0
+  foreach inst [$block getInsts] {
+    if {![string match {clockgate$*} [$inst getName]]} continue
+    set loads {}
+    foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    if {[llength $loads] != 1 || ![string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} continue
+    $inst swapMaster [[ord::get_db] findMaster $clock_buffered_gate]
+    incr swapped
+  }
+  puts "clock gates on one buffer, swapped to $clock_buffered_gate: $swapped"
+}
+
 # the tree builder may split a branch buffer into copies, so each group is judged by the deepest tree cell
 # that all of its registers share: at the root buffer or the first level below it, the branch failed
 proc clock_drivers {iterm} {
@@ -269,7 +288,9 @@ add_scan_hold_checks
 unset_case_analysis [get_ports $scan_enable_port]
 
 estimate_parasitics -placement
-repair_setup
+if {![info exists setup_repair_after_tree] || $setup_repair_after_tree} {
+  repair_setup
+}
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose

@@ -6,6 +6,18 @@ source flow/settings_1300lp.tcl
 # an x1, 1.4 mW in all, where gate sizing buys the same slack for less
 set layout_dont_use {SDFHx4_ASAP7*}
 
+# clock tree: the first buffer behind each clock gate is picked by its load from these, and the tree is
+# balanced with it, in place of release 2.1's BUFx24 swapped for a BUFx8 or BUFx12 once the tree was built
+unset clock_gated_root_buffers
+set clock_root_choices {BUFx24_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L}
+
+# a clock gate in front of a tree buffer is an x1: it drives that one input alone
+set clock_buffered_gate ICGx1_ASAP7_75t_R
+
+# setup is repaired on the global routes alone: behind the tree, on the placement's wires, the repair sized
+# 23,901 cells together for 242 failing ends, most of them on paths that met
+set setup_repair_after_tree 0
+
 # spare groups: the cells of one group, each with the tie cell that holds its inputs; the flop is on the
 # nearest ungated leaf of the clk_core tree and in the chain of the nearest flop of clk_core. No cell of the
 # xp or x1p sizes, which the flow keeps from synthesis and repair for their pin access
