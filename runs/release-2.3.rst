@@ -1,4 +1,4 @@
-Release 2.3 layouts and sign-offs (r23-signoff-1 to r23-signoff-3)
+Release 2.3 layouts and sign-offs (r23-signoff-1 to r23-signoff-4)
 ===================================================================
 
 Release 2.3 is release 2.1's RTL with three mends (the checks of the tap set
@@ -6,7 +6,7 @@ and of HEALTH and SCALE against a core reset, STATUS bit 8 through the
 hand-over to the weight output, and reset values for measure M7), laid out
 with release 2.2's flow, spare stage included, by ``make grade1300sp-layout``
 at the default six threads, and signed off with ``make grade1300sp-signoff``
-under the ordinary bars with ``--record`` (eight parallel checks). Three
+under the ordinary bars with ``--record`` (eight parallel checks). Four
 layouts were built, one for each version of the RTL and flow:
 
 ============= ======= ============================================= ========== =============
@@ -17,6 +17,9 @@ r23-signoff-1 fdbbd34 RESETS, STATUS bit 8, the 20 M7 reset values  33.953     F
 r23-signoff-2 9ebb1db and the crossbar's channels reset; repair     33.487     stopped after
                       takes no ``SDFHx4`` flop                                 power
 r23-signoff-3 ec916bd and ``cov_e`` and ``nxt.g`` reset             34.123     FAIL: goals
+r23-signoff-4 eb8f43e the final RTL; the tree builder picks the      33.496     SIGNOFF PASS
+                      buffer behind each clock gate, ``ICGx1`` in
+                      front of one, setup repair on global routes
 ============= ======= ============================================= ========== =============
 
 The goal is 33.54 mW, release 2.1's 33.21 mW plus 1% for the spares.
@@ -113,10 +116,107 @@ group) and its refusal of a moved cell. The package passed its 62 view
 checks, with all 363 pins equal to release 1.0's, and caught 37 of 37 bad
 inputs.
 
+r23-signoff-4, the clock tree and setup repair
+----------------------------------------------
+
+The cause, from r23-signoff-3's own files (``scripts/power_breakdown.py`` on
+its instance powers, and the final netlist): its tree drew 7.99 mW against
+release 2.1's 7.47 mW, 0.99 mW in 877 clock gates and 7.00 mW in 1,128
+buffers. The 614 ``BUFx8`` that measure M6 swaps in, once the tree is built,
+for the builder's ``BUFx24`` behind each clock gate drew 2.28 mW, and every
+gate was an ``ICGx4``, also the 643 with a buffer behind them that drive
+that one input alone. The tree stage's setup repair started from -47.3 ps
+at 258 ends (a clock gate's enable the worst) and sized 16,380 cells in
+its first pass, all cells together on the placement's wires, most of them
+on paths that met, and the repair on global routes sized 2,416 cells more.
+
+Three changes were taken (commit eb8f43e, ``flow/settings_1300sp.tcl`` and
+``flow/cts.tcl``). The tree builder picks the buffer behind each clock gate
+from ``BUFx24`` down to ``BUFx4`` by its load and balances the tree with it
+(422 ``BUFx8``, 308 ``BUFx4`` and 28 larger behind 758 gates, 119 gates
+driving their flops directly). A gate whose one load is that buffer becomes
+an ``ICGx1`` (738 gates), whose clock pin equals the ``ICGx4``'s and whose
+delay into one buffer input is within a few ps of it. Setup is repaired on
+the global routes alone, where the repair met all 289 failing ends, sizing
+22,949 cells (18,024 of them to another threshold voltage) and taking out
+281 buffers net, with the area 0.1% lower.
+
+The trials ran on edits of commit 72c2b7f's flow, each a whole layout at six
+threads from the same synthesis. Power checks are the sign-off's power
+check alone (``signoff run --only power``); the estimates are
+``scripts/stage_power.tcl`` on the trial's final DEF and SPEF with
+r23-signoff-3's activity, which gave 34.56 mW for r23-signoff-3's own
+layout against the check's 34.12 mW, so they only compare layouts:
+
+================= ============================================= =====================================
+Run               Change                                        Result
+================= ============================================= =====================================
+r23-trial-place   placement lines registers up by clock gate    955 tree buffers and 37.7 mm of tree
+                                                                wire against 1,095 and 39.6 mm, but
+                                                                0.27 mW more estimated, in repair's
+                                                                buffers and logic; not taken
+r23-trial-leaf    every clock gate drives its flops directly    skew 87.9 ps and a 313 ps slew at a
+                                                                register; gates whose flops span
+                                                                at most 20 um alone: 809 buffers, a
+                                                                142 ps slew; not taken
+r23-trial-recover sizing recovery on r23-signoff-3's routed,    no cell changed; not taken
+                  extracted layout
+r23-trial-roots   the builder picks the buffer behind each      0.45 mW less estimated, setup +15.6 ps
+                  gate                                          after routing
+r23-trial-retune  and ``ICGx1``, with the tree evened out       insertion 390.5 ps at the tree stage;
+                  after the swap                                not taken
+r23-trial-icg     and ``ICGx1``, no retuning                    power check 73.766 mW, standard cells
+                                                                33.565 mW
+r23-trial-slew-60 r23-trial-icg with the tree's slew aim at 60  0.07 and 0.03 mW more estimated; not
+r23-trial-slew-65 and 65 ps                                     taken
+r23-trial-margin  r23-trial-icg with a 5 ps recovery margin     the same resized cells; not taken
+r23-trial-few     r23-trial-icg, the tree stage's setup repair  power check 73.740 mW, standard cells
+                  changing the failing paths' cells alone       33.537 mW
+r23-trial-skip    r23-trial-icg, no setup repair at the tree    power check 73.698 mW, standard cells
+                  stage                                         33.495 mW; taken
+================= ============================================= =====================================
+
+``make grade1300sp-layout`` at commit eb8f43e built r23-trial-skip's final
+layout byte for byte (DEF sha256 ``48e964f0``), and release 1.0's layout,
+whose stages ran again on the changed scripts, came out byte-identical
+(``cfe79113``).
+
+The sign-off, ``make grade1300sp-signoff SIGNOFF_MODE= SIGNOFF_RECORD=--record
+SIGNOFF_JOBS=8`` at commit eb8f43e from 05:22 to 06:05 UTC, wrote release
+2.3's row of ``runs/signoff.csv`` again::
+
+    PASS  goals        12 of 12 items passed, 0 s
+    SIGNOFF PASS anglesite_chest_1300sp: 29 passed; not applicable: frozen, antenna,
+      rebuilt, levels, record
+
+Power 73.70 mW, standard cells 33.496 mW against 33.54, setup +24.4 ps at
+SS, hold +8.6 ps at FF, 16,046 update cycles, 91,477 synthesized cells (the
+same netlist as r23-signoff-3), IR drop 0.76% (VDD) and 0.80% (VSS), bench
+16 of 16, gate-level runs 24 of 24, coverage 99.4% of lines and 98.6% of
+branches, 28 of 30 and 19 of 20 mutants caught (survivors 16, 26 and 97),
+the planted fault caught, the clock slew at TT at most 53.4 ps (a spare
+flop's pin, limit 60). By unit (``scripts/power_breakdown.py`` on the run's
+files), the tree drew 7.39 mW, 0.75 mW in the 877 clock gates and 6.64 mW in
+1,148 buffers, against 7.99 mW in r23-signoff-3, and the lanes 19.98 mW in both runs.
+
+The own checks passed: scan shift through 16 chains of 18,454 flops (138 to
+1,227 a chain), the four-state reset check, SLVT share 4.36%, ``clk_core``
+insertion 325.1 ps and skew 44.3 ps at SS with the 58 spare flops left out,
+the final netlist proven equal to the RTL, no cell of 100,711 driving
+nothing with the 2,818 spares left out by name (the renamed spare of the
+refuting copy found), the spare check (115 groups with 58 flops, 293 um²,
+the farthest site 19.22 um from a whole group) and its refusal of a moved
+cell. The directed tests of the mends, their bad copies and the four-state
+probes gave the results of the table below again, and the package passed
+its 62 view checks, with all 363 pins equal to release 1.0's, and caught 37
+of 37 bad inputs. The standard cells meet the goal by 0.044 mW; the layout
+is rebuilt byte for byte at six threads, so the figure repeats.
+
 Checks of the mends
 -------------------
 
-In the same run, on release 2.3's tree:
+In r23-signoff-3, and with the same results in r23-signoff-4, on release
+2.3's tree:
 
 ============================== ============================================
 Target                         Result

@@ -44,6 +44,18 @@ trial-2.3               12a3eca ECO, route   +18.6   0.0     +3.2   n/r      0  
 r23-signoff-1           fdbbd34 sign-off     +28.2   0.0     +9.6   3 (0)    0     16,052
 r23-signoff-2           9ebb1db ECO, GDS     +18.2   0.0     +10.2  8 (0)    0     n/r
 r23-signoff-3           ec916bd sign-off     +23.8   0.0     +9.7   0 (0)    0     15,959
+r23-trial-place         72c2b7f ECO, GDS     +18.9   0.0     +10.3  n/r      n/r   n/r
+r23-trial-leaf          72c2b7f clock tree   stopped n/a     n/a    n/a      n/a   n/a
+r23-trial-recover       72c2b7f ECO (sizing) +19.8   0.0     +10.2  n/a      n/a   n/a
+r23-trial-roots         72c2b7f ECO, GDS     +15.6   0.0     +10.1  n/r      n/r   n/r
+r23-trial-retune        72c2b7f ECO, GDS     +17.7   0.0     +10.1  n/r      n/r   n/r
+r23-trial-icg           72c2b7f ECO, GDS     +18.3   0.0     +10.2  2 (0)    0     n/r
+r23-trial-slew-60       72c2b7f ECO, GDS     +16.6   0.0     +10.1  n/r      n/r   n/r
+r23-trial-slew-65       72c2b7f ECO, GDS     +17.5   0.0     +10.3  n/r      n/r   n/r
+r23-trial-margin        72c2b7f ECO, GDS     +18.1   0.0     +10.2  n/r      n/r   n/r
+r23-trial-few           72c2b7f ECO, GDS     +21.8   0.0     +10.1  1 (0)    0     n/r
+r23-trial-skip          72c2b7f ECO, GDS     +16.0   0.0     +10.2  0 (0)    0     n/r
+r23-signoff-4           eb8f43e sign-off     +24.4   0.0     +8.6   0 (0)    0     15,926
 ======================= ======= ============ ======= ======= ====== ======== ===== ============
 
 From the clock tree on, slack is from both corners in one session: WNS and TNS
@@ -54,7 +66,9 @@ their adjusted capacity, with those over their full track count in brackets.
 Up to flow-3 the commit is that of the checkout, with the back-end scripts of
 the work tree on top of it, so those runs cannot be rebuilt from a commit; so
 are the grade's trials, whose settings landed in the commits that
-``grade-1300.rst`` names. Their area leaves out the macros (6,762 um2), as
+``grade-1300.rst`` names. Release 2.3's trials (``r23-trial-*``, ``runs/release-2.3.rst``)
+ran on edits of commit 72c2b7f's flow, and the settings taken landed in
+commit eb8f43e. Their area leaves out the macros (6,762 um2), as
 sign-off's does.
 From closure-1 on, every run is ``make signoff`` (or the make target named in
 its record, ``make eco1-signoff`` for release-1.1, whose overflow is that of

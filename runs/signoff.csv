@@ -54,21 +54,21 @@ anglesite_chest_1300lp,wire_length_um,656809
 anglesite_chest_1300sp,bench_lanes,6
 anglesite_chest_1300sp,bench_output_cycles,125
 anglesite_chest_1300sp,bench_update_cycles,16046
-anglesite_chest_1300sp,cell_area_um2,15959
+anglesite_chest_1300sp,cell_area_um2,15926.4
 anglesite_chest_1300sp,core_area_um2,37480.8
 anglesite_chest_1300sp,die_area_um2,39187.2
-anglesite_chest_1300sp,excepted_endpoints,19689
+anglesite_chest_1300sp,excepted_endpoints,19691
 anglesite_chest_1300sp,exceptions,17
-anglesite_chest_1300sp,hold_slack_ns,0.009651
+anglesite_chest_1300sp,hold_slack_ns,0.008601
 anglesite_chest_1300sp,max_delays_ns,0.769
 anglesite_chest_1300sp,period_ns,0.769
-anglesite_chest_1300sp,power_mw,74.3239
-anglesite_chest_1300sp,setup_slack_ns,0.023814
-anglesite_chest_1300sp,standard_cell_power_mw,34.1227
+anglesite_chest_1300sp,power_mw,73.6983
+anglesite_chest_1300sp,setup_slack_ns,0.024368
+anglesite_chest_1300sp,standard_cell_power_mw,33.4963
 anglesite_chest_1300sp,synth_cells,91477
-anglesite_chest_1300sp,timed_endpoints,97129
+anglesite_chest_1300sp,timed_endpoints,97135
 anglesite_chest_1300sp,update_cycles_margin,954
-anglesite_chest_1300sp,wire_length_um,677344
+anglesite_chest_1300sp,wire_length_um,682703
 anglesite_chest_eco1,bench_lanes,6
 anglesite_chest_eco1,bench_output_cycles,125
 anglesite_chest_eco1,bench_update_cycles,16046
