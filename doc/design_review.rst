@@ -530,4 +530,4 @@ and the test or run that covers it. Bench runs are named by their plusargs
      - Release 2.3 mends. The register front end's chain holds 138 flops
        from release 2.3 on (RESETS and its edge flop), not 121.
      - The integration notes give release 2.3's chains.
-     - ``make grade1300sp-scan-check`` in run r23-signoff-3.
+     - ``make grade1300sp-scan-check`` in runs r23-signoff-3 and r23-signoff-4.

@@ -208,7 +208,9 @@ gate (a ``BUFx24``) is swapped for a ``BUFx8`` where it drives flops and a
 global routes, after setup repair and before hold repair, every path with
 slack gives it to power down to 10 ps (``power_recovery_margin`` in the
 same settings), twice the repair's own setup margin, since the grade's
-layouts have gained slack from global to detailed routing.
+layouts have gained slack from global to detailed routing. Release 2.3's
+flow has the tree builder size that buffer itself (:doc:`grade_1300sp`,
+section Results).
 
 M7, flops that load only a new value
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -12,8 +12,9 @@ with ``flow/settings_1300sp.tcl`` over release 2.1's settings. Through
 routing the layout is release 2.1's byte for byte. Release 2.2 was not
 released. Release 2.3 carries its spare cells and flow on a layout of its
 own, with the RTL of the three mends of release 2.1 (:doc:`interface`,
-RESETS and STATUS bit 8; :doc:`grade_1300lp`, section M7), and repair
-takes no SDFHx4 flop there. Release 2.2's layout and the trial below are
+RESETS and STATUS bit 8; :doc:`grade_1300lp`, section M7). There repair
+takes no SDFHx4 flop, and the clock tree and setup repair differ (section
+Results). Release 2.2's layout and the trial below are
 rebuilt at commit 094326f (``make grade1300sp-layout`` and
 ``make grade1300sp-trial``); from commit fdbbd34 on the make targets
 ``grade1300sp-*`` build release 2.3.
@@ -291,9 +292,20 @@ block's worst hold at FF became +3.2 ps, on the scan link into a moved
 flop. No
 base-layer change was needed, so the spare plan stands as it is.
 
-Release 2.3 carries the same spare stage on its own layout: 2,720 spare cells
-in 111 groups with 56 flops, 283 um² (1.8% of the standard cells), every
-site within 19.2 um of a whole group, and the spare check, the map's
+Release 2.3 carries the same spare stage on its own layout: 2,818 spare cells
+in 115 groups with 58 flops, 293 um² (1.8% of the standard cells), every
+site within 19.22 um of a whole group, and the spare check, the map's
 refusal of a moved cell and the package's spare-map bad inputs passed (run
-r23-signoff-3, commit ec916bd, ``runs/release-2.3.rst``). Its standard
-cells drew 34.12 mW against the goal of 33.54 mW.
+r23-signoff-4, commit eb8f43e, ``runs/release-2.3.rst``). Its standard
+cells drew 33.496 mW against the goal of 33.54 mW.
+
+Release 2.3's clock tree and setup repair differ from release 2.1's in
+three settings of ``flow/settings_1300sp.tcl``. The tree builder picks the
+buffer behind each clock gate by its load (``BUFx4`` to ``BUFx24``) and
+balances the tree with it, where release 2.1 swaps the builder's
+``BUFx24`` for a ``BUFx8`` or ``BUFx12`` after the tree is built (measure
+M6). A clock gate whose only load is that buffer is an ``ICGx1``, which has
+the ``ICGx4``'s clock pin. Setup is repaired on the global routes alone,
+not also behind the tree on the placement's wires. The tree drew 7.39 mW
+against 7.99 mW in the layout before (r23-signoff-3), and the standard
+cells 33.50 mW against 34.12 mW.

@@ -244,28 +244,27 @@ outline and pins of release 1.0. For the top level it differs from release
 * The weights, taps, HEALTH, SCALE and update cycles are those of release
   2.1 in every cycle of the bench's runs, in two and four states.
 * The scan chains of ``clk_core`` hold up to 1,227 flops and the chain of
-  ``clk_reg`` 138 (18,452 in all), so a tester pattern set of an earlier
+  ``clk_reg`` 138 (18,454 in all), so a tester pattern set of an earlier
   release must be regenerated.
 * ``make grade1300sp-handoff`` writes the package into
   ``build/g1300sp/handoff/`` with release 2.2's files and checks, the
   spare-cell map among them.
 
-Release 2.3 is not signed off: its layout misses the standard-cell goal
-(34.12 mW against 33.54), and every other check of the sign-off passed
-(run r23-signoff-3, ``runs/release-2.3.rst``). Figures of release 2.3 from
-that run and of release 2.2 from run sp-signoff-5 (commit e8cf41b):
+Release 2.3 is signed off under the ordinary bars (run r23-signoff-4,
+commit eb8f43e, ``runs/release-2.3.rst``). Figures of release 2.3 from that
+run and of release 2.2 from run sp-signoff-5 (commit e8cf41b):
 
 =============================== ================= =================
 Figure                          Release 2.2       Release 2.3
 =============================== ================= =================
 Core clock period                769 ps            769 ps
-Setup slack, SS                 +25.0 ps          +23.8 ps
-Hold slack, FF                  +8.8 ps           +9.7 ps
-``clk_core`` insertion, SS      323.6 ps          321.5 ps
-Skew, SS, SRAM pins in          50.6 ps           37.3 ps
-SLVT share                      2.70%             4.93%
-Power, workload                 73.6 mW           74.3 mW
-Standard cells (goal 33.54)     33.38 mW          34.12 mW
+Setup slack, SS                 +25.0 ps          +24.4 ps
+Hold slack, FF                  +8.8 ps           +8.6 ps
+``clk_core`` insertion, SS      323.6 ps          325.1 ps
+Skew, SS, SRAM pins in          50.6 ps           44.3 ps
+SLVT share                      2.70%             4.36%
+Power, workload                 73.6 mW           73.7 mW
+Standard cells (goal 33.54)     33.38 mW          33.50 mW
 Update cycles                   16,046            16,046
 Synthesized cells               90,828            91,477
 =============================== ================= =================

@@ -1093,14 +1093,15 @@ and passes after it, and a bad input that takes the mend out again:
   the generic netlist sends no beat in 19,000 cycles (``make
   m7-xprobe-generic-bad``).
 
-Results of run r23-signoff-3 (commit ec916bd, ``runs/release-2.3.rst``):
-every check of the sign-off passed but the standard-cell goal (34.12 mW
-against 33.54, listed in ``tb/pending``), so release 2.3 is not signed
-off. Bench 16 of 16, gate-level runs 24 of 24, coverage 99.4% of lines and
-98.6% of branches, 28 of 30 and 19 of 20 mutants caught with release 2.1's
-three survivors, the planted fault caught. Every own check, directed test,
-probe and bad input above passed as required, and the package caught 37 of
-37 bad inputs. The port comparison with release 2.0's RTL (``make
+Results of run r23-signoff-4 (commit eb8f43e, ``runs/release-2.3.rst``):
+SIGNOFF PASS under the ordinary bars, 29 checks passed, the standard cells
+at 33.496 mW against the goal of 33.54 (34.12 mW in the layout before,
+r23-signoff-3 at commit ec916bd, which failed that goal alone). Bench 16 of
+16, gate-level runs 24 of 24, coverage 99.4% of lines and 98.6% of
+branches, 28 of 30 and 19 of 20 mutants caught with release 2.1's three
+survivors, the planted fault caught. Every own check, directed test, probe
+and bad input above passed as required, and the package caught 37 of 37
+bad inputs. The port comparison (r23-signoff-3, commit 963fa63) with release 2.0's RTL (``make
 release-compare``) found no difference in two or in four states over the
 bench's 12 runs, and reported the planted stale enable in both modes.
 
@@ -1162,7 +1163,10 @@ The ECO layout of release 1.1, release 2.1's layout and the stages after
 routing of the grade and of release 2.2 are built and judged by ``make
 signoff``, not in CI.
 
-Run ci-local-4 (``.ci/run`` with an empty ``HOME`` in a clean checkout of
+Run ci-local-5 (``.ci/run`` with an empty ``HOME`` in a clean checkout of
+commit d6e8b5c with an empty build folder, beside a sign-off of release 2.3)
+passed in 1,599 s with release 2.3's changed clock tree and repair. Run
+ci-local-4 (``.ci/run`` with an empty ``HOME`` in a clean checkout of
 commit d3ee938 with an empty build folder) passed in 1,254 s with release
 2.3's sequence. Its first attempt at commit 963fa63 stopped at the first
 sign-off call, which refuses a project with both ``tb/pending`` and

@@ -1,5 +1,5 @@
-Release 2.3 layouts and sign-offs (r23-signoff-1 to r23-signoff-4)
-===================================================================
+Release 2.3 layouts and sign-offs (r23-signoff-1 to r23-release-bars)
+=====================================================================
 
 Release 2.3 is release 2.1's RTL with three mends (the checks of the tap set
 and of HEALTH and SCALE against a core reset, STATUS bit 8 through the
@@ -211,6 +211,24 @@ probes gave the results of the table below again, and the package passed
 its 62 view checks, with all 363 pins equal to release 1.0's, and caught 37
 of 37 bad inputs. The standard cells meet the goal by 0.044 mW; the layout
 is rebuilt byte for byte at six threads, so the figure repeats.
+
+r23-release-bars, the same layout under the release bars
+--------------------------------------------------------
+
+``make grade1300sp-signoff SIGNOFF_JOBS=8`` at commit d6e8b5c, whose default
+is the release bars and which records nothing (the sign-off refuses
+``--record`` with them), on the same layout from 06:08 UTC::
+
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS anglesite_chest_1300sp: 30 passed; not applicable: frozen, antenna,
+      rebuilt, levels
+
+The record check found the figures that r23-signoff-4 recorded, nothing
+was open, and the own checks, the directed tests of the mends, the probes
+and the package passed again. A first call with ``--record`` under the
+release bars was refused by the sign-off at its start (``SIGNOFF ERROR: CI
+and releases compare figures with the record; write it in a run of your
+own``), so r23-signoff-4 wrote the record under the ordinary bars.
 
 Checks of the mends
 -------------------

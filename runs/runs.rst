@@ -56,6 +56,7 @@ r23-trial-margin        72c2b7f ECO, GDS     +18.1   0.0     +10.2  n/r      n/r
 r23-trial-few           72c2b7f ECO, GDS     +21.8   0.0     +10.1  1 (0)    0     n/r
 r23-trial-skip          72c2b7f ECO, GDS     +16.0   0.0     +10.2  0 (0)    0     n/r
 r23-signoff-4           eb8f43e sign-off     +24.4   0.0     +8.6   0 (0)    0     15,926
+r23-release-bars        d6e8b5c sign-off     +24.4   0.0     +8.6   0 (0)    0     15,926
 ======================= ======= ============ ======= ======= ====== ======== ===== ============
 
 From the clock tree on, slack is from both corners in one session: WNS and TNS
