@@ -468,15 +468,17 @@ sets the bit again.
 
 The taps of the last update can be read back for antenna alignment:
 
-#. Read ``RESETS`` (0x026), then ``TAP_SEQ`` (0x022) until its count (15:0)
+#. Read ``SINCE_RESET`` (0x027), then ``TAP_SEQ`` (0x022) until its count (15:0)
    is even and not 0. Bits 18:16 give the decision delay of the taps in the
    bank.
 #. For each tap x = 32t + 8s + l (transmitter t, stream s, lag l), read
    ``TAP_I`` (0x100 + 2x) and then ``TAP_Q`` (0x101 + 2x). Reading ``TAP_I``
    latches the same word's Q, so the pair is from one update.
-#. Read ``TAP_SEQ`` and then ``RESETS`` again. The set is from one update
-   when each equals its first value. Otherwise an update wrote taps or a
-   core reset came meanwhile, and the read is repeated.
+#. Read ``TAP_SEQ`` and then ``SINCE_RESET`` again. The set is from one
+   update when ``TAP_SEQ`` equals its first value and ``SINCE_RESET`` is
+   one more than its first value (or 0xFFFF again). Otherwise an update
+   wrote taps or a reset of either domain came meanwhile, and the read is
+   repeated.
 
 Throughput
 ----------

@@ -136,6 +136,9 @@ Address  Name           Type  Contents
 0x026    RESETS         RO    15:0 core resets since the register port's
                               reset, wrapping; from release 2.3, unmapped
                               before
+0x027    SINCE_RESET    RO    15:0 SINCE_RESET reads since the last reset
+                              of either domain, up to 0xFFFF; from release
+                              2.4, unmapped before
 0x100+2x TAP_I          RO    I of tap x = 32t + 8s + l, sign-extended
 0x101+2x TAP_Q          RO    Q of tap x, sign-extended
 ======== ============== ===== ==============================================
@@ -144,7 +147,8 @@ Reset values: the seeds are 0x000001, 0x000002, 0x000003 and 0x000004, the
 load is 0x0100, the delay is 2, and the rest are 0, except TAP_I and TAP_Q.
 These read the taps bank, which no reset clears, so after a core reset they
 return the old taps and after power-up the bank's power-up contents.
-RESETS counts from 0 when the register port's reset ends.
+RESETS counts from 0 when the register port's reset ends, and SINCE_RESET
+from 0 when the reset of either domain ends.
 
 STATUS bit 8 (engine busy) is high from the cycle in which the engine takes
 an update until the cycle in which its last weight is in the substitution
@@ -155,18 +159,32 @@ update has a beat that the port has not yet accepted. It rises in the cycle
 after bit 8 hands the update over, so one of the two bits is high in every
 cycle from the engine's take to the acceptance of the last beat.
 
-RESETS is kept in the register front end, which a core reset does not clear.
-A core reset counts in the cycle in which the front end starts to hold
-``reg_ack`` low for it, before any core flop is cleared. Resets that follow
-each other within one such hold count once, so the count changes across
-every core reset without always equalling their number. A RESETS read
+RESETS and SINCE_RESET are kept in the register front end, which a core
+reset does not clear. Both change in the cycle in which the front end starts
+to hold ``reg_ack`` low for a core reset, before any core flop is cleared:
+RESETS counts the reset and SINCE_RESET returns to 0. A read of either that is
 acknowledged after the reset has cleared TAP_SEQ, UPDATES, HEALTH or SCALE
-returns the new count. A reset of the register port clears RESETS, and a
-core reset that begins during it is not counted, so the checks below hold
-only where no reset of the register port came between their reads.
-Release 2.3 keeps version 2 in ID. Releases 1.1 to 2.2 read 0 at 0x026, so
-software that must know tells release 2.3 by RESETS moving across a core
-reset.
+therefore returns the new value. Resets that follow each other within one
+such hold count once, so RESETS changes across every core reset without
+always equalling their number. A reset of the register port clears both, and
+a core reset that begins during it is not counted.
+
+SINCE_RESET counts its own reads. A read returns the count of the SINCE_RESET
+reads acknowledged before it since the last reset of either domain, so the
+first read after a reset returns 0. The count stops at 0xFFFF. Writes are
+ignored and not counted. Two SINCE_RESET reads with k others between them
+show whether a reset of either domain came between them: without one, the
+second returns the first plus k + 1, or 0xFFFF where that sum is larger,
+and with one it returns at most k. The checks below read it once before and
+once after their data, with k = 0, so the second value must be the first
+plus 1, or 0xFFFF where the first is 0xFFFF. Every read of SINCE_RESET
+counts, so the checks hold where one agent reads it. Reads by another agent
+that the checking one does not count in k can make a check reject the data
+of one update, or accept mixed data after a reset.
+
+Release 2.4 keeps version 2 in ID. Releases 1.1 to 2.3 read 0 at 0x027, so
+software that must know tells release 2.4 by SINCE_RESET moving from one
+read to the next. RESETS reads as in release 2.3.
 
 HEALTH and STATUS bit 3 (release 1.1)
 -------------------------------------
@@ -211,12 +229,14 @@ Full tap read against an update   TAP_SEQ is odd while the correlator is
 or a core reset                   writing taps. A core reset clears it to 0
                                   and leaves the bank as it is, so a count
                                   of 0 means that no update has written the
-                                  whole bank since the reset. Read RESETS
-                                  and TAP_SEQ before the set, and TAP_SEQ
-                                  and RESETS after it. The set is from one
-                                  update when the two TAP_SEQ values are the
-                                  same with an even count other than 0, and
-                                  the two RESETS values are the same. The
+                                  whole bank since the reset. Read
+                                  SINCE_RESET and TAP_SEQ before the set,
+                                  and TAP_SEQ and SINCE_RESET after it. The
+                                  set is from one update when the two
+                                  TAP_SEQ values are the same with an even
+                                  count other than 0, and the second
+                                  SINCE_RESET value is the first plus 1, or
+                                  0xFFFF where the first is 0xFFFF. The
                                   count also reads 0 after every 32,768th
                                   update, and the read then waits for the
                                   next one. A set read over 32,768 updates
@@ -238,13 +258,16 @@ update reaches the port           cycle in which the access is performed:
                                   loads beat 0 of the next one, the next
                                   one's from that edge on. HEALTH and SCALE
                                   read one after the other can therefore
-                                  belong to two updates. Read RESETS,
+                                  belong to two updates. Read SINCE_RESET,
                                   UPDATES, HEALTH, SCALE, STATUS, UPDATES
-                                  and RESETS in this order. The pair is from
-                                  one update when UPDATES is not 0 and reads
-                                  the same both times, STATUS shows no
-                                  update pending (bit 11 low), and RESETS
-                                  reads the same both times.
+                                  and SINCE_RESET in this order. The pair is
+                                  from one update when UPDATES is not 0 and
+                                  reads the same both times, STATUS shows
+                                  no update pending (bit 11 low), and
+                                  SINCE_RESET moves on as for the tap set.
+                                  The tap set can be read between HEALTH
+                                  and SCALE, and both checks then take the
+                                  same two SINCE_RESET reads.
 STATUS bit 3 against a HEALTH     The bit and HEALTH change at the same edge,
 read                              so a STATUS read that shows bit 3 newly set
                                   is followed by a HEALTH read of that update
