@@ -268,11 +268,14 @@ include flow/grade1300lp.mk
 # release 2.3, the grade's RTL with spare cells
 include flow/grade1300sp.mk
 
-# release 2.3's RTL against release 2.0's at the ports, and measure M7 in four states
+# release 2.4, release 2.3's RTL with SINCE_RESET as an ECO on release 2.3's layout
+include flow/eco24.mk
+
+# release 2.4's RTL against release 2.0's at the ports, and measure M7 in four states
 include flow/compare.mk
 include flow/m7_xprobe.mk
 
-# directed tests of release 2.3's register checks and STATUS
+# directed tests of release 2.4's register checks and STATUS
 include flow/mends.mk
 
 check-floorplan: $(FLOW_OUT)/detail_place/detail_place.odb
@@ -288,7 +291,7 @@ EARLY_OUT ?= build/signoff/early
 .PHONY: ci model-check unit-check engine-check bench early signoff signoff-backend own-checks route-equiv \
   route-equiv-refute
 # the flows of releases 1.0, 2.0 and 2.3 side by side, each with its own checks in order and five threads,
-# which the machine's 15 cores allow for three
+# which the machine's 15 cores allow for three; release 2.4's ECO follows release 2.3's final layout
 .PHONY: ci-main ci-grade1300 ci-grade1300lp ci-grade1300sp
 ci:
 	$(MAKE) -j3 --output-sync=recurse ci-main ci-grade1300 ci-grade1300sp THREADS=5 GRADE1300_THREADS=5 \
@@ -309,6 +312,7 @@ ci-grade1300sp: $(G1300SP_SRC)/applied $(G1300SP_ACTIVITY)
 	  m7-xprobe-generic-bad place m7-xprobe-netlist check-floorplan early route route-clock-check check-route spare \
 	  spare-check-refute equiv-check SPARE_DEF=$(G1300SP_OUT)/flow/spare/spare.def \
 	  CHECK_NETLIST=$(G1300SP_OUT)/flow/spare/spare.v
+	$(MAKE) -j1 eco24-bench m7-xprobe-2.4 eco24-layout eco24-unloaded eco24-equiv
 
 check-route: $(FLOW_OUT)/route/route.odb
 	python3 scripts/check_route.py --summary $(FLOW_OUT)/route/summary.rpt --pending tb/pending \
@@ -325,8 +329,8 @@ SIGNOFF_MODE ?= --release
 SIGNOFF_CONFIG := signoff/$(TOP).toml signoff/$(TOP).limits.toml design.json sdc/func.sdc sdc/shift.sdc
 # one sign-off at a time with eight parallel checks: one took 27 GB at six (g1300-signoff-1), and three side
 # by side ran the machine's 48 GB out (release-2.0). Releases 1.0 and 1.1 go first, while the layouts of
-# releases 2.0 and 2.3 are built beside them, then 2.0 and 2.3 in turn, each with its own checks and package,
-# then the comparison of release 2.3's RTL with release 2.0's
+# releases 2.0 and 2.3 are built beside them, then 2.0 and 2.4 (the ECO on release 2.3's layout) in turn,
+# each with its own checks and package, then the comparison of release 2.4's RTL with release 2.0's
 SIGNOFF_JOBS_RELEASE ?= 8
 .PHONY: signoff-main signoff-releases
 signoff:
@@ -334,7 +338,7 @@ signoff:
 	  $(MAKE) -k -j3 --output-sync=recurse signoff-releases grade1300-layout grade1300sp-layout \
 	    SIGNOFF_JOBS=$(SIGNOFF_JOBS_RELEASE) || status=1; \
 	  $(MAKE) grade1300-signoff SIGNOFF_JOBS=$(SIGNOFF_JOBS_RELEASE) || status=1; \
-	  $(MAKE) grade1300sp-signoff SIGNOFF_JOBS=$(SIGNOFF_JOBS_RELEASE) || status=1; \
+	  $(MAKE) eco24-signoff SIGNOFF_JOBS=$(SIGNOFF_JOBS_RELEASE) || status=1; \
 	  $(MAKE) release-compare || status=1; \
 	  exit $$status
 
@@ -428,9 +432,10 @@ vt-check:
 # release 1.0 keeps nine clock gates that synthesis left without registers
 .PHONY: unloaded-check
 CHECK_SPARES ?=
+CHECK_KEPT ?=
 unloaded-check:
 	@mkdir -p $(CHECKS_OUT)
-	CHECK_DEF=$(CLOCK_DEF) CHECK_SPARES='$(CHECK_SPARES)' openroad -no_splash -exit -threads 1 scripts/unloaded_cells.tcl > $(CHECKS_OUT)/unloaded.log 2>&1; \
+	CHECK_DEF=$(CLOCK_DEF) CHECK_SPARES='$(CHECK_SPARES)' CHECK_KEPT='$(CHECK_KEPT)' openroad -no_splash -exit -threads 1 scripts/unloaded_cells.tcl > $(CHECKS_OUT)/unloaded.log 2>&1; \
 	  status=$$?; grep -v '^\[\|^read \|^OpenROAD\|^Features\|^This program\|license' $(CHECKS_OUT)/unloaded.log; \
 	  test $$status -eq 0 && tail -n 1 $(CHECKS_OUT)/unloaded.log | grep -q '^UNLOADED CHECK PASS$$'
 

@@ -42,17 +42,22 @@ grade1300lp-compare-refute: $(ECO1_SRC)/applied $(G1300LP_SRC)/applied
 	  done; \
 	  echo "the comparison reported the difference planted by $(COMPARE_FAULT) in every mode"
 
-# release 2.3's tree, the grade's RTL on the copy that its flow builds, compared the same way
+# release 2.3's tree, the grade's RTL on the copy that its flow builds, and release 2.4's, compared the same way
 G1300SP_COMPARE_OUT ?= build/compare/g1300sp
-.PHONY: grade1300sp-compare release-compare
+ECO24_COMPARE_OUT ?= build/compare/eco24
+.PHONY: grade1300sp-compare eco24-compare release-compare
 grade1300sp-compare: $(ECO1_SRC)/applied $(G1300SP_SRC)/applied
 	$(MAKE) --no-print-directory grade1300lp-compare COMPARE_TREE=$(G1300SP_SRC)/tree COMPARE_LABEL='release 2.3' \
 	  COMPARE_DESIGN=grade1300sp/design.json COMPARE_OUT=$(G1300SP_COMPARE_OUT)
 
-# the release run: release 2.3 in both modes, which must match release 2.0, and the planted difference, which
+eco24-compare: $(ECO1_SRC)/applied $(ECO24_SRC)/applied
+	$(MAKE) --no-print-directory grade1300lp-compare COMPARE_TREE=$(ECO24_SRC)/tree COMPARE_LABEL='release 2.4' \
+	  COMPARE_DESIGN=eco24/design.json COMPARE_OUT=$(ECO24_COMPARE_OUT)
+
+# the release run: release 2.4 in both modes, which must match release 2.0, and the planted difference, which
 # must be reported
 release-compare:
 	status=0; \
-	  $(MAKE) --no-print-directory grade1300sp-compare COMPARE_MODES="two four" || status=1; \
+	  $(MAKE) --no-print-directory eco24-compare COMPARE_MODES="two four" || status=1; \
 	  $(MAKE) --no-print-directory grade1300lp-compare-refute || status=1; \
 	  exit $$status

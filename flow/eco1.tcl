@@ -259,6 +259,7 @@ set round_pins [net_pins_all]
 set round_cells [cell_states]
 repair_round
 lappend rerouted {*}[clear_changed_wires $round_pins $round_cells]
+close [open $out/$stage/congestion.rpt w]
 global_route -end_incremental -congestion_report_file $out/$stage/congestion.rpt
 
 # detailed routing only on a clean global route with the new paths nearly met, as in the routing stage
@@ -386,6 +387,13 @@ dict for {inst master} $dead {
 puts $file "\nreleased nets routed again: [llength $released_rerouted]"
 foreach name [lsort $released_rerouted] {
   puts $file "  $name"
+}
+close $file
+
+# the kept cells by name, for the check of cells that drive nothing
+set file [open $out/$stage/kept_cells.txt w]
+dict for {inst master} $dead {
+  puts $file [$inst getName]
 }
 close $file
 

@@ -1,6 +1,7 @@
 # the constraints' fan-out limit, which every net that the ECO loads keeps
 set fanout_limit 32
-set fill_prefix eco1_FILLER_
+# fill that an ECO adds takes a prefix of its own
+set fill_prefix [expr {[info exists ::env(ECO_FILL_PREFIX)] ? $::env(ECO_FILL_PREFIX) : "eco1_FILLER_"}]
 set cut_buffer BUFx4_ASAP7_75t_R
 set room_margin 3.0
 

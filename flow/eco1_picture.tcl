@@ -1,13 +1,7 @@
 source [file join [file dirname [info script]] common.tcl]
 
 set out $::env(ECO1_OUT)
-read_lef $platform/lef/asap7_tech_1x_201209.lef
-foreach vt {L R} {
-  read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
-}
-foreach master $sram_masters {
-  read_lef $platform/lef/$master.lef
-}
+read_layouts
 read_def $out/layout/layout.def
 set block [ord::get_db_block]
 

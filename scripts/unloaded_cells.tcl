@@ -8,11 +8,28 @@ set block [ord::get_db_block]
 set spare_pattern [expr {[info exists ::env(CHECK_SPARES)] ? $::env(CHECK_SPARES) : ""}]
 set spares 0
 
+# cells that an ECO kept in place with their outputs cut, named one a line, are left out too, and each must
+# be in the layout
+set kept [dict create]
+if {[info exists ::env(CHECK_KEPT)] && $::env(CHECK_KEPT) ne ""} {
+  set file [open $::env(CHECK_KEPT)]
+  foreach name [split [read $file] "\n"] {
+    if {$name ne ""} {
+      dict set kept $name 0
+    }
+  }
+  close $file
+}
+
 set driving 0
 set unloaded {}
 foreach inst [$block getInsts] {
   if {$spare_pattern ne "" && [string match $spare_pattern [$inst getName]]} {
     incr spares
+    continue
+  }
+  if {[dict exists $kept [$inst getName]]} {
+    dict set kept [$inst getName] 1
     continue
   }
   set outputs [lmap iterm [$inst getITerms] { expr {[$iterm isOutputSignal] ? $iterm : [continue]} }]
@@ -36,6 +53,16 @@ foreach inst [$block getInsts] {
   if {!$loaded} {
     lappend unloaded "[$inst getName] ([[$inst getMaster] getName])"
   }
+}
+
+set missing [dict keys [dict filter $kept value 0]]
+if {[llength $missing]} {
+  puts "[llength $missing] kept cells of $::env(CHECK_KEPT) are not in the layout, first [lindex $missing 0]"
+  puts "UNLOADED CHECK FAIL"
+  exit 1
+}
+if {[dict size $kept]} {
+  puts "[dict size $kept] cells kept by the ECO left out"
 }
 
 if {$spare_pattern ne ""} {
