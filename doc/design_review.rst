@@ -461,16 +461,21 @@ and the test or run that covers it. Bench runs are named by their plusargs
    * - F1
      - moderate
      - Release 2.3 mends. RESETS lives in the register front end and a
-       reset of the register port clears it. Both resets pulsed together
-       for 20 ns between the halves of a tap read leave RESETS at 0 before
-       and after, and the tap and HEALTH/SCALE checks accept the mixed
-       data of the issue's case a.
-     - None in the RTL: no state survives a reset of both domains. The
-       interface states that the checks hold only where no reset of the
-       register port came between their reads.
-     - Run on a copy of the directed bench, not kept (``runs/release-2.3.rst``);
-       ``make mend-tests`` shows a reset of the register port alone
-       clearing RESETS.
+       reset of the register port clears it, while the core reset clears
+       TAP_SEQ and UPDATES. A reset of the register port and a core reset
+       between the halves of a tap read, together or about 200 core cycles
+       apart, bring all three back to the values read before, and the tap
+       and HEALTH/SCALE checks accept mixed data. The SRAM banks keep their
+       contents through both resets, so the mixed data stays readable.
+     - Release 2.4. SINCE_RESET at 0x027 counts its own reads since the
+       last reset of either domain and stops at 0xFFFF, so the second of
+       two of its reads shows a reset between them. Both checks read it in
+       place of RESETS, which reads as in release 2.3.
+     - ``make mend-tests``, test ``port_resets`` at 6 and 3 lanes, with both
+       resets together and each alone between the halves, and nested
+       checks across both resets. On the tree with release 2.3's front end
+       (``tests/mends/bad_since_reset.patch``, ``make mend-tests-bad``) the
+       tests fail.
    * - F2
      - serious
      - Release 2.3 mends. A generic gate-level netlist resolves fewer

@@ -84,3 +84,13 @@ m7-xprobe-generic-bad: m7-xprobe-bad
 	grep -q '^M7 XPROBE FAIL' $(M7_XPROBE_OUT)/generic-bad/sim.log \
 	  || { echo "the generic netlist's probe did not fail without the reset values of M7"; exit 1; }
 	@echo "the generic netlist's probe failed without the reset values of M7"
+
+# release 2.4's tree, on which the probe also reads SINCE_RESET
+.PHONY: m7-xprobe-2.4
+m7-xprobe-2.4: m7-xprobe-2.0 $(ECO24_SRC)/applied
+	$(call m7_xprobe,2.4,$(ECO24_SRC))
+	test "$$(cat $(M7_XPROBE_OUT)/2.4/status)" = 0 && grep -q '^M7 XPROBE PASS' $(M7_XPROBE_OUT)/2.4/sim.log
+	grep '^CHECKSUM ' $(M7_XPROBE_OUT)/2.0/sim.log > $(M7_XPROBE_OUT)/2.4/reference.txt
+	grep '^CHECKSUM ' $(M7_XPROBE_OUT)/2.4/sim.log | cmp -s - $(M7_XPROBE_OUT)/2.4/reference.txt \
+	  || { echo "the weights in four states differ from release 2.0's"; exit 1; }
+	@echo "the weights in four states equal release 2.0's"

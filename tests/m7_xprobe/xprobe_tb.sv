@@ -213,9 +213,9 @@ module xprobe_tb;
 
   // register reads from the end of the reset to the end of the run. taps are read once the weights leave,
   // since a bank word that no update has written holds the macro's power-up content, unknown in four states
-  localparam int READ_ADDRESSES = 13;
-  localparam int FIRST_TAP = 7;
-  logic [11:0] read_list [READ_ADDRESSES] = '{12'h000, 12'h001, 12'h020, 12'h021, 12'h024, 12'h022, 12'h026,
+  localparam int READ_ADDRESSES = 14;
+  localparam int FIRST_TAP = 8;
+  logic [11:0] read_list [READ_ADDRESSES] = '{12'h000, 12'h001, 12'h020, 12'h021, 12'h024, 12'h022, 12'h026, 12'h027,
                                              12'h100, 12'h101, 12'h17e, 12'h17f, 12'h1fe, 12'h1ff};
   int reads = 0;
   int reads_acknowledged = 0;

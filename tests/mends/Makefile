@@ -8,7 +8,7 @@ TREE = $(abspath $(BASE))
 CASE_DIR = $(abspath $(CASES))
 BENCH := $(HERE)/mends_tb.sv
 LANE_COUNTS := 6 3
-TESTS := reset_checks busy_status
+TESTS := reset_checks port_resets nested_checks busy_status
 SEED ?= 1
 
 VERILATOR ?= verilator
@@ -37,9 +37,8 @@ build:
 
 # every test at every lane count, four at a time
 runs: build
-	@for lanes in $(LANE_COUNTS); do for test in $(TESTS); do \
-	  (cd $(OUT)/lanes$$lanes && ./obj/Vmends_tb +test=$$test $(RUN_ARGS) > $$test.log 2>&1) & \
-	done; done; wait
+	@for lanes in $(LANE_COUNTS); do for test in $(TESTS); do echo "$$lanes $$test"; done; done | \
+	  xargs -P 4 -L 1 sh -c 'cd $(OUT)/lanes$$0 && ./obj/Vmends_tb +test=$$1 $(RUN_ARGS) > $$1.log 2>&1; exit 0'
 
 mends: runs
 	@status=0; for lanes in $(LANE_COUNTS); do for test in $(TESTS); do \

@@ -19,6 +19,7 @@ module mends_tb #(
   localparam logic [11:0] ADDR_TAP_SEQ = 12'h022;
   localparam logic [11:0] ADDR_HEALTH = 12'h024;
   localparam logic [11:0] ADDR_RESETS = 12'h026;
+  localparam logic [11:0] ADDR_SINCE_RESET = 12'h027;
   localparam int BUSY = 8;
   localparam int PENDING = 11;
 
@@ -367,19 +368,46 @@ module mends_tb #(
     wait_cycles(8);
   endtask
 
-  // resets
+  // resets, and the SINCE_RESET count that the bench expects
   int core_pulses = 0;
+  logic [15:0] since_reset = '0;
+  int since_reset_reads = 0;
+
+  function automatic void note_core_reset(string what, real low_ns);
+    expect_queue.delete();
+    beat_index = 0;
+    core_pulses++;
+    since_reset = '0;
+    $display("core reset %0d (%s): rst_core_n low for %0.3f ns from cycle %0d", core_pulses, what, low_ns, core_cycle);
+  endfunction
 
   // low_ns of one core period falls and rises at falling edges, so one rising edge sees it
   task automatic core_reset(string what, real low_ns);
     @(negedge clk_core);
     rst_core_n = 1'b0;
-    expect_queue.delete();
-    beat_index = 0;
-    core_pulses++;
-    $display("core reset %0d (%s): rst_core_n low for %0.3f ns from cycle %0d", core_pulses, what, low_ns, core_cycle);
+    note_core_reset(what, low_ns);
     #(low_ns);
     rst_core_n = 1'b1;
+  endtask
+
+  task automatic port_reset(string what, real low_ns);
+    @(negedge clk_reg);
+    rst_reg_n = 1'b0;
+    since_reset = '0;
+    $display("register port reset (%s): rst_reg_n low for %0.3f ns from cycle %0d", what, low_ns, core_cycle);
+    #(low_ns);
+    rst_reg_n = 1'b1;
+  endtask
+
+  task automatic both_resets(string what, real low_ns);
+    @(negedge clk_core);
+    rst_core_n = 1'b0;
+    rst_reg_n = 1'b0;
+    note_core_reset(what, low_ns);
+    $display("register port reset (%s): rst_reg_n low for %0.3f ns from cycle %0d", what, low_ns, core_cycle);
+    #(low_ns);
+    rst_core_n = 1'b1;
+    rst_reg_n = 1'b1;
   endtask
 
   // the design's own assertions are turned on once the core's internal reset holds, since the registers start
@@ -401,46 +429,75 @@ module mends_tb #(
     else pass_check();
   endtask
 
-  // RESETS: 15:0 count, 31:16 zero
+  // RESETS: core resets in 15:0, nothing above
   task automatic read_resets(output logic [31:0] value);
     reg_rd(ADDR_RESETS, value);
-    if (value[31:16] !== 16'd0) fail($sformatf("RESETS 0x%08h: bits 31:16 not zero", value));
-  endtask
-
-  task automatic expect_resets(logic [31:0] expected, string what);
-    logic [31:0] value;
-    read_resets(value);
-    if (value !== expected) fail($sformatf("RESETS %s: expected 0x%04h, got 0x%08h", what, expected, value));
+    if (value[31:16] !== 16'd0) fail($sformatf("RESETS 0x%08h: bits 31:16 should read 0", value));
     else pass_check();
   endtask
 
-  // tap check: RESETS, TAP_SEQ, taps, TAP_SEQ, RESETS
-  logic [31:0] tap_resets [2];
-  logic [31:0] tap_seq [2];
-  logic [63:0] tap_words [128];
+  task automatic expect_resets(logic [15:0] count, string what);
+    logic [31:0] value;
+    read_resets(value);
+    if (value[15:0] !== count) fail($sformatf("RESETS %s: expected %0d core resets, got 0x%08h", what, count, value));
+    else pass_check();
+  endtask
 
-  task automatic read_taps(int first, int last);
+  // a SINCE_RESET value and the number of SINCE_RESET reads of the run before it
+  typedef struct packed {
+    int          index;
+    logic [31:0] value;
+  } mark_t;
+
+  task automatic read_since_reset(output mark_t mark);
+    reg_rd(ADDR_SINCE_RESET, mark.value);
+    mark.index = since_reset_reads;
+    since_reset_reads++;
+    if (mark.value !== 32'(since_reset))
+      fail($sformatf("SINCE_RESET 0x%08h: expected %0d reads since the last reset", mark.value, since_reset));
+    else pass_check();
+    if (since_reset != 16'hffff) since_reset++;
+  endtask
+
+  function automatic int reads_between(mark_t first, mark_t second);
+    return second.index - first.index - 1;
+  endfunction
+
+  // no reset between two SINCE_RESET reads with k others between them: the second is min(first + k + 1, 0xffff)
+  function automatic bit no_reset_between(mark_t first, mark_t second);
+    longint next;
+    next = longint'(first.value[15:0]) + longint'(second.index - first.index);
+    if (next > 64'hffff) next = 64'hffff;
+    return second.value === 32'(next);
+  endfunction
+
+  // tap check: SINCE_RESET, TAP_SEQ, taps, TAP_SEQ, SINCE_RESET. level 1 holds a check nested in one of level 0
+  mark_t       tap_since [2][2];
+  logic [31:0] tap_seq [2][2];
+  logic [63:0] tap_words [2][128];
+
+  task automatic read_taps(int first, int last, int level = 0);
     logic [31:0] tap_i;
     logic [31:0] tap_q;
     for (int x = first; x <= last; x++) begin
       reg_rd(12'(32'h100 + 2 * x), tap_i);
       reg_rd(12'(32'h101 + 2 * x), tap_q);
-      tap_words[x] = {tap_q, tap_i};
+      tap_words[level][x] = {tap_q, tap_i};
     end
   endtask
 
-  task automatic tap_check_begin();
-    read_resets(tap_resets[0]);
-    reg_rd(ADDR_TAP_SEQ, tap_seq[0]);
+  task automatic tap_check_begin(int level = 0);
+    read_since_reset(tap_since[level][0]);
+    reg_rd(ADDR_TAP_SEQ, tap_seq[level][0]);
   endtask
 
-  task automatic tap_check_end();
-    reg_rd(ADDR_TAP_SEQ, tap_seq[1]);
-    read_resets(tap_resets[1]);
+  task automatic tap_check_end(int level = 0);
+    reg_rd(ADDR_TAP_SEQ, tap_seq[level][1]);
+    read_since_reset(tap_since[level][1]);
   endtask
 
   // the slot whose 128 taps the set equals, -1 for none; counts of the taps of each slot
-  function automatic int tap_origin(output string text);
+  function automatic int tap_origin(int level, output string text);
     int matched [UPDATES_USED];
     int neither;
     int origin;
@@ -451,7 +508,7 @@ module mends_tb #(
       bit found;
       found = 1'b0;
       for (int s = 0; s < UPDATES_USED; s++) begin
-        if (preamble_end[s] >= 0 && tap_words[x] === taps[s][x]) begin
+        if (preamble_end[s] >= 0 && tap_words[level][x] === taps[s][x]) begin
           matched[s]++;
           found = 1'b1;
         end
@@ -461,75 +518,79 @@ module mends_tb #(
     for (int s = 0; s < UPDATES_USED; s++)
       if (matched[s] == 128) origin = s;
     text = $sformatf("%0d taps of A, %0d of B, %0d of neither (tap 0 %08h_%08h)", matched[0], matched[1], neither,
-                     tap_words[0][63:32], tap_words[0][31:0]);
+                     tap_words[level][0][63:32], tap_words[level][0][31:0]);
     return origin;
   endfunction
 
   // must_accept: the slot whose set was read with no reset or update in between, else -1
-  function automatic void judge_tap_set(string what, int must_accept);
+  function automatic bit judge_tap_set(string what, int must_accept, int level = 0);
     bit accepted;
     int origin;
     string text;
-    accepted = tap_seq[0][15:0] != 16'd0 && !tap_seq[0][0] && tap_seq[0] === tap_seq[1] &&
-               tap_resets[0] === tap_resets[1];
-    origin = tap_origin(text);
-    $display("%s: RESETS 0x%0h then 0x%0h, TAP_SEQ 0x%0h then 0x%0h, %s; the set holds %s", what, tap_resets[0],
-             tap_resets[1], tap_seq[0], tap_seq[1], accepted ? "accepted" : "rejected", text);
+    accepted = tap_seq[level][0][15:0] != 16'd0 && !tap_seq[level][0][0] && tap_seq[level][0] === tap_seq[level][1] &&
+               no_reset_between(tap_since[level][0], tap_since[level][1]);
+    origin = tap_origin(level, text);
+    $display("%s: SINCE_RESET 0x%0h then 0x%0h with %0d between, TAP_SEQ 0x%0h then 0x%0h, %s; the set holds %s", what,
+             tap_since[level][0].value, tap_since[level][1].value, reads_between(tap_since[level][0], tap_since[level][1]),
+             tap_seq[level][0], tap_seq[level][1], accepted ? "accepted" : "rejected", text);
     if (accepted && origin < 0)
       fail($sformatf("%s: the tap check accepts a set that is not from one update (%s)", what, text));
-    else if (accepted && 32'(tap_seq[0][18:16]) !== (regs[origin][5] & 32'h7))
-      fail($sformatf("%s: TAP_SEQ gives delay %0d, update %s has %0d", what, tap_seq[0][18:16], entry_name[origin],
-                     regs[origin][5]));
+    else if (accepted && 32'(tap_seq[level][0][18:16]) !== (regs[origin][5] & 32'h7))
+      fail($sformatf("%s: TAP_SEQ gives delay %0d, update %s has %0d", what, tap_seq[level][0][18:16],
+                     entry_name[origin], regs[origin][5]));
     else if (must_accept >= 0 && !accepted)
       fail($sformatf("%s: the tap check rejects a set read with no reset in between", what));
     else if (must_accept >= 0 && origin != must_accept)
       fail($sformatf("%s: expected the taps of update %s, read %s", what, entry_name[must_accept], text));
     else
       pass_check();
+    return accepted;
   endfunction
 
   task automatic read_tap_set(string what, int must_accept);
     tap_check_begin();
     read_taps(0, 127);
     tap_check_end();
-    judge_tap_set(what, must_accept);
+    void'(judge_tap_set(what, must_accept));
   endtask
 
-  // HEALTH/SCALE check: RESETS, UPDATES, HEALTH, SCALE, STATUS, UPDATES, RESETS
-  logic [31:0] pair_resets [2];
-  logic [31:0] pair_updates [2];
-  logic [31:0] pair_health;
-  logic [31:0] pair_scale;
-  logic [31:0] pair_status;
+  // HEALTH/SCALE check: SINCE_RESET, UPDATES, HEALTH, SCALE, STATUS, UPDATES, SINCE_RESET
+  mark_t       pair_since [2][2];
+  logic [31:0] pair_updates [2][2];
+  logic [31:0] pair_health [2];
+  logic [31:0] pair_scale [2];
+  logic [31:0] pair_status [2];
 
-  task automatic pair_check_begin();
-    read_resets(pair_resets[0]);
-    reg_rd(ADDR_UPDATES, pair_updates[0]);
-    reg_rd(ADDR_HEALTH, pair_health);
+  task automatic pair_check_begin(int level = 0);
+    read_since_reset(pair_since[level][0]);
+    reg_rd(ADDR_UPDATES, pair_updates[level][0]);
+    reg_rd(ADDR_HEALTH, pair_health[level]);
   endtask
 
-  task automatic pair_check_end();
-    reg_rd(ADDR_SCALE, pair_scale);
-    reg_rd(ADDR_STATUS, pair_status);
-    reg_rd(ADDR_UPDATES, pair_updates[1]);
-    read_resets(pair_resets[1]);
+  task automatic pair_check_end(int level = 0);
+    reg_rd(ADDR_SCALE, pair_scale[level]);
+    reg_rd(ADDR_STATUS, pair_status[level]);
+    reg_rd(ADDR_UPDATES, pair_updates[level][1]);
+    read_since_reset(pair_since[level][1]);
   endtask
 
-  function automatic void judge_pair(string what, int must_accept);
+  function automatic bit judge_pair(string what, int must_accept, int level = 0);
     bit accepted;
     int origin;
-    accepted = pair_updates[0] != 32'd0 && pair_updates[0] === pair_updates[1] && pair_status[PENDING] === 1'b0 &&
-               pair_resets[0] === pair_resets[1];
+    accepted = pair_updates[level][0] != 32'd0 && pair_updates[level][0] === pair_updates[level][1] &&
+               pair_status[level][PENDING] === 1'b0 && no_reset_between(pair_since[level][0], pair_since[level][1]);
     origin = -1;
     for (int s = 0; s < UPDATES_USED; s++)
-      if (sent[s] && pair_health === health[s] && pair_scale === scale[s]) origin = s;
-    $display("%s: RESETS 0x%0h then 0x%0h, UPDATES %0d then %0d, STATUS 0x%03h, HEALTH 0x%04h, SCALE 0x%04h, %s, %s", what,
-             pair_resets[0], pair_resets[1], pair_updates[0], pair_updates[1], pair_status, pair_health, pair_scale,
-             accepted ? "accepted" : "rejected", origin >= 0 ? $sformatf("the pair of update %s", entry_name[origin]) :
-             "a pair of no update");
+      if (sent[s] && pair_health[level] === health[s] && pair_scale[level] === scale[s]) origin = s;
+    $display("%s: SINCE_RESET 0x%0h then 0x%0h with %0d between, UPDATES %0d then %0d, STATUS 0x%03h, HEALTH 0x%04h, %s",
+             what, pair_since[level][0].value, pair_since[level][1].value,
+             reads_between(pair_since[level][0], pair_since[level][1]), pair_updates[level][0], pair_updates[level][1],
+             pair_status[level], pair_health[level], $sformatf("SCALE 0x%04h, %s, %s", pair_scale[level],
+             accepted ? "accepted" : "rejected",
+             origin >= 0 ? $sformatf("the pair of update %s", entry_name[origin]) : "a pair of no update"));
     if (accepted && origin < 0)
       fail($sformatf("%s: the HEALTH/SCALE check accepts HEALTH 0x%04h and SCALE 0x%04h, which are not from one update",
-                     what, pair_health, pair_scale));
+                     what, pair_health[level], pair_scale[level]));
     else if (must_accept >= 0 && !accepted)
       fail($sformatf("%s: the HEALTH/SCALE check rejects a pair read with no reset in between", what));
     else if (must_accept >= 0 && origin != must_accept)
@@ -537,13 +598,52 @@ module mends_tb #(
                      scale[must_accept], entry_name[must_accept]));
     else
       pass_check();
+    return accepted;
   endfunction
 
   task automatic read_pair(string what, int must_accept);
     pair_check_begin();
     pair_check_end();
-    judge_pair(what, must_accept);
+    void'(judge_pair(what, must_accept));
   endtask
+
+  // both checks on one pair of SINCE_RESET reads, the tap set between HEALTH and SCALE
+  task automatic shared_check_begin(int level = 0);
+    pair_check_begin(level);
+    reg_rd(ADDR_TAP_SEQ, tap_seq[level][0]);
+    tap_since[level][0] = pair_since[level][0];
+  endtask
+
+  task automatic shared_check_end(int level = 0);
+    reg_rd(ADDR_TAP_SEQ, tap_seq[level][1]);
+    pair_check_end(level);
+    tap_since[level][1] = pair_since[level][1];
+  endtask
+
+  task automatic read_shared(string what, int must_accept, int level = 0);
+    shared_check_begin(level);
+    read_taps(0, 127, level);
+    shared_check_end(level);
+    void'(judge_tap_set($sformatf("%s, taps", what), must_accept, level));
+    void'(judge_pair($sformatf("%s, pair", what), must_accept, level));
+  endtask
+
+  // TAP_SEQ, UPDATES and STATUS pass, and SINCE_RESET passes as if no other SINCE_RESET read came between
+  function automatic bit accepts_with_k_zero(int level);
+    return tap_seq[level][0][15:0] != 16'd0 && !tap_seq[level][0][0] && tap_seq[level][0] === tap_seq[level][1] &&
+           pair_updates[level][0] != 32'd0 && pair_updates[level][0] === pair_updates[level][1] &&
+           pair_status[level][PENDING] === 1'b0 && pair_since[level][1].value === pair_since[level][0].value + 32'd1;
+  endfunction
+
+  // both checks of a shared check read across resets must reject
+  function automatic void expect_rejected(string what, int level);
+    if (judge_tap_set($sformatf("%s, taps", what), -1, level))
+      fail($sformatf("%s: the tap check accepts a set read across the resets", what));
+    else pass_check();
+    if (judge_pair($sformatf("%s, pair", what), -1, level))
+      fail($sformatf("%s: the HEALTH/SCALE check accepts a pair read across the resets", what));
+    else pass_check();
+  endfunction
 
   // covariance passes before the correlation writes its first tap
   function automatic longint correlation_start();
@@ -566,13 +666,12 @@ module mends_tb #(
     end
     tap_check_end();
     if (!queued) queue_preamble(slot);
-    judge_tap_set(what, must_accept);
+    void'(judge_tap_set(what, must_accept));
   endtask
 
   // half the taps and HEALTH of one update, a core reset, the next update, the rest and SCALE
   task automatic split_read(int first, int second, real low_ns, string label);
-    pair_check_begin();
-    tap_check_begin();
+    shared_check_begin();
     read_taps(0, 63);
     core_reset(label, low_ns);
     wait_cycles(100);
@@ -580,26 +679,37 @@ module mends_tb #(
     queue_preamble(second);
     wait_sent(second);
     read_taps(64, 127);
-    tap_check_end();
-    pair_check_end();
-    judge_tap_set($sformatf("%s, taps 0 to 63 of %s before the reset and 64 to 127 after", label, entry_name[first]),
-                  -1);
-    judge_pair($sformatf("%s, HEALTH of %s before the reset and SCALE after", label, entry_name[first]), -1);
+    shared_check_end();
+    void'(judge_tap_set($sformatf("%s, taps 0 to 63 of %s before the reset and 64 to 127 after", label,
+                                  entry_name[first]), -1));
+    void'(judge_pair($sformatf("%s, HEALTH of %s before the reset and SCALE after", label, entry_name[first]), -1));
+  endtask
+
+  task automatic send_update(int slot);
+    write_update_regs(slot);
+    queue_preamble(slot);
+    wait_sent(slot);
   endtask
 
   // the tap and HEALTH/SCALE checks across core resets, each also shown a set that it must accept
   task automatic test_reset_checks();
     logic [31:0] value;
     logic [31:0] start_resets;
+    mark_t mark;
+    longint full_start;
     longint odd_cycle;
     string text;
     init_run();
 
-    // RESETS ignores writes
+    // RESETS and SINCE_RESET ignore writes, and a write is not counted
     read_resets(start_resets);
     reg_wr(ADDR_RESETS, 32'hffff_ffff);
-    expect_resets(start_resets, "after a write of 0xffffffff");
+    expect_resets(start_resets[15:0], "after a write of 0xffffffff");
     $display("RESETS 0x%0h after power-up", start_resets);
+    read_since_reset(mark);
+    reg_wr(ADDR_SINCE_RESET, 32'hffff_ffff);
+    read_since_reset(mark);
+    $display("SINCE_RESET 0x%0h after one read and a write of 0xffffffff", mark.value);
 
     // before any update, with A's preamble timed to follow the set
     write_update_regs(0);
@@ -610,10 +720,10 @@ module mends_tb #(
 
     // split reads, with a 20 ns reset from A to B and a reset of one core cycle from B to A
     split_read(0, 1, RESET_NS, "split read");
-    expect_resets(start_resets + 32'd1, "after one core reset");
+    expect_resets(start_resets[15:0] + 16'd1, "after one core reset");
     read_pair("pair of B, no reset", 1);
     split_read(1, 0, CORE_PERIOD, "split read, short reset");
-    expect_resets(start_resets + 32'd2, "after two core resets");
+    expect_resets(start_resets[15:0] + 16'd2, "after two core resets");
     read_pair("pair of A after B, no reset", 0);
 
     // A's taps checked whole, then the bank torn by a core reset during B's correlation
@@ -633,18 +743,147 @@ module mends_tb #(
     while (core_cycle < odd_cycle + torn_delay) @(posedge clk_core);
     core_reset($sformatf("torn bank, %0d cycles after TAP_SEQ read odd", torn_delay), RESET_NS);
     read_tap_set("torn bank, taps after a reset during the correlation", -1);
-    if (tap_origin(text) >= 0) fail($sformatf("torn bank: the reset left the taps of one update (%s)", text));
+    if (tap_origin(0, text) >= 0) fail($sformatf("torn bank: the reset left the taps of one update (%s)", text));
     else pass_check();
     read_pair("torn bank, pair after the reset", -1);
-    expect_resets(start_resets + 32'd3, "after three core resets");
+    expect_resets(start_resets[15:0] + 16'd3, "after three core resets");
 
-    // a reset of the register port alone clears RESETS
-    @(negedge clk_reg);
-    rst_reg_n = 1'b0;
-    #40.0;
-    rst_reg_n = 1'b1;
+    // SINCE_RESET held at 0xffff, with both checks across its first two reads of 0xffff and then nested there
+    send_update(0);
+    full_start = core_cycle;
+    while (since_reset != 16'hffff) read_since_reset(mark);
+    $display("SINCE_RESET read 0x%0h after %0d core cycles of SINCE_RESET reads", mark.value, core_cycle - full_start);
+    read_shared("A across SINCE_RESET 0xffff, no reset", 0);
+    shared_check_begin();
+    read_taps(0, 63);
+    read_shared("A nested at SINCE_RESET 0xffff, no reset, inner", 0, 1);
+    read_taps(64, 127);
+    shared_check_end();
+    void'(judge_tap_set("A nested at SINCE_RESET 0xffff, no reset, outer, taps", 0));
+    void'(judge_pair("A nested at SINCE_RESET 0xffff, no reset, outer, pair", 0));
+
+    // each reset clears it from there
+    core_reset("with SINCE_RESET at 0xffff", RESET_NS);
+    wait_cycles(100);
+    read_since_reset(mark);
+    $display("SINCE_RESET 0x%0h after the core reset", mark.value);
+    expect_resets(start_resets[15:0] + 16'd4, "after four core resets");
+    read_since_reset(mark);
+    port_reset("alone", 40.0);
     repeat (10) @(negedge clk_reg);
-    expect_resets(32'd0, "after a reset of the register port alone");
+    expect_resets(16'd0, "after a reset of the register port alone");
+    read_since_reset(mark);
+    $display("SINCE_RESET 0x%0h after the reset of the register port", mark.value);
+  endtask
+
+  // taps 0 to 63, HEALTH and the first SINCE_RESET of A, resets, then B and the rest; both checks must reject
+  task automatic port_case(string label, bit together, logic [15:0] count);
+    logic [31:0] resets [2];
+    bit hard;
+    read_resets(resets[0]);
+    shared_check_begin();
+    read_taps(0, 63);
+    if (together) begin
+      both_resets(label, RESET_NS);
+    end else begin
+      port_reset(label, RESET_NS);
+      wait_cycles(200);
+      core_reset(label, RESET_NS);
+    end
+    wait_cycles(100);
+    send_update(1);
+    read_taps(64, 127);
+    shared_check_end();
+    read_resets(resets[1]);
+
+    // the values that release 2.3's rule accepts, else the case is not tested
+    $display("%s: RESETS 0x%08h then 0x%08h, SINCE_RESET 0x%0h then 0x%0h, TAP_SEQ 0x%0h then 0x%0h, %s", label,
+             resets[0], resets[1], pair_since[0][0].value, pair_since[0][1].value, tap_seq[0][0], tap_seq[0][1],
+             $sformatf("UPDATES %0d then %0d, STATUS 0x%03h", pair_updates[0][0], pair_updates[0][1], pair_status[0]));
+    hard = resets[0][15:0] === count && resets[1][15:0] === count && tap_seq[0][0][15:0] != 16'd0 &&
+           !tap_seq[0][0][0] && tap_seq[0][0] === tap_seq[0][1] && pair_updates[0][0] === 32'd1 &&
+           pair_updates[0][1] === 32'd1 && pair_status[0][PENDING] === 1'b0;
+    if (!hard)
+      fail($sformatf("%s: expected %0d core resets in both RESETS reads, one even TAP_SEQ, UPDATES 1 twice %s", label,
+                     count, "and STATUS bit 11 low"));
+    else pass_check();
+
+    expect_rejected($sformatf("%s, HEALTH and taps 0 to 63 of A before the resets, the rest of B after", label), 0);
+  endtask
+
+  // resets of both domains between the reads of one check, together and each alone
+  task automatic test_port_resets();
+    init_run();
+    send_update(0);
+    port_case("both resets together", 1'b1, 16'd0);
+    read_shared("B after both resets, no reset", 1);
+
+    // one core reset since the register port's reset, so RESETS counts 1 on either side
+    core_reset("before each reset alone", RESET_NS);
+    wait_cycles(100);
+    send_update(0);
+    port_case("each reset alone", 1'b0, 16'd1);
+    read_shared("B after each reset alone, no reset", 1);
+  endtask
+
+  // an outer check that the rule for k = 0 accepts, else the case is not tested
+  function automatic void expect_hard(string label);
+    $display("%s: outer SINCE_RESET 0x%0h then 0x%0h with %0d between", label, pair_since[0][0].value,
+             pair_since[0][1].value, reads_between(pair_since[0][0], pair_since[0][1]));
+    if (!accepts_with_k_zero(0))
+      fail($sformatf("%s: expected TAP_SEQ, UPDATES and STATUS to pass and the outer SINCE_RESET to go up by 1", label));
+    else pass_check();
+  endfunction
+
+  // checks nested in a shared check, judged with the reads between them
+  task automatic test_nested_checks();
+    mark_t mark;
+    init_run();
+    send_update(0);
+
+    // one read ahead, so that after both resets the outer end returns one above the outer begin
+    read_since_reset(mark);
+    shared_check_begin();
+    read_taps(0, 63);
+    both_resets("inner check after them", RESET_NS);
+    wait_cycles(100);
+    send_update(1);
+    read_shared("nested, both resets, inner after them", 1, 1);
+    read_taps(64, 127);
+    shared_check_end();
+    expect_hard("nested, both resets, inner after them");
+    expect_rejected("nested, both resets, inner after them, outer", 0);
+
+    // no reset, so both accept
+    shared_check_begin();
+    read_taps(0, 63);
+    read_shared("nested, no reset, inner", 1, 1);
+    read_taps(64, 127);
+    shared_check_end();
+    void'(judge_tap_set("nested, no reset, outer, taps", 1));
+    void'(judge_pair("nested, no reset, outer, pair", 1));
+
+    // both checks open across the resets, the outer begin first after a reset
+    core_reset("before the checks open across the resets", RESET_NS);
+    wait_cycles(100);
+    send_update(0);
+    shared_check_begin();
+    shared_check_begin(1);
+    read_taps(0, 63);
+    read_taps(0, 63, 1);
+    port_reset("checks open across the resets", RESET_NS);
+    wait_cycles(200);
+    core_reset("checks open across the resets", RESET_NS);
+    wait_cycles(100);
+    send_update(1);
+    read_taps(64, 127, 1);
+    read_taps(64, 127);
+    shared_check_end(1);
+    shared_check_end();
+    expect_hard("nested, each reset alone, both open");
+    expect_rejected("nested, each reset alone, both open, inner", 1);
+    expect_rejected("nested, each reset alone, both open, outer", 0);
+    read_shared("B after the nested checks, no reset", 1);
   endtask
 
   // STATUS through one update with the engine idle, polled from its preamble end to its last beat
@@ -735,8 +974,17 @@ module mends_tb #(
 
     case (test_name)
       "reset_checks": begin
-        watchdog_cycles = 7 * bound + 100000;
+        // SINCE_RESET reaches 0xffff after 65,535 reads of at most 60 core cycles each
+        watchdog_cycles = 8 * bound + 100000 + 65536 * 60;
         test_reset_checks();
+      end
+      "port_resets": begin
+        watchdog_cycles = 5 * bound + 60000;
+        test_port_resets();
+      end
+      "nested_checks": begin
+        watchdog_cycles = 6 * bound + 80000;
+        test_nested_checks();
       end
       "busy_status": begin
         watchdog_cycles = bound + 10000;
