@@ -156,10 +156,13 @@ $(foreach stage,$(LAYOUT_STAGES),$(eval $(call layout_stage,$(stage))))
 
 $(FLOW_OUT)/floorplan/floorplan.odb: export NETLIST = $(SYNTH_OUT)/$(TOP).v
 
-# the final files, which sign-off reads, are the ECO stage's
+# the final files, which sign-off reads, are the ECO stage's. A make that points FINAL at the files of an
+# ECO release takes them from that release's own rule, never from this flow's stages
+ifeq ($(FINAL),$(FLOW_OUT)/final)
 $(FINAL)/$(TOP).%: $(FLOW_OUT)/eco/eco.odb
 	@mkdir -p $(@D)
 	cp $(FLOW_OUT)/eco/eco.$* $@
+endif
 
 # release 1.1: the solve-health report as an ECO on the final layout of release 1.0. The patches in eco/
 # change a copy of the RTL, the model, its test cases and the testbench under $(ECO1_OUT)/src, whose RTL

@@ -67,14 +67,15 @@ eco24-synth: $(ECO24_SRC)/applied $(G1300SP_ACTIVITY)
 eco24-layout: $(ECO24_SRC)/applied $(G1300SP_ACTIVITY)
 	$(G1300SP) $(ECO24_FINAL)/$(TOP).def $(ECO24_FINAL)/$(TOP).gds $(ECO24_FINAL)/$(TOP).v $(ECO24_FINAL)/$(TOP).spef
 
-# the own checks, the package and the sign-off of the ECO layout, in the grade's make
-ECO24_VARS = CHECK_NETLIST=$(ECO24_FINAL)/$(TOP).v CLOCK_DEF=$(ECO24_FINAL)/$(TOP).def \
+# the own checks and the package of the ECO layout, in the grade's make. The checks take the patched tree
+# and its synthesis, and the package keeps the grade's, so that no stage of release 2.3's layout is judged
+# out of date by another netlist
+ECO24_CHECKS = $(G1300SP) CHECK_NETLIST=$(ECO24_FINAL)/$(TOP).v CLOCK_DEF=$(ECO24_FINAL)/$(TOP).def \
   CLOCK_SPEF=$(ECO24_FINAL)/$(TOP).spef FILELIST=$(ECO24_SRC)/files.f SYNTH_OUT=$(ECO24_SYNTH) \
-  CHECKS_OUT=$(ECO24_OUT)/checks CHECK_KEPT=$(ECO24_STAGE)/kept_cells.txt SIGNOFF_TOML=$(ECO24_TOML) \
-  HANDOFF_OUT=$(ECO24_OUT)/handoff HANDOFF_LAYOUT=$(ECO24_LAYOUT) FINAL=$(ECO24_FINAL) HANDOFF_NAME=$(TOP)_eco24 \
-  BENCH_REPORT=build/signoff/$(TOP)_eco24/report.json \
+  CHECKS_OUT=$(ECO24_OUT)/checks CHECK_KEPT=$(ECO24_STAGE)/kept_cells.txt
+ECO24_HANDOFF = $(G1300SP) HANDOFF_OUT=$(ECO24_OUT)/handoff HANDOFF_LAYOUT=$(ECO24_LAYOUT) FINAL=$(ECO24_FINAL) \
+  HANDOFF_NAME=$(TOP)_eco24 BENCH_REPORT=build/signoff/$(TOP)_eco24/report.json \
   HANDOFF_RUN="the ECO layout in $(ECO24_OUT) at commit $(shell git rev-parse --short HEAD)"
-ECO24 = $(G1300SP) $(ECO24_VARS)
 
 .PHONY: eco24-bench eco24-own-checks eco24-equiv eco24-unloaded eco24-handoff eco24-signoff
 eco24-bench: $(ECO24_SRC)/applied
@@ -82,26 +83,26 @@ eco24-bench: $(ECO24_SRC)/applied
 	  --out build/signoff/eco24-bench
 
 eco24-own-checks: eco24-layout
-	$(ECO24) own-checks
+	$(ECO24_CHECKS) own-checks
 
 # the ECO netlist against the patched RTL alone, as continuous integration runs it
 eco24-equiv: eco24-layout
-	$(ECO24) equiv-check
+	$(ECO24_CHECKS) equiv-check
 
 # cells that drive nothing: only the spares and the cells that the ECO kept; with the first kept cell left off
 # the list, the check must fail
 eco24-unloaded: eco24-layout
-	$(ECO24) unloaded-check unloaded-check-refute
+	$(ECO24_CHECKS) unloaded-check unloaded-check-refute
 	@mkdir -p $(ECO24_OUT)/checks/kept
 	tail -n +2 $(ECO24_STAGE)/kept_cells.txt > $(ECO24_OUT)/checks/kept/short.txt
-	$(ECO24) --no-print-directory unloaded-check CHECK_KEPT=$(ECO24_OUT)/checks/kept/short.txt \
+	$(ECO24_CHECKS) unloaded-check CHECK_KEPT=$(ECO24_OUT)/checks/kept/short.txt \
 	  CHECKS_OUT=$(ECO24_OUT)/checks/kept > $(ECO24_OUT)/checks/kept/make.log 2>&1; status=$$?; \
 	  tail -n 3 $(ECO24_OUT)/checks/kept/unloaded.log; \
 	  test $$status -ne 0 && grep -q '^UNLOADED CHECK FAIL$$' $(ECO24_OUT)/checks/kept/unloaded.log \
 	  || { echo "the unloaded check passed a kept cell left off the list"; exit 1; }
 
 eco24-handoff: eco24-layout $(FINAL)/$(TOP).def
-	$(ECO24) handoff-bad-inputs
+	$(ECO24_HANDOFF) handoff-bad-inputs
 
 # the whole sign-off, then the own checks, the checks of cells that drive nothing, the directed tests of the
 # register file, the four-state probe and the hand-off package with its bad inputs
