@@ -86,3 +86,21 @@ anglesite_chest_eco1,synth_cells,86204
 anglesite_chest_eco1,timed_endpoints,101764
 anglesite_chest_eco1,update_cycles_margin,954
 anglesite_chest_eco1,wire_length_um,673655
+anglesite_chest_eco24,bench_lanes,6
+anglesite_chest_eco24,bench_output_cycles,125
+anglesite_chest_eco24,bench_update_cycles,16046
+anglesite_chest_eco24,cell_area_um2,15943.5
+anglesite_chest_eco24,core_area_um2,37480.8
+anglesite_chest_eco24,die_area_um2,39187.2
+anglesite_chest_eco24,excepted_endpoints,19708
+anglesite_chest_eco24,exceptions,17
+anglesite_chest_eco24,hold_slack_ns,0.008615
+anglesite_chest_eco24,max_delays_ns,0.769
+anglesite_chest_eco24,period_ns,0.769
+anglesite_chest_eco24,power_mw,73.6995
+anglesite_chest_eco24,setup_slack_ns,0.024394
+anglesite_chest_eco24,standard_cell_power_mw,33.4975
+anglesite_chest_eco24,synth_cells,92131
+anglesite_chest_eco24,timed_endpoints,97218
+anglesite_chest_eco24,update_cycles_margin,954
+anglesite_chest_eco24,wire_length_um,683702
