@@ -527,12 +527,15 @@ and the test or run that covers it. Bench runs are named by their plusargs
      - minor
      - Release 2.3 mends. ID keeps version 2, so software cannot tell
        release 2.3 from 2.1 or 2.2, which read 0 at 0x026.
-     - None: the locked testbench checks version 2. The interface says how
-       software tells release 2.3 apart.
+     - None: the locked testbench checks version 2, and release 2.4 keeps
+       it too. The interface says how software tells releases 2.3 and 2.4
+       apart (by RESETS and SINCE_RESET moving).
      - ``test=regwrite`` and the other runs that check ID.
    * - F8
      - minor
      - Release 2.3 mends. The register front end's chain holds 138 flops
-       from release 2.3 on (RESETS and its edge flop), not 121.
-     - The integration notes give release 2.3's chains.
-     - ``make grade1300sp-scan-check`` in runs r23-signoff-3 and r23-signoff-4.
+       from release 2.3 on (RESETS and its edge flop), not 121, and 154
+       from release 2.4 on (SINCE_RESET).
+     - The integration notes give the chains of releases 2.3 and 2.4.
+     - ``make grade1300sp-scan-check`` in runs r23-signoff-3 and
+       r23-signoff-4; ``make eco24-own-checks`` in run r24-signoff-1.

@@ -24,18 +24,19 @@ room.
 Files
 -----
 
-=============================== ==============================================
-File                            Contents
-=============================== ==============================================
-``eco24/rtl.patch``             the RTL change, on release 2.3's tree
-``eco24/changed_registers.txt`` the registers of release 2.3 whose next
-                                state changes
-``eco24/design.json``           the design description of the patched RTL
-``flow/eco24.mk``               the patched tree, its synthesis, the ECO
-                                stage, the checks and the package
-``signoff/anglesite_chest_eco24.toml``
-                                the sign-off configuration of release 2.4
-=============================== ==============================================
+====================================== =======================================
+File                                   Contents
+====================================== =======================================
+``eco24/rtl.patch``                    the RTL change, on release 2.3's tree
+``eco24/changed_registers.txt``        the registers of release 2.3 whose
+                                       next state changes
+``eco24/design.json``                  the design description of the
+                                       patched RTL
+``flow/eco24.mk``                      the patched tree, its synthesis, the
+                                       ECO stage, the checks and the package
+``signoff/anglesite_chest_eco24.toml`` the sign-off configuration of
+                                       release 2.4
+====================================== =======================================
 
 ``make eco24-src`` copies release 2.3's tree into ``build/eco24/src/tree``
 and applies the patch. ``make eco24-synth`` synthesizes it with release

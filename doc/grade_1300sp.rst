@@ -17,7 +17,9 @@ takes no SDFHx4 flop, and the clock tree and setup repair differ (section
 Results). Release 2.2's layout and the trial below are
 rebuilt at commit 094326f (``make grade1300sp-layout`` and
 ``make grade1300sp-trial``); from commit fdbbd34 on the make targets
-``grade1300sp-*`` build release 2.3.
+``grade1300sp-*`` build release 2.3. Release 2.4 is an ECO on release
+2.3's final layout, which uses none of its spare cells and keeps them all
+(:doc:`eco24`).
 
 The configuration ``signoff/anglesite_chest_1300sp.toml`` holds release
 2.1's goals, ``power_mw`` at most 125.7 mW and the update at most 16,046

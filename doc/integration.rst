@@ -269,6 +269,45 @@ Update cycles                   16,046            16,046
 Synthesized cells               90,828            91,477
 =============================== ================= =================
 
+Release 2.4, SINCE_RESET
+------------------------
+
+Release 2.4 is release 2.3 with SINCE_RESET, made as an ECO on release
+2.3's final layout (:doc:`eco24`), in the outline and pins of release 1.0.
+For the top level it differs from release 2.3 in this:
+
+* The register file has SINCE_RESET at 0x027, the count of its own reads
+  since the last reset of either domain, and the documented checks of a tap
+  set and of a HEALTH and SCALE pair read it before and after in place of
+  RESETS (:doc:`interface`, section Where requests meet). A reset of the
+  register port, a core reset or both between their reads are rejected.
+  RESETS reads as in release 2.3, and ID keeps version 2.
+* The ``clk_reg`` scan chain holds 154 flops (18,470 in all), so release
+  2.3's tester patterns must be regenerated.
+* ``make eco24-handoff`` writes the package into ``build/eco24/handoff/``
+  with release 2.3's files and checks.
+
+Release 2.4 is signed off under the ordinary bars (run r24-signoff-1,
+commit 8465a83, ``runs/release-2.4.rst``) and under the release bars (run
+r24-release-bars, commit 41a6ec2). Figures of release
+2.4 from that run and of release 2.3 from run r23-signoff-4 (commit
+eb8f43e):
+
+=============================== ================= =================
+Figure                          Release 2.3       Release 2.4
+=============================== ================= =================
+Core clock period               769 ps            769 ps
+Setup slack, SS                 +24.4 ps          +24.4 ps
+Hold slack, FF                  +8.6 ps           +8.6 ps
+``clk_core`` insertion, SS      325.1 ps          325.1 ps
+Skew, SS, SRAM pins in          44.3 ps           44.2 ps
+SLVT share                      4.36%             4.36%
+Power, workload                 73.7 mW           73.7 mW
+Standard cells (goal 33.54)     33.50 mW          33.50 mW
+Update cycles                   16,046            16,046
+Scan flops, ``clk_reg`` chain   18,454, 138       18,470, 154
+=============================== ================= =================
+
 The port budgets, clocks, resets and scan protocol of the sections below hold
 for every release; their figures are release 1.0's, and the package of each
 release gives its own.

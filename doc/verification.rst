@@ -1107,13 +1107,81 @@ bench's 12 runs, and reported the planted stale enable in both modes.
 
 Weaknesses of release 2.3: a reset of the register port clears RESETS, so
 a check across one, or across both resets together, is not protected (row
-F1 of :doc:`design_review`; seen on a copy of the directed bench, not
-kept); ID keeps version 2 (row F7); the kit-model probe of a netlist is
+F1 of :doc:`design_review`, mended in release 2.4); ID keeps version 2 (row
+F7); the kit-model probe of a netlist is
 pessimistic where an unknown clock-gate enable meets a register whose
 input equals its value, which the silicon resolves, and a model that loads
 on such an edge passes release 2.1's netlist too, so the kit's models are
 the ones the check takes; the directed tests run in the two-state build
 only, and the probes in four states on one preamble.
+
+Release 2.4, SINCE_RESET
+------------------------
+
+Release 2.4 is release 2.3's tree with ``eco24/rtl.patch``, judged by the
+same locked bench in ``signoff/anglesite_chest_eco24.toml``, and laid out as
+an ECO on release 2.3's final layout (:doc:`eco24`). Its directed tests are
+those of release 2.3 on the patched tree (``make mend-tests``), in the
+two-state build from random start values at 6 and 3 lanes:
+
+* ``port_resets``: after update A, a shared read (SINCE_RESET, UPDATES,
+  HEALTH, TAP_SEQ, taps 0 to 63, then taps 64 to 127, TAP_SEQ, SCALE,
+  STATUS, UPDATES, SINCE_RESET) with update B between the halves, once with
+  ``rst_reg_n`` and ``rst_core_n`` low together for 20 ns and once with
+  each alone, 200 core cycles apart, after a core reset that makes RESETS
+  read 1. The run fails unless RESETS, TAP_SEQ, UPDATES and STATUS read as
+  release 2.3's rule accepts, and both checks must reject the data. A
+  shared read of B with no reset must be accepted after each case.
+* ``nested_checks``: checks inside checks, judged with the SINCE_RESET
+  reads between them. An inner check wholly after both resets must accept
+  B and the outer one must reject, both checks opened before a reset of
+  each domain must reject, and a nested pair with no reset must accept.
+* ``reset_checks``: release 2.3's cases (a 20 ns and a one-cycle core reset
+  between the halves, a torn bank, reads before any update) on the new
+  rule, RESETS as in release 2.3, every SINCE_RESET read against the
+  bench's own count, and a read up to 0xFFFF, where the count must stay and
+  a check across it must accept.
+
+On release 2.3's tree (``tests/mends/bad_since_reset.patch``) these three
+tests fail at both lane counts, as they do without RESETS and SINCE_RESET
+(``bad_resets.patch``); with a count that wraps (``bad_wrap.patch``)
+``reset_checks`` fails (``make mend-tests-bad``). ``busy_status`` and its bad
+input stay as in release 2.3. The four-state probe reads SINCE_RESET too
+and runs on the patched tree (``make m7-xprobe-2.4``). The ECO layout has
+the own checks of every release (``make eco24-own-checks``), the check of
+cells that drive nothing with the ECO's kept cells left out by name, which
+fails on a spare renamed and on the list without its first name (``make
+eco24-unloaded``), and the package with its bad inputs.
+
+Results of run r24-signoff-1 (commit 8465a83, ``runs/release-2.4.rst``):
+SIGNOFF PASS under the ordinary bars, 30 checks passed, the frozen check
+with no change to pins, pin order, outline or placement, 159 cells added
+and 259 nets routed again against bounds of 210 and 500, and the standard
+cells at 33.498 mW against the goal of 33.54. Bench 16 of 16, gate-level
+runs 24 of 24, coverage 99.3% of lines and 98.4% of branches, 28 of 30 and
+19 of 20 mutants caught with release 2.1's three survivors, the planted
+fault caught. The locked bench never reads SINCE_RESET, so the count's
+increment is among the 13 lines and 14 branches that it leaves uncovered;
+the directed tests reach it. Every own check, the check of cells that drive
+nothing, the directed tests with their bad inputs and the four-state probe
+passed, and the package, written again at commit 3b7b10f after a mend of
+its make, caught 37 of 37 bad inputs. The port comparison with release
+2.0's RTL (``make eco24-compare``, run r24-compare at commit 41a6ec2) found
+no difference in two or four states over the bench's 12 runs; the planted
+difference of ``make release-compare`` was not run again. Under the release
+bars (``make eco24-signoff SIGNOFF_JOBS=8`` at commit 41a6ec2, run
+r24-release-bars) the sign-off gave SIGNOFF PASS with 31 checks passed, the
+record among them, and the own checks, directed tests, probe and package
+passed again.
+
+Weaknesses of release 2.4: the checks hold where one agent reads
+SINCE_RESET, since reads that the checking agent does not count can make it
+accept mixed data after a reset. Reads in flight across either reset, an
+access in the first ``clk_reg`` cycle after a reset and ``clk_reg`` stopped
+during a core reset were reasoned about, not simulated. The old cones of
+the 16 read data bits (38 cells) stay in the layout, driving nothing. The
+four-state probes of a generic and of the synthesized netlist ran on
+release 2.3's netlists, not on release 2.4's. ID keeps version 2 (row F7).
 
 Continuous integration
 ----------------------
@@ -1145,8 +1213,9 @@ keys (``g1300_route_setup`` and the like), and equivalence of its routed
 netlist with the patched RTL.
 
 The third is release 2.3 in the same way as the grade: its bench at 769 ps
-(``make grade1300sp-bench``), the directed tests of its mends and their bad
-inputs (``make mend-tests mend-tests-bad``), the four-state probes on its
+(``make grade1300sp-bench``), the directed tests of the register file on
+release 2.4's tree and their bad inputs (``make mend-tests
+mend-tests-bad``), the four-state probes on its
 RTL, on its tree without the reset values of M7, on a generic netlist of
 its RTL and of that tree (``make m7-xprobe-2.1 m7-xprobe-bad
 m7-xprobe-generic m7-xprobe-generic-bad``), the dump of the block's port
@@ -1156,8 +1225,12 @@ detailed routing, the floorplan check with its settings, ``signoff run
 --early``, the clock check, the router and slack check with its pending keys
 (``g1300sp_route_setup`` and the like), the spare stage with its routing,
 the spare check on its DEF with its refusal of a moved map cell, and
-equivalence of its netlist, spares in, with the RTL. The machine's 15 cores
-take three sequences at five threads.
+equivalence of its netlist, spares in, with the RTL. Release 2.4 follows:
+its bench (``make eco24-bench``), the four-state probe on its tree, release
+2.3's stages to the final layout, the ECO stage, the check of cells that
+drive nothing (``make eco24-unloaded``) and equivalence of the ECO netlist
+with the patched RTL (``make eco24-equiv``). The machine's 15 cores take
+three sequences at five threads.
 
 The ECO layout of release 1.1, release 2.1's layout and the stages after
 routing of the grade and of release 2.2 are built and judged by ``make

@@ -57,6 +57,12 @@ r23-trial-few           72c2b7f ECO, GDS     +21.8   0.0     +10.1  1 (0)    0  
 r23-trial-skip          72c2b7f ECO, GDS     +16.0   0.0     +10.2  0 (0)    0     n/r
 r23-signoff-4           eb8f43e sign-off     +24.4   0.0     +8.6   0 (0)    0     15,926
 r23-release-bars        d6e8b5c sign-off     +24.4   0.0     +8.6   0 (0)    0     15,926
+r24-layout-a            9b1fccd ECO, GDS     +19.9   0.0     +10.0  n/r      0     n/r
+r24-layout-b            9b1fccd ECO, GDS     +14.4   0.0     n/r    n/r      0     n/r
+r24-trial-few           9b1fccd ECO, GDS     +13.9   0.0     n/r    n/r      0     n/r
+r24-eco-power           9b1fccd ECO (2.4)    +15.7   0.0     +10.2  0 (0)    0     n/r
+r24-signoff-1           8465a83 ECO sign-off +24.4   0.0     +8.6   0 (0)    0     15,943
+r24-release-bars        41a6ec2 ECO sign-off +24.4   0.0     +8.6   0 (0)    0     15,943
 ======================= ======= ============ ======= ======= ====== ======== ===== ============
 
 From the clock tree on, slack is from both corners in one session: WNS and TNS
@@ -69,7 +75,9 @@ the work tree on top of it, so those runs cannot be rebuilt from a commit; so
 are the grade's trials, whose settings landed in the commits that
 ``grade-1300.rst`` names. Release 2.3's trials (``r23-trial-*``, ``runs/release-2.3.rst``)
 ran on edits of commit 72c2b7f's flow, and the settings taken landed in
-commit eb8f43e. Their area leaves out the macros (6,762 um2), as
+commit eb8f43e. Release 2.4's layouts (``r24-*`` before r24-signoff-1,
+``runs/release-2.4.rst``) ran on edits of commit 9b1fccd, and the ECO that
+was taken landed in commit 683dc55. Their area leaves out the macros (6,762 um2), as
 sign-off's does.
 From closure-1 on, every run is ``make signoff`` (or the make target named in
 its record, ``make eco1-signoff`` for release-1.1, whose overflow is that of
@@ -117,4 +125,8 @@ Records:
   hand-off package, the final layouts byte-identical to the earlier runs'.
 * ``release-2.3.rst``: the three layouts and sign-offs of release 2.3 (the
   mends of release 2.1's RTL with release 2.2's spare cells), the checks of
-  the mends, and the standard-cell goal that the last layout misses.
+  the mends, and the flow changes that brought the last layout's standard
+  cells within their goal.
+* ``release-2.4.rst``: release 2.4's fault and mend, its two layouts from
+  synthesis whose trees missed the standard-cell goal, the ECO on release
+  2.3's final layout that was taken, and its sign-offs.
