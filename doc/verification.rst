@@ -1236,7 +1236,10 @@ The ECO layout of release 1.1, release 2.1's layout and the stages after
 routing of the grade and of release 2.2 are built and judged by ``make
 signoff``, not in CI.
 
-Run ci-local-5 (``.ci/run`` with an empty ``HOME`` in a clean checkout of
+Run ci-local-6 (``.ci/run`` with an empty ``HOME`` in a clean checkout of
+commit 8395838 with an empty build folder) passed in 1,688 s with release
+2.4's bench, probe, ECO stage, check of cells that drive nothing and
+equivalence after release 2.3's sequence. Run ci-local-5 (``.ci/run`` with an empty ``HOME`` in a clean checkout of
 commit d6e8b5c with an empty build folder, beside a sign-off of release 2.3)
 passed in 1,599 s with release 2.3's changed clock tree and repair. Run
 ci-local-4 (``.ci/run`` with an empty ``HOME`` in a clean checkout of
