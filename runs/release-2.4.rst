@@ -86,7 +86,9 @@ read data pins (``release-2.4-changed.png``, new cells in green):
 
 With the scripts of release 1.1's ECO stage changed (fill prefix, kept
 cells, picture layouts, congestion report), ``make eco1-final THREADS=8``
-rebuilt release 1.1's final layout byte-identical to release-2.1's (DEF
+(run r24-eco1, on the same edits of commit 9b1fccd, whose ECO scripts
+landed unchanged in commit 683dc55) rebuilt release 1.1's final layout
+byte-identical to release-2.1's (DEF
 ``8d4f7525``, netlist ``799c8e59``, SPEF ``8b1ba3da``).
 
 Sign-off

@@ -63,6 +63,8 @@ r24-trial-few           9b1fccd ECO, GDS     +13.9   0.0     n/r    n/r      0  
 r24-eco-power           9b1fccd ECO (2.4)    +15.7   0.0     +10.2  0 (0)    0     n/r
 r24-signoff-1           8465a83 ECO sign-off +24.4   0.0     +8.6   0 (0)    0     15,943
 r24-release-bars        41a6ec2 ECO sign-off +24.4   0.0     +8.6   0 (0)    0     15,943
+r24-eco1                9b1fccd ECO (1.1)    +21.8   0.0     +9.1   n/r      0     n/a
+r24-compare             41a6ec2 RTL compare  n/a     n/a     n/a    n/a      n/a   n/a
 ======================= ======= ============ ======= ======= ====== ======== ===== ============
 
 From the clock tree on, slack is from both corners in one session: WNS and TNS
@@ -77,7 +79,10 @@ are the grade's trials, whose settings landed in the commits that
 ran on edits of commit 72c2b7f's flow, and the settings taken landed in
 commit eb8f43e. Release 2.4's layouts (``r24-*`` before r24-signoff-1,
 ``runs/release-2.4.rst``) ran on edits of commit 9b1fccd, and the ECO that
-was taken landed in commit 683dc55. Their area leaves out the macros (6,762 um2), as
+was taken landed in commit 683dc55; r24-eco1 is release 1.1's ECO stage
+on the changed ECO scripts, with the stage's own slack, and r24-compare the
+port comparison of release 2.4's RTL with release 2.0's, which times
+nothing. Their area leaves out the macros (6,762 um2), as
 sign-off's does.
 From closure-1 on, every run is ``make signoff`` (or the make target named in
 its record, ``make eco1-signoff`` for release-1.1, whose overflow is that of
